@@ -1,0 +1,410 @@
+..
+   =====================================================================
+   specification.rst  Dowagiac-HDR block specification
+   =====================================================================
+
+========================================
+Dowagiac-HDR Specification
+========================================
+
+1 Design
+========
+
+Dowagiac-HDR reconstructs one HDR frame for every frame time of a sensor that
+alternates long and short exposures at 60 fps. For the current frame C it
+estimates motion between the previous frame P and the next frame N, which have
+the other exposure, interpolates that exposure at the time of C and merges it
+with C into 20-bit linear pixels (U16.4). One instance serves one 8 MP sensor
+(3840 x 2160 at 60 fps, 497.7 Mpix/s). Four instances abut in a row on the
+chip.
+
+The block has one clock domain (``clk``, 1.0 GHz) and is hardened flat in
+ASAP7 as one level, ``dowagiac_hdr``. Ports, tile formats and the source order
+are given in the interface document (Dowagiac-HDR Interface). This document
+gives the function, the structure, the memories, clocking, reset, budgets and
+the floorplan.
+
+1.1 Units
+---------
+
+The units are listed in the following table in data-flow order. Each is one
+module in one file.
+
+==========================  ===============================================================
+Module                      Function
+==========================  ===============================================================
+``hdr_stream_demux``        input skid buffer, TDEST decode, tile beat routing, header
+                            decode, frame count, resynchronisation after reset
+``hdr_motion_search``       luma window rings and bank arbitration, block sequencing,
+                            ``SAD_ENGINES`` engines, result merge
+``hdr_sad_engine``          reference strip, current blocks, SAD and cost pipeline,
+                            best-candidate compare
+``hdr_vector_filter``       vector field ring, consistency check, occlusion flag, 3 x 3
+                            median, half vector
+``hdr_interpolator``        raw rings, current block buffers, displaced reads, Bayer
+                            average
+``hdr_merge``               exposure scaling, table blend, occlusion select, U16.4
+                            rounding, output packing and queue
+``hdr_sram_256x64``         wrapper of ``fakeram_256x64`` with registered inputs and
+                            read data
+``hdr_sram_256x128``        wrapper of ``fakeram_256x128``, the same
+``hdr_clock_gate``          wrapper of the ICG cell, test enable on ``scan_en``
+``dowagiac_hdr``            top: reset register, sync chain register, unit instances
+==========================  ===============================================================
+
+1.2 Parameter
+-------------
+
+``SAD_ENGINES`` sets the number of SAD engines, each evaluating one candidate a
+cycle. Legal values are 2 and 3. The value is chosen at the first synthesis as
+the one that brings the placed design nearest 50,000 cells (runs/, first
+synthesis record).
+
+2 Function
+==========
+
+2.1 Motion search
+-----------------
+
+Block (r, c) of the current frame is 8 x 8 luma pixels at (x0, y0) =
+(8c, 8r). Each direction has 33 x 13 = 429 candidate vectors v = (dx, dy) with
+dx from -16 to 16 and dy from -6 to 6 in luma pixels. The forward search
+compares P's block with N displaced by v, and the backward search compares N's
+block with P displaced by v::
+
+   SAD_f(v) = sum over i, j in 0..7 of | P(x0+i, y0+j) - N(x0+i+dx, y0+j+dy) |
+   SAD_b(v) = sum over i, j in 0..7 of | N(x0+i, y0+j) - P(x0+i+dx, y0+j+dy) |
+   cost(v)  = SAD(v) + lambda x (|dx| + |dy|)
+
+P and N are the luma strips as sent, with their edge repetition. The chosen
+vector has the lowest cost, then the lowest |dx| + |dy|, then the lowest raster
+index (dy + 6) x 33 + (dx + 16). Every compare uses this whole key, so the
+result does not depend on which engine evaluated a candidate or in what order.
+SAD is at most 16,320 (14 bits) and the cost at most 16,320 + 255 x 22 =
+21,930 (15 bits).
+
+The forward vector is vf and the backward vector vb. A vector is held in 10 bits,
+dx in bits 5:0 and dy in bits 9:6, two's complement.
+
+2.2 Vector filter
+-----------------
+
+Block (r, c) is occluded when ``|vf.x + vb.x| + |vf.y + vb.y| > threshold``,
+with its own vf and vb. Its interpolation vector m is the component-wise median
+(the fifth of nine) of the forward vectors of blocks (r + a, c + b) for a, b in
+-1..1, where a row or column outside the frame is replaced by the nearest edge
+row or column. The half vector is h = m / 2 rounded toward zero, component by
+component, in luma pixels (h.x from -8 to 8, h.y from -3 to 3), which are whole
+Bayer quads.
+
+2.3 Interpolator
+----------------
+
+For raw pixel p = (X, Y) of the block, with X = 16c + u and Y = 16r + v::
+
+   I(p) = ( P(X - 2h.x, Y - 2h.y) + N(X + 2h.x, Y + 2h.y) + 1 ) >> 1
+
+P and N are the raw strips as sent. The displacement 2h is even in both
+directions, so the Bayer phase holds. I is U12.
+
+2.4 Merge
+---------
+
+The current pixel C(p) and I(p) are taken as long (L) and short (S) exposure
+by the header's ``current_long`` bit: L = C and S = I when it is 1, L = I and
+S = C otherwise. With g the U4.8 ratio (integer 0 to 4095) and
+w = table[L >> 8] (0 to 256)::
+
+   sum = 256 w L + (256 - w) S g                      (at most 33 bits)
+   out = min( (sum + 2048) >> 12, 2^20 - 1 )            U16.4
+
+In an occluded block the output is the current pixel alone: ``out = 16 C``
+when the current frame is long, and ``out = min((C g + 8) >> 4, 2^20 - 1)``
+when it is short. Every narrowing rounds half up and saturates.
+
+3 Sequencing
+============
+
+3.1 Steps
+---------
+
+The motion search takes one block per step, in frame and raster order, and
+starts block k once its luma strips are in the window rings. The pixel path
+works on block j = k - W - 2 while the search works on block k, because the
+median of block (r, c) needs the vector of block (r + 1, c + 1), which is only
+complete at the end of step k - 1. The pixel path is not locked to the search
+step. It starts block j once its interpolation vector, its three raw strips of
+each neighbour and its current block are in, and it releases a raw strip after
+its last read. After the last block of a frame, W + 2 more steps drain the pixel
+path, overlapping the next frame's search.
+
+The vector of block (r, c) is filtered once the search has written the vector of
+block (min(r + 1, H - 1), min(c + 1, W - 1)) of the same frame, or has started
+a later frame.
+
+3.2 Cycle budget
+----------------
+
+The cycles of one search step are given in the following table.
+
+================================================  =========  =========
+Item                                              2 engines  3 engines
+================================================  =========  =========
+candidate cycles (429 / ``SAD_ENGINES``)          429        286
+strip refill at a block change                    13         26
+direction change of engine 1                      none       13
+control                                           2          2
+total                                             444        327
+================================================  =========  =========
+
+The refill takes 12 words from each bank of a window (8 columns by 3 bands,
+even and odd columns in separate banks), plus one cycle to load the strip. With
+three engines, engines 0 and 1 share the N banks at the start of a block, which
+doubles it. The limit is 448 cycles per block (``bench_block_cycles``), the
+throughput of 571 Mpix/s at 1.0 GHz against 497.7 Mpix/s for one sensor.
+
+The pixel path needs 256 cycles per block and 16 more for its reads and
+pipeline. At the start of a pixel block row it waits for three new raw strips
+of each neighbour, about 300 cycles, and it catches up over the following
+blocks.
+
+3.3 Frames
+----------
+
+Every accepted header is passed to the units, each of which keeps the fields
+that it uses in a queue of three frames and moves to the next entry when it
+finishes a frame. At most three frames are in flight: a header is accepted
+only when fewer than three frames have been accepted and not yet sent in full.
+With equal W and H, frame f's pixel tiles end before frame f + 2's header,
+because N >= 2W >= W + 2. A new frame's pixel path starts only after the
+previous frame's has finished, since the pixel path takes blocks in order.
+
+4 Memories
+==========
+
+Every SRAM is a single-port fakeram behind a wrapper that registers the
+address, write enable and write data, and the read data. A read issued in
+cycle t returns data in cycle t + 3. The memories are listed in the following
+table.
+
+=============================================  ===============  ===============================  ==========
+Instance                                       Macro            Contents                         Words used
+=============================================  ===============  ===============================  ==========
+``u_luma_prev_bank0``, ``u_luma_prev_bank1``   fakeram_256x64   P luma ring, even and odd        252 of 256
+                                                                columns
+``u_luma_next_bank0``, ``u_luma_next_bank1``   fakeram_256x64   N luma ring                      252 of 256
+``u_vector_forward``, ``u_vector_backward``    fakeram_256x64   vector field ring of 720 blocks  240 of 256
+``u_raw_prev``, ``u_raw_next``                 fakeram_256x128  raw ring of one neighbour, half  256 of 256
+                                                                of each current block
+=============================================  ===============  ===============================  ==========
+
+4.1 Luma window rings
+---------------------
+
+Each neighbour has a ring of 21 strip slots over its two banks. Column pair p
+of a strip is split over the banks, the even column in bank 0 and the odd one
+in bank 1, so beat j of the strip in slot q is written to word 12q + j of both
+banks. Search block (r, c) reads strips c - 2 to c + 2 of block row r, which
+lie in five consecutive slots. The search releases the slot of strip c - 2
+after block c, and all five slots after the last block of a row. A strip is
+written only to a released slot.
+
+Each search step reads, for each engine, 3 words per sweep for the staging
+column and 12 words from each bank for the refill, and 4 words from each bank
+of the other neighbour for the next current block. The stream writes 12 words
+per bank per strip. Every bank is busy less than a third of the time with two
+engines.
+
+4.2 Vector field ring
+---------------------
+
+The ring holds 720 entries of 21 bits, three to a 64-bit word (entry e in word
+e / 3, bits 21(e mod 3) + 20 to 21(e mod 3)), with the vector in the low 10
+bits and the other bits zero. The search's n-th block since reset, counted
+across frames, has entry n mod 720. The forward and backward rings have one
+SRAM each and are written by read-modify-write. The live span is 2W + 4
+entries plus the blocks that the search may run ahead, at most 486, so the ring
+holds it for every legal W and across every frame change and size change.
+
+4.3 Raw rings and current blocks
+--------------------------------
+
+Each raw SRAM holds one neighbour's ring of four strip slots (56 words each,
+slot q at words 56q to 56q + 55, beat j at 56q + j) and half of each of two
+current block buffers. Rows 0 to 7 of a current block (beats 0 to 15) are in
+``u_raw_prev`` and rows 8 to 15 (beats 16 to 31) in ``u_raw_next``, buffer b at
+words 224 + 16b to 239 + 16b. Pixel block (r, c) reads strips c - 1 to c + 1 of
+its row. It releases strip c - 1 after it finishes, and all three slots after
+the last block of a row. Three slots hold the window and the fourth takes the
+next strip ahead.
+
+For a row of 8 output pixels the interpolator reads at most two words of P,
+two of N and one of C, so each raw SRAM is read 3 times in 8 cycles at most.
+
+5 Unit interfaces
+=================
+
+All units share ``clk`` and ``reset`` (active high, the registered pin
+reset). Every handshake transfers on a rising edge with valid and ready high.
+The interfaces between units are given in the following tables.
+
+5.1 Stream demultiplexer outputs
+--------------------------------
+
+====================  =====  ==============================================================
+Signal                Width  Meaning
+====================  =====  ==============================================================
+``luma_valid``        1      luma strip beat valid
+``luma_ready``        1      from ``hdr_motion_search``
+``luma_next``         1      0 for P (TDEST 1), 1 for N (TDEST 2)
+``luma_beat``         4      beat index 0 to 11; beat 11 completes the strip
+``luma_data``         128    beat data
+``raw_valid``         1      raw strip or current block beat valid
+``raw_ready``         1      from ``hdr_interpolator``
+``raw_kind``          2      0 raw strip of P, 1 raw strip of N, 2 current block
+``raw_beat``          6      beat index; 55 (strip) or 31 (block) completes the tile
+``raw_data``          128    beat data
+``header_valid``      1      one-cycle pulse for each accepted header
+``header_width``      8      W
+``header_height``     8      H
+``header_long``       1      ``current_long``
+``header_ratio``      12     g, U4.8
+``header_lambda``     8      lambda
+``header_threshold``  7      consistency threshold
+``header_table``      144    table[i] in bits 9i + 8 to 9i, clamped to 256
+``frame_sent``        1      input from ``hdr_merge``: last beat of a frame sent
+====================  =====  ==============================================================
+
+A beat of a short tile may already have been passed on. Its tile is never
+completed, so its slot stays free and the next tile of the kind overwrites it.
+
+5.2 Motion search to vector filter
+----------------------------------
+
+====================  =====  ================================================
+Signal                Width  Meaning
+====================  =====  ================================================
+``vector_valid``      1      both vectors of the next block in search order
+``vector_ready``      1      from ``hdr_vector_filter``
+``vector_forward``    10     vf
+``vector_backward``   10     vb
+====================  =====  ================================================
+
+5.3 Vector filter to interpolator
+---------------------------------
+
+====================  =====  ================================================
+Signal                Width  Meaning
+====================  =====  ================================================
+``motion_valid``      1      result for the next block in pixel order
+``motion_ready``      1      from ``hdr_interpolator``
+``motion_half_x``     5      h.x, two's complement
+``motion_half_y``     3      h.y, two's complement
+``motion_occluded``   1      occlusion flag
+====================  =====  ================================================
+
+5.4 Interpolator to merge
+-------------------------
+
+====================  =====  ================================================
+Signal                Width  Meaning
+====================  =====  ================================================
+``pixel_valid``       1      one pixel, in raster order within the block
+``pixel_current``     12     C(p)
+``pixel_interp``      12     I(p)
+``pixel_occluded``    1      the block is occluded
+``pixel_block_last``  1      pixel 255 of a block
+``pixel_frame_last``  1      pixel 255 of the frame's last block
+``pixel_space``       1      from ``hdr_merge``, registered: room for 32 more
+                             pixels in its pipeline and output queue
+====================  =====  ================================================
+
+The interpolator starts a row of 16 pixels only while ``pixel_space`` is high,
+so the merge pipeline never stalls. The merge raises ``frame_sent`` when the
+last beat of a frame is transferred on the output.
+
+6 Clocks, reset and test
+========================
+
+6.1 Clock and gating
+--------------------
+
+``clk`` is the only clock. The functional mode ``func`` runs it at 1.0 GHz with
+``scan_en`` low, and the scan mode ``shift`` at 100 MHz with ``scan_en`` high.
+There are ``SAD_ENGINES`` + 1 clock gates, all ``hdr_clock_gate``:
+
+* ``u_engine_gate`` in each engine slot of ``hdr_motion_search`` clocks that
+  engine. It is enabled from the first refill read of a block until the
+  engine's best candidate is written, so the refill and the pipeline drain are
+  clocked.
+* ``u_pixel_gate`` in the top clocks the pixel pipeline, from the registers
+  after the raw read data through the merge arithmetic to the output queue
+  write. It is enabled while a pixel is issued or in flight.
+
+Every gate is also enabled while ``reset`` is high, so that the synchronous
+reset reaches every gated register. The SRAM clock pins, the demultiplexer, the
+search control, the vector filter, the interpolator control and the output
+queue are on the ungated clock. The gates take ``scan_en`` as their test
+enable, so every register shifts in scan mode.
+
+6.2 Reset
+---------
+
+``rst_n`` is registered once at its pin. ``reset`` is high while that register
+holds a low value. Every control register has a synchronous reset from
+``reset``: state machines, counters, pointers, valid flags and the header
+queues. Data registers have none. ``s_axis_tready`` is registered with the pin
+value of ``rst_n`` in its next-state logic, so it falls at the first edge at
+which the reset is seen at the pin. The minimum reset length is four cycles:
+one for the pin register, one for the clock gate enable latch, one at the
+gated registers and one for the read data registers of the SRAM wrappers,
+whose valid flags must clear before the first request after reset.
+
+After reset the search waits for a header, the luma and raw rings are empty,
+the vector ring count restarts at 0 and the output queue is empty. SRAM
+contents are not cleared, and every word is written before it is read.
+
+6.3 Scan
+--------
+
+Scan is full. Every register except the SRAM contents is a scan flop in one of
+16 chains of about equal length, stitched by location after global placement.
+The RTL declares ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties
+``scan_out`` low.
+
+7 Timing budgets
+================
+
+Every port has a register next to its pin. The port budgets are 500 ps of
+input delay on the north edge, 450 ps of output delay on the south edge, and
+350 ps each way on the west and east edges, counted from the mean clock
+arrival at the registers. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+
+The budget of a register-to-register path at SS is derived in the following
+table.
+
+==================================================  ======
+Item                                                ps
+==================================================  ======
+period                                              1000
+setup uncertainty                                   -30
+clock-to-output, derated 5%                         -95
+setup time                                          -25
+skew, at most                                       -80
+clock derate on the launch and capture branches     -20
+logic and wire                                      750
+after the 5% data derate                            714
+==================================================  ======
+
+The logic of a register-to-register path is budgeted at 700 ps. A path from an
+SRAM output starts 240 ps after the clock (218 ps typical, plus 10%), which
+leaves 570 ps, so read data is registered at the wrapper. The SAD tree and the
+merge multipliers are staged to 700 ps. The SRAMs need 50 ps of hold on every
+input at every corner, so their inputs come from registers in the wrapper, with
+room for hold buffers beside the macro.
+
+8 Floorplan
+===========
+
+The floorplan is given in section 8 of the integration notes once the first
+placement is in (Dowagiac-HDR Integration Notes).
