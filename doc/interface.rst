@@ -50,7 +50,7 @@ order on the east edge as the ``sync_in`` pins on the west edge, so that
 abutted instances chain.
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The chains are
-stitched in the layout (specification, section 9).
+stitched in the layout (Dowagiac-HDR Specification, section 6.3).
 
 3 Frames, blocks and steps
 ==========================
@@ -75,7 +75,7 @@ in this order:
    the current block j (TDEST 5).
 
 A frame has N + W + 2 steps. When the next frame has the same W and H, its
-header and its step 0 follow the luma strips of step N - 1, and its step i
+header and its step 0 follow the whole of step N - 1, and its step i
 carries the pixel tiles of the earlier frame's step N + i for i < W + 2. A
 frame whose W or H differ from those of the frame before it is sent only after
 every raw strip and current block of the earlier frames: the source first sends
@@ -126,7 +126,8 @@ Bits        Field             Meaning
 Beat 1 carries ``table[i]`` in bits 9i + 8 to 9i for i = 0 to 13. A blend
 weight above 256 is stored as 256. ``pending`` is the number of current blocks
 (TDEST 5 tiles) of earlier frames that the source sends after this header. It
-is used only after a reset (section 7).
+is used only after a reset (section 7). A short TDEST 5 tile is not counted,
+and a long one counts once.
 
 4.2 Luma strip
 --------------

@@ -115,12 +115,14 @@ by the header's ``current_long`` bit: L = C and S = I when it is 1, L = I and
 S = C otherwise. With g the U4.8 ratio (integer 0 to 4095) and
 w = table[L >> 8] (0 to 256)::
 
-   sum = 256 w L + (256 - w) S g                      (at most 33 bits)
+   sum = 256 w L + (256 - w) S g                      (at most 32 bits)
    out = min( (sum + 2048) >> 12, 2^20 - 1 )            U16.4
 
 In an occluded block the output is the current pixel alone: ``out = 16 C``
 when the current frame is long, and ``out = min((C g + 8) >> 4, 2^20 - 1)``
-when it is short. Every narrowing rounds half up and saturates.
+when it is short. Every narrowing rounds half up and saturates. Note that the
+largest output of either path is 1,048,064, so the saturation never acts with
+legal inputs, and it is kept to hold the rule.
 
 3 Sequencing
 ============
@@ -150,7 +152,7 @@ The cycles of one search step are given in the following table.
 ================================================  =========  =========
 Item                                              2 engines  3 engines
 ================================================  =========  =========
-candidate cycles (429 / ``SAD_ENGINES``)          429        286
+candidate cycles (858 / ``SAD_ENGINES``)          429        286
 strip refill at a block change                    13         26
 direction change of engine 1                      none       13
 control                                           2          2

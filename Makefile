@@ -1,0 +1,192 @@
+# ============================================================================
+# Makefile  Build, place and check the Dowagiac-HDR block
+# ============================================================================
+
+include tools/tools.mk
+
+DESIGN    := dowagiac_hdr
+BUILD     := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+STAMP     := scripts/content_stamp.sh
+
+.DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------------
+# Sources and libraries
+# ----------------------------------------------------------------------------
+
+RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py)
+FUNC_SDC  := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# Flops come from the LVT library alone. Logic mixes LVT, RVT and SLVT, and
+# the SRAM views go last.
+cell_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+              OA_$(1)_SS_nldm_211120.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))
+SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(call cell_libs,LVT) $(call cell_libs,RVT) $(call cell_libs,SLVT) \
+             $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
+# Flops without a scan twin and cells that repair reserves stay out.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) -- $(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_NETLIST=$@.partial \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.partial $@
+	grep -E "cells|registers|area|slack" $(SYNTH_DIR)/synth.log | head -8
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+ORFS_WORK    := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+FLOW_CONFIG  := flow/config.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+         $(LAYOUT_TOOL_ARGS)
+
+FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_FILES     := flow/scan_stitch.tcl
+CHECK_FILES     := flow/place_checks.tcl flow/write_views.tcl
+
+# Every stage also writes a DEF and a netlist beside its database.
+VIEWS = $(LAYOUT_SCRIPT) flow/write_views.tcl
+
+# Floorplan, macros, taps, power grid and scan swap
+$(BUILD)/floorplan/inputs.stamp: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_FILES) tools/tools.mk
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.stamp $(SYNTH_NETLIST)
+	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	mkdir -p $(BUILD)/floorplan
+	VIEW_DB=$@ VIEW_DEF=$(BUILD)/floorplan/$(DESIGN).def VIEW_NETLIST=$(BUILD)/floorplan/$(DESIGN).v \
+	  $(VIEWS) > $(BUILD)/floorplan/views.log 2>&1
+
+.PHONY: floorplan
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# Global placement, with the scan chains stitched after it
+PLACE_DIR := $(BUILD)/place
+PLACED_DB := $(ORFS_RESULTS)/3_3_place_gp.odb
+
+$(PLACE_DIR)/inputs.stamp: $(ORFS_RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_FILES) $(FLOORPLAN_FILES) tools/tools.mk
+
+$(PLACED_DB): $(PLACE_DIR)/inputs.stamp $(ORFS_RESULTS)/2_floorplan.odb
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(PLACE_DIR)
+	VIEW_DB=$@ VIEW_DEF=$(PLACE_DIR)/$(DESIGN).def VIEW_NETLIST=$(PLACE_DIR)/$(DESIGN).v \
+	  $(VIEWS) > $(PLACE_DIR)/views.log 2>&1
+
+# The placed design must be fully constrained in both modes, with legal
+# macros and a connected grid, or the stage fails.
+$(PLACE_DIR)/checks.pass: $(PLACED_DB) $(CHECK_FILES) $(FUNC_SDC) $(SHIFT_SDC)
+	rm -f $@
+	for mode in func shift; do \
+	  CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$(DESIGN).$$mode.sdc CHECK_MODE=$$mode \
+	  CHECK_REPORT=$(PLACE_DIR)/setup.$$mode.txt \
+	  CHECK_LIBS="$(SLOW_LIBS)" \
+	    $(LAYOUT_SCRIPT) flow/place_checks.tcl > $(PLACE_DIR)/checks.$$mode.log 2>&1; \
+	  status=$$?; \
+	  if grep -E "$(LAYOUT_UNMATCHED_MESSAGES)" $(PLACE_DIR)/checks.$$mode.log; then \
+	    echo "$$mode: a constraint matches nothing"; status=1; fi; \
+	  grep "^Check" $(PLACE_DIR)/checks.$$mode.log; \
+	  [ $$status -eq 0 ] || { tail -20 $(PLACE_DIR)/checks.$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: place
+place: $(PLACED_DB) $(PLACE_DIR)/checks.pass
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+TARGETS_SCRIPT := scripts/flow_checks/floorplan_targets.tcl
+BAD_SETTINGS   := tests/cases/flow_settings_bad.mk
+
+.PHONY: check
+check: $(PLACE_DIR)/checks.pass
+	TARGET_DB=$(PLACED_DB) TARGET_SETTINGS=$(FLOW_CONFIG) \
+	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets.log 2>&1 || { cat $(PLACE_DIR)/targets.log; exit 1; }
+	grep -E "^(Target|Utilization|Chains)" $(PLACE_DIR)/targets.log
+
+# The check must reject settings that break the targets.
+.PHONY: check-bad
+check-bad: $(PLACED_DB)
+	if TARGET_DB=$(PLACED_DB) TARGET_SETTINGS=$(BAD_SETTINGS) \
+	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets_bad.log 2>&1; then \
+	  echo "bad settings passed the target check"; exit 1; fi
+	grep "FAIL" $(PLACE_DIR)/targets_bad.log
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the resolved folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_IGNORED := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
+
+# Repair in the layout may swap flops to other thresholds.
+EQUIV_LIBS := $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+.PHONY: equiv
+equiv: $(PLACED_DB) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(REF_EXE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	$(PYTHON) scripts/remove_ports.py $(PLACE_DIR)/$(DESIGN).v $(EQUIV_DIR)/in/netlist.v scan_out
+	sed -e "s|@TOP@|$(DESIGN)|g" \
+	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
+	    -e "s|@IGNORED@|$(subst $(eval) ,$(comma) ,$(EQUIV_IGNORED))|" \
+	    $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+
+comma := ,
+
+# ----------------------------------------------------------------------------
+# Early sign-off and CI
+# ----------------------------------------------------------------------------
+
+.PHONY: early
+early: $(PLACED_DB)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def
+
+.PHONY: ci
+ci: place check check-bad equiv early
+
+FORCE:
+
+.PHONY: all
+all: place check

@@ -1,0 +1,113 @@
+# ============================================================================
+# scan_stitch.tcl  Stitch the scan chains by placement
+# ============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Scan flops and ports
+# ----------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $flops] < $chains} {
+  utl::error FLW 20 "Only [llength $flops] scan flops for $chains chains."
+}
+
+# Chains are ranked by the x of their scan input on the north edge.
+set inputs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  lassign [$bterm getFirstPinLocation] placed x y
+  lappend inputs [list $chain $x]
+}
+set ranked [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# The die is cut into upright stripes of equal flop count. Each chain runs
+# down its stripe from the north scan input to the south scan output, in
+# rows of 5 um that alternate in direction.
+set row_height [expr {5 * $dbu}]
+set by_x [lsort -integer -index 1 $flops]
+set count [llength $by_x]
+set orders {}
+for {set stripe 0} {$stripe < $chains} {incr stripe} {
+  set first [expr {$stripe * $count / $chains}]
+  set last  [expr {($stripe + 1) * $count / $chains - 1}]
+  set members {}
+  foreach entry [lrange $by_x $first $last] {
+    lassign $entry inst x y
+    set row [expr {-($y / $row_height)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend members [list $inst $row $along]
+  }
+  lappend orders [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {lindex $entry 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc output_net {block inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_QN"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# The RTL ties every scan output low. The tie cell is removed before the
+# port takes the last flop of its chain.
+proc free_output {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  $bterm disconnect
+  if {$net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $bterm
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "# chain length first_flop last_flop"
+puts $report "# Every SDFH stage drives QN, so the shifted value inverts at each flop."
+
+foreach chain $ranked order $orders {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $source
+    set source [output_net $block $flop]
+  }
+  [free_output $block "scan_out\[$chain\]"] connect $source
+  puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+
+foreach chain $ranked order $orders {
+  puts $report "chain $chain"
+  foreach flop $order {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+
+puts "Scan stitch: [llength $flops] flops in $chains chains"
