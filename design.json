@@ -45,7 +45,8 @@
       "+test=sizes",
       "+test=edges",
       "+test=malformed",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=large"
     ]
   },
   "spec": "doc/specification.rst",

@@ -229,6 +229,14 @@ def case_extremes():
     return {'frames': frames}
 
 
+def case_large():
+    # Widest and tallest frames back to back: more than 720 blocks, so the
+    # vector ring wraps, and the width and height counters reach their top bits.
+    scene = Scene(91, pan=[(-5, 2), (6, -3), (2, 1)],
+                  objects=[MovingObject(570, 900, 10, 40, 14, (7, -2))])
+    return {'frames': sequence(scene, [(240, 2), (2, 135)])}
+
+
 CASES = {
     'workload': case_workload,
     'gaps': case_gaps,
@@ -239,6 +247,7 @@ CASES = {
     'edges': case_edges,
     'malformed': case_malformed,
     'extremes': case_extremes,
+    'large': case_large,
 }
 
 
