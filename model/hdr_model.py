@@ -229,12 +229,17 @@ def default_table():
 # =====================================================================
 
 class Tile:
-    """One tile as the source sends it, with a note of what it carries."""
+    """One tile as the source sends it, with a note of what it carries.
 
-    def __init__(self, dest, words, note):
+    `dests` gives a TDEST for every beat when the later beats carry other
+    values than the first. The block takes the first beat's TDEST.
+    """
+
+    def __init__(self, dest, words, note, dests=None):
         self.dest = dest
         self.words = words
         self.note = note
+        self.dests = dests
 
 
 class SourceFrame:
@@ -376,7 +381,8 @@ def flatten(tiles):
     for tile in tiles:
         starts.append(len(beats))
         for position, word in enumerate(tile.words):
-            beats.append((tile.dest, int(position == len(tile.words) - 1), word))
+            dest = tile.dests[position] if tile.dests else tile.dest
+            beats.append((dest, int(position == len(tile.words) - 1), word))
     return beats, starts
 
 

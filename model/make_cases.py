@@ -52,6 +52,34 @@ def single(scene, width, height, time, **fields):
 
 
 # =====================================================================
+# Exact translation
+# =====================================================================
+
+def texture_luma(seed, width, height, shift_x, shift_y):
+    """Luma of width x height blocks, 64 to 127 so that bit 6 is always set."""
+    return [[64 + model._hash(seed, x - shift_x, y - shift_y) % 64
+             for x in range(8 * width)] for y in range(8 * height)]
+
+
+def raw_of_luma(luma, seed):
+    # Quad offsets below 16 add at most 60 to a sum of 64 L, so the binned
+    # luma is exactly L.
+    return [[16 * luma[y // 2][x // 2] + model._hash(seed, x, y) % 16
+             for x in range(2 * len(luma[0]))] for y in range(2 * len(luma))]
+
+
+def translated_frame(seed, width, height, motion, **fields):
+    """N is P moved by `motion` in luma pixels, C is halfway, with no noise."""
+    motion_x, motion_y = motion
+    previous = texture_luma(seed, width, height, 0, 0)
+    current = texture_luma(seed, width, height, motion_x // 2, motion_y // 2)
+    next_ = texture_luma(seed, width, height, motion_x, motion_y)
+    header = Header(width, height, current_long=0, **fields)
+    return SourceFrame(header, raw_of_luma(previous, seed + 1),
+                       raw_of_luma(current, seed + 2), raw_of_luma(next_, seed + 3))
+
+
+# =====================================================================
 # Malformed stream
 # =====================================================================
 
@@ -120,6 +148,15 @@ def malformed_tiles(tiles):
         if note == ('current', 1, 2):
             result.append(Tile(5, tile.words + garbage(generator, 1), ('long',)))
             continue
+
+        # These tails are longer than a whole tile. A drop that ended early
+        # would take the rest for a complete tile of the TDEST its beats carry.
+        if note == ('current', 1, 4):
+            result.append(Tile(5, tile.words + garbage(generator, 40), ('long',)))
+            continue
+        if note == ('luma', 2, 1, 0, 3):
+            dests = [6, 6] + [1] * 13 + [5] * 34
+            result.append(Tile(6, garbage(generator, len(dests)), ('reserved',), dests))
         result.append(tile)
     return result
 
@@ -203,6 +240,13 @@ def case_edges():
         # runs at the search limits next to every edge.
         threshold = 127 if index % 2 == 0 else 12
         frames.append(single(scene, 4, 3, 1 + index, threshold=threshold, lambda_=1))
+
+    # Near ties at the left search limit. Each lambda puts the cost of the
+    # true vector within a few units of a short vector in some blocks, so
+    # one wrong luma pixel in a strip or a current block changes vf, and the
+    # low threshold turns that into a change of the occlusion flag.
+    for seed, lambda_ in ((1001, 62), (1002, 70), (1003, 64)):
+        frames.append(translated_frame(seed, 6, 3, (-15, -3), lambda_=lambda_, threshold=2))
     return {'frames': frames}
 
 
