@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          $(LAYOUT_TOOL_ARGS)
 
 FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES     := flow/scan_stitch.tcl
+PLACE_FILES     := flow/scan_stitch.tcl flow/scan_enable.tcl
 CHECK_FILES     := flow/place_checks.tcl flow/write_views.tcl
 
 # Every stage also writes a DEF and a netlist beside its database.
@@ -91,26 +91,28 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.stamp $(SYNTH_NETLIST
 .PHONY: floorplan
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
-# Global placement, with the scan chains stitched after it
+# Global placement with the scan chains stitched after it, then repair and
+# legalization
 PLACE_DIR := $(BUILD)/place
-PLACED_DB := $(ORFS_RESULTS)/3_3_place_gp.odb
+GLOBAL_DB := $(ORFS_RESULTS)/3_3_place_gp.odb
+PLACED_DB := $(ORFS_RESULTS)/3_5_place_dp.odb
 
 $(PLACE_DIR)/inputs.stamp: $(ORFS_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_FILES) $(FLOORPLAN_FILES) tools/tools.mk
 
 $(PLACED_DB): $(PLACE_DIR)/inputs.stamp $(ORFS_RESULTS)/2_floorplan.odb
 	rm -f $(ORFS_RESULTS)/3_*
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	mkdir -p $(PLACE_DIR)
 	VIEW_DB=$@ VIEW_DEF=$(PLACE_DIR)/$(DESIGN).def VIEW_NETLIST=$(PLACE_DIR)/$(DESIGN).v \
 	  $(VIEWS) > $(PLACE_DIR)/views.log 2>&1
 
-# The placed design must be fully constrained in both modes, with legal
-# macros and a connected grid, or the stage fails.
+# The globally placed design must be fully constrained in both modes, with
+# legal macros and a connected grid, or the stage fails.
 $(PLACE_DIR)/checks.pass: $(PLACED_DB) $(CHECK_FILES) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@
 	for mode in func shift; do \
-	  CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$(DESIGN).$$mode.sdc CHECK_MODE=$$mode \
+	  CHECK_DB=$(GLOBAL_DB) CHECK_SDC=constraints/$(DESIGN).$$mode.sdc CHECK_MODE=$$mode \
 	  CHECK_REPORT=$(PLACE_DIR)/setup.$$mode.txt \
 	  CHECK_LIBS="$(SLOW_LIBS)" \
 	    $(LAYOUT_SCRIPT) flow/place_checks.tcl > $(PLACE_DIR)/checks.$$mode.log 2>&1; \
@@ -122,8 +124,16 @@ $(PLACE_DIR)/checks.pass: $(PLACED_DB) $(CHECK_FILES) $(FUNC_SDC) $(SHIFT_SDC)
 	done
 	touch $@
 
+# Slow corner timing, area and the scan enable tree after legalization
+$(PLACE_DIR)/summary.txt: $(PLACED_DB) flow/place_summary.tcl $(FUNC_SDC)
+	SUMMARY_DB=$(PLACED_DB) SUMMARY_LIBS="$(SLOW_LIBS)" SUMMARY_OUT=$@.partial \
+	FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/place_summary.tcl > $(PLACE_DIR)/summary.log 2>&1 || { tail -20 $(PLACE_DIR)/summary.log; exit 1; }
+	mv $@.partial $@
+	cat $@
+
 .PHONY: place
-place: $(PLACED_DB) $(PLACE_DIR)/checks.pass
+place: $(PLACED_DB) $(PLACE_DIR)/checks.pass $(PLACE_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -164,11 +174,12 @@ equiv: $(PLACED_DB) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(REF_EXE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 	$(PYTHON) scripts/remove_ports.py $(PLACE_DIR)/$(DESIGN).v $(EQUIV_DIR)/in/netlist.v scan_out
 	sed -e "s|@TOP@|$(DESIGN)|g" \
 	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
 	    -e "s|@IGNORED@|$(subst $(eval) ,$(comma) ,$(EQUIV_IGNORED))|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
 	    $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
@@ -183,8 +194,15 @@ comma := ,
 early: $(PLACED_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def
 
+# Sources and bench first, then the flow through placement and its checks
 .PHONY: ci
-ci: place check check-bad equiv early
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory check-bad
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
 
 FORCE:
 

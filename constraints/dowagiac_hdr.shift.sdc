@@ -46,8 +46,28 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port, all edges alike
-set_input_delay  {*}$outside -max 3000 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0    [all_outputs]
+# Every interface has the same budget here, but each gets its own lines as in
+# functional mode. Sign-off traces the ports of one command together and then
+# splits them port by port, which made the early check four times slower.
+
+# North edge, input stream, reset and scan
+set_input_delay  {*}$outside -max 3000 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay  {*}$outside -min 0    [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay {*}$outside -max 3000 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0    [get_ports s_axis_tready]
+set_input_delay  {*}$outside -max 3000 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {rst_n scan_en scan_in[*]}]
+
+# South edge, output stream and scan
+set_input_delay  {*}$outside -max 3000 [get_ports m_axis_tready]
+set_input_delay  {*}$outside -min 0    [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 3000 [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
+set_output_delay {*}$outside -min 0    [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
+
+# West and east edges, frame sync chain
+set_input_delay  {*}$outside -max 3000 [get_ports {sync_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {sync_in[*]}]
+set_output_delay {*}$outside -max 3000 [get_ports {sync_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {sync_out[*]}]

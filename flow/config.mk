@@ -74,6 +74,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export SCAN_CHAINS           = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

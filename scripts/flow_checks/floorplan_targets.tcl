@@ -167,21 +167,45 @@ set flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
 }
+# Repair may put buffers or inverters between a flop and the next scan input
+# or the scan output, so the chain is followed through them.
+proc chain_loads {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  list $flops $ports
+}
+
 set seen 0
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   while {1} {
-    set next {}
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SI"} { lappend next [$pin getInst] }
-    }
+    lassign [chain_loads $net] next ends
     if {[llength $next] != 1} break
     incr length
     set net [[[lindex $next 0] findITerm QN] getNet]
   }
-  set ends [lmap bterm [$net getBTerms] {$bterm getName}]
   if {"scan_out\[$chain\]" ni $ends} {
     lappend problems "chain $chain ends after $length flops away from scan_out\[$chain\]"
   }
