@@ -408,5 +408,50 @@ room for hold buffers beside the macro.
 8 Floorplan
 ===========
 
-The floorplan is given in section 8 of the integration notes once the first
-placement is in (Dowagiac-HDR Integration Notes).
+8.1 Outline
+-----------
+
+The outline is a 4:3 rectangle sized from the scan netlist at 56% starting
+utilization (standard cells and macros over the core), with a core margin of
+2.16 um. The netlist at ``SAD_ENGINES`` = 2 holds 8,837 um2 of cells and the
+eight macros 7,022 um2, so the core needs 28,320 um2 at 56%. The die is
+197.64 x 148.23 um (29,296 um2) and the core 193.32 x 143.91 um. After detailed
+placement the utilization is 57.0%. The outline is provisional until RTL
+freeze, when it is fixed from the frozen netlist.
+
+8.2 Macros
+----------
+
+A fakeram_256x64 is 16.72 x 42 um and a fakeram_256x128 16.72 x 84 um. Each has
+its pins on one 42 or 84 um edge on M4 and blocks M1 to M4, and each is placed
+with its pin edge toward the logic in the middle of the block. The placement is
+given in the following table (lower-left corners in um, die origin).
+
+=========================  =======  ==========  ===========================================
+Instance                   x        y           Position
+=========================  =======  ==========  ===========================================
+``u_luma_prev_bank0``      2.16     103.97      north-west corner, pins east
+``u_luma_prev_bank1``      28.84    103.97      beside bank 0, pins east
+``u_luma_next_bank1``      152.01   103.97      north-east, mirrored, pins west
+``u_luma_next_bank0``      178.74   103.97      north-east corner, pins west
+``u_vector_forward``       2.16     2.16        south-west corner, pins east
+``u_vector_backward``      178.74   2.16        south-east corner, pins west
+``u_raw_prev``             55.51    2.16        on the south edge, pins east
+``u_raw_next``             125.28   2.16        on the south edge, pins west
+=========================  =======  ==========  ===========================================
+
+A 256x128 macro takes 84 of the 143.9 um of core height, so no column holds it
+together with another macro. The raw SRAMs stand on the south edge clear of the
+luma columns and face each other across the interpolator and merge. Each
+window bank pair leaves a 10 um channel for the pins of the inner bank, covered
+by a soft placement blockage. Every macro has a 2 um halo in which no cell is
+placed.
+
+8.3 Pins
+--------
+
+The input stream, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the
+north edge, between the window banks. The output stream and ``scan_out`` are on
+the south edge between the raw SRAMs. ``sync_in`` is on the west edge and
+``sync_out`` on the east edge, at mid height between the macros, each bit at
+the same offset from the bottom edge on both sides.
