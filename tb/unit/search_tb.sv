@@ -15,6 +15,7 @@ module search_tb #(
   localparam int MAX_HEIGHT = 3;
   localparam int MAX_BLOCKS = MAX_WIDTH * MAX_HEIGHT;
   localparam int TIMEOUT = 200000;
+  localparam int BLOCK_LIMIT = (SAD_ENGINES == 2) ? 444 : 327;
 
   // Pattern 0 uniform, 1 values 0 to 3, 2 moving texture, 3 flat
   int frame_width   [FRAMES] = '{3, 3, 4, 4, 3, 3};
@@ -69,7 +70,7 @@ module search_tb #(
 
   initial begin
     clk = 1'b0;
-    forever #1 clk = ~clk;
+    forever #5 clk = ~clk;
   end
 
   int cycle;
@@ -185,6 +186,8 @@ module search_tb #(
 
   int frames_sent;
   int frames_done;
+  int gap_percent;
+  int ready_permille;
   int short_tiles;
 
   function automatic logic [127:0] strip_beat(input int frame, input int neighbour, input int row, input int strip, input int beat);
@@ -201,19 +204,27 @@ module search_tb #(
     return data;
   endfunction
 
+  // Inputs change on the falling edge, and the accept flag holds the
+  // handshake as sampled at the rising edge.
+  logic luma_accept;
+
+  always @(posedge clk) begin
+    luma_accept <= luma_valid && luma_ready;
+  end
+
   task automatic send_beat(input int neighbour, input int beat, input logic [127:0] data);
-    while ($urandom_range(0, 99) < 15) begin
-      @(posedge clk);
+    while ($urandom_range(0, 99) < gap_percent) begin
+      @(negedge clk);
     end
-    luma_valid <= 1'b1;
-    luma_next <= 1'(neighbour);
-    luma_beat <= 4'(beat);
-    luma_data <= data;
-    @(posedge clk);
-    while (!luma_ready) begin
-      @(posedge clk);
+    luma_valid = 1'b1;
+    luma_next = 1'(neighbour);
+    luma_beat = 4'(beat);
+    luma_data = data;
+    @(negedge clk);
+    while (!luma_accept) begin
+      @(negedge clk);
     end
-    luma_valid <= 1'b0;
+    luma_valid = 1'b0;
   endtask
 
   task automatic send_strip(input int frame, input int neighbour, input int row, input int strip);
@@ -235,12 +246,13 @@ module search_tb #(
     while (frames_sent - frames_done >= 3) begin
       @(posedge clk);
     end
-    header_valid <= 1'b1;
-    header_width <= 8'(frame_width[frame]);
-    header_height <= 8'(frame_height[frame]);
-    header_lambda <= 8'(frame_lambda[frame]);
-    @(posedge clk);
-    header_valid <= 1'b0;
+    @(negedge clk);
+    header_valid = 1'b1;
+    header_width = 8'(frame_width[frame]);
+    header_height = 8'(frame_height[frame]);
+    header_lambda = 8'(frame_lambda[frame]);
+    @(negedge clk);
+    header_valid = 1'b0;
     frames_sent++;
     for (int row = 0; row < frame_height[frame]; row++) begin
       for (int column = 0; column < frame_width[frame]; column++) begin
@@ -272,7 +284,7 @@ module search_tb #(
 
   always @(posedge clk) begin
     if (!reset) begin
-      vector_ready <= ($urandom_range(0, 99) < 90);
+      vector_ready <= ($urandom_range(0, 999) < ready_permille);
     end
   end
 
@@ -323,6 +335,12 @@ module search_tb #(
       seed = 1;
     end
     void'($urandom(seed));
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 15;
+    end
+    if (!$value$plusargs("ready=%d", ready_permille)) begin
+      ready_permille = 900;
+    end
     reset = 1'b1;
     luma_valid = 1'b0;
     luma_next = 1'b0;
@@ -351,8 +369,8 @@ module search_tb #(
     end
     make_frames();
     repeat (6) @(posedge clk);
-    reset <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
+    reset = 1'b0;
     for (int frame = 0; frame < FRAMES; frame++) begin
       send_frame(frame);
     end
@@ -361,8 +379,13 @@ module search_tb #(
   initial begin
     wait (vectors == total_blocks);
     repeat (20) @(posedge clk);
-    $display("engines %0d seed-run: %0d vectors, %0d short tiles, %0d errors", SAD_ENGINES, vectors, short_tiles, errors);
+    $display("engines %0d, gap %0d%%, ready %0d per mille: %0d vectors, %0d short tiles, %0d errors", SAD_ENGINES, gap_percent, ready_permille, vectors, short_tiles, errors);
     $display("cycles per block: max %0d mean %0d.%0d over %0d intervals", interval_max, interval_sum / interval_count, (10 * interval_sum / interval_count) % 10, interval_count);
+    // The period is checked only while the source keeps ahead of the search
+    if (gap_percent <= 15 && ready_permille >= 500 && interval_max > BLOCK_LIMIT) begin
+      errors++;
+      $display("ERROR block period %0d above %0d", interval_max, BLOCK_LIMIT);
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
@@ -372,7 +395,7 @@ module search_tb #(
   end
 
   initial begin
-    #(2 * TIMEOUT);
+    #(10 * TIMEOUT);
     $display("FAIL timeout with %0d of %0d vectors", vectors, total_blocks);
     $finish;
   end
