@@ -28,7 +28,7 @@ The targets against measured results are given in the following table.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles per block | at most 448 | 439 | bench `workload`, 6c5bbd6 | met |
+| Throughput, cycles per block | at most 448 | 439 | bench `workload` in run 004, cbc9d9c | met |
 | Setup at SS, func, 1.0 GHz | slack at least 0 | +19.4 ps (placed, ideal clocks) | run 003, 6c5bbd6 | open until routed sign-off |
 | Hold at FF, both modes | slack at least 0 | not run | | open |
 | Clock insertion delay at SS | at most 350 ps | no tree yet | | open |
@@ -38,8 +38,8 @@ The targets against measured results are given in the following table.
 | Placed cells | about 50,000 | 54,514 at `SAD_ENGINES` = 2 | run 003, 6c5bbd6 | met |
 | Static IR drop per rail | at most 3% | not run | | open |
 | Liberty models against flat timing | within 10 ps | not built | | open |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants`, 95f119f | met |
-| Coverage, lines and branches | 90% | 98.2%, 96.6% | sign-off `coverage`, c531f03 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | run 004, cbc9d9c | met |
+| Coverage, lines and branches | 90% | 98.6%, 97.2% | run 004, cbc9d9c | met |
 | Equivalence of the placed netlist | proved | proved | `make equiv`, 6c5bbd6 | met |
 
 ## Use
