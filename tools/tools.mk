@@ -22,9 +22,14 @@ SYNTH_TOOL_FILES := $(SYNTH_SCRIPT) tools/tools.mk
 
 PNR_EXE := /usr/local/bin/laypnr
 
+# The tree builder spends skew on timing unless a bound is given (ps). The
+# bound includes its own reserve for routing.
+CTS_TOOL_OPTIONS := -max_skew 40
+
 # The flow's stages run in the layout tool. Its own Tcl shell runs the
 # project's check and export scripts.
-LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+                   CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)"
 LAYOUT_SCRIPT    = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 
 # Messages of the timer for a query or exception that matches nothing
@@ -39,3 +44,12 @@ REF_EXE   := gatesyn ref
 
 EQUIV_JOB_TEMPLATE := tools/equivalence.yaml.in
 EQUIV_TOOL_FILES   := $(EQUIV_JOB_TEMPLATE) tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_EXE := poppy
+
+# Compiles and runs a bench in four states; callers add -f LIST --top TOP.
+SIM_RUN = $(SIM_EXE) sim --threads $(TOOL_THREADS)
