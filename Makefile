@@ -136,6 +136,113 @@ $(PLACE_DIR)/summary.txt: $(PLACED_DB) flow/place_summary.tcl $(FUNC_SDC)
 place: $(PLACED_DB) $(PLACE_DIR)/checks.pass $(PLACE_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+LAYOUT_SDC := constraints/$(DESIGN).layout.sdc
+CTS_DIR    := $(BUILD)/cts
+CTS_DB     := $(ORFS_RESULTS)/4_cts.odb
+CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl $(LAYOUT_SDC) $(FUNC_SDC)
+
+$(CTS_DIR)/inputs.stamp: $(PLACED_DB) FORCE
+	@$(STAMP) $@ $(PLACED_DB) $(CTS_FILES) $(FLOW_CONFIG) tools/tools.mk
+
+$(CTS_DB): $(CTS_DIR)/inputs.stamp $(PLACED_DB)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-3_place do-3_place.sdc do-cts
+	mkdir -p $(CTS_DIR)
+	VIEW_DB=$@ VIEW_DEF=$(CTS_DIR)/$(DESIGN).def VIEW_NETLIST=$(CTS_DIR)/$(DESIGN).v \
+	  $(VIEWS) > $(CTS_DIR)/views.log 2>&1
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing is a target of its own, so that a change is judged there
+# before detailed routing starts.
+ROUTE_DIR := $(BUILD)/route
+GRT_DB    := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
+
+$(ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(FLOW_CONFIG) tools/tools.mk
+
+$(GRT_DB): $(ROUTE_DIR)/inputs.stamp $(CTS_DB)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+
+.PHONY: grt
+grt: $(GRT_DB)
+
+$(ROUTED_DB): $(GRT_DB)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(ROUTE_DIR)
+	VIEW_DB=$@ VIEW_DEF=$(ROUTE_DIR)/$(DESIGN).def VIEW_NETLIST=$(ROUTE_DIR)/$(DESIGN).v \
+	  $(VIEWS) > $(ROUTE_DIR)/views.log 2>&1
+
+.PHONY: route
+route: $(ROUTED_DB)
+
+# ----------------------------------------------------------------------------
+# Final report, GDS and sign-off views
+# ----------------------------------------------------------------------------
+
+FINAL_DIR   := $(BUILD)/final
+FINAL_FILES := flow/final_setup.tcl
+
+$(FINAL_DIR)/inputs.stamp: $(ROUTED_DB) FORCE
+	@$(STAMP) $@ $(ROUTED_DB) $(FINAL_FILES) $(FLOW_CONFIG) tools/tools.mk
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/inputs.stamp $(ROUTED_DB)
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+.PHONY: final
+final: $(FINAL_DIR)/$(DESIGN).gds
+
+# Extracted timing of each mode at the slow and fast corners, one session
+# each, as sign-off reads them
+summary_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
+$(FINAL_DIR)/timing.txt: $(FINAL_DIR)/$(DESIGN).gds flow/timing_summary.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -f $@ $@.partial
+	for mode in func shift; do for corner in SS FF; do \
+	  SUMMARY_DB=$(ORFS_RESULTS)/6_final.odb SUMMARY_SDC=constraints/$(DESIGN).$$mode.sdc \
+	  SUMMARY_MODE=$$mode SUMMARY_CORNER=$$corner SUMMARY_OUT=$(FINAL_DIR)/timing.$$mode.$$corner.txt \
+	  SUMMARY_LIBS="$$(if [ $$corner = SS ]; then echo '$(call summary_libs,SS)'; else echo '$(call summary_libs,FF)'; fi)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_SCRIPT) flow/timing_summary.tcl > $(FINAL_DIR)/timing.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/timing.$$mode.$$corner.log; exit 1; }; \
+	  cat $(FINAL_DIR)/timing.$$mode.$$corner.txt >> $@.partial; echo >> $@.partial; \
+	done; done
+	mv $@.partial $@
+	grep -E "^Mode|slack|Insertion|Skew|slew|SLVT" $@
+
+.PHONY: timing
+timing: $(FINAL_DIR)/timing.txt
+
+# Only one whole sign-off runs at a time on this machine. SIGNOFF_ARGS takes
+# further options, such as --record after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: final
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS)
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 
@@ -208,3 +315,6 @@ FORCE:
 
 .PHONY: all
 all: place check
+
+# Own sign-off scripts
+include scripts/signoff_checks/checks.mk

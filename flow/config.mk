@@ -77,11 +77,39 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One tree of BUFx12 from clk to every flop, clock gate and SRAM. The layout
+# tool's own tree options (CTS_TOOL_OPTIONS) come from the tool layer.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                      $(CTS_TOOL_OPTIONS)
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Port budgets follow the built tree, so the constraints are read again and
+# timing is repaired in the hook rather than in the stage itself.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(ROOT_DIR)/constraints/dowagiac_hdr.layout.sdc
+
+# Margins in ps. The SRAM inputs carry their own 50 ps hold in Liberty.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 
 # ----------------------------------------------------------------------------
 # Run

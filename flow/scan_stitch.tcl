@@ -88,6 +88,27 @@ proc free_output {block port} {
   return $bterm
 }
 
+# Each chain ends in a buffer at its scan output, as every other port has one
+# from port buffering. The buffer is placed at the port and kept through the
+# later repairs.
+proc buffer_output {block bterm net} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set name   "[regsub -all {[][]} [$bterm getName] _]buffer"
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] placed x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain length first_flop last_flop"
 puts $report "# Every SDFH stage drives QN, so the shifted value inverts at each flop."
@@ -98,7 +119,7 @@ foreach chain $ranked order $orders {
     [$flop findITerm SI] connect $source
     set source [output_net $block $flop]
   }
-  [free_output $block "scan_out\[$chain\]"] connect $source
+  buffer_output $block [free_output $block "scan_out\[$chain\]"] $source
   puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 
