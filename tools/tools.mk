@@ -53,3 +53,16 @@ SIM_EXE := poppy
 
 # Compiles and runs a bench in four states; callers add -f LIST --top TOP.
 SIM_RUN = $(SIM_EXE) sim --threads $(TOOL_THREADS)
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+# These come with the machine image and no package provides them.
+TOOL_COMMANDS := $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "not installed: $$tool" >&2; exit 1; }; \
+	done
