@@ -240,7 +240,10 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -304,7 +307,7 @@ early: $(PLACED_DB)
 # Sources and bench first, then the flow through placement and its checks
 .PHONY: ci
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad

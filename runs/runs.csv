@@ -3,6 +3,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 002,2026-12-23,6c5bbd6,synthesis,1,0,,,,,65698,trial synthesis at SAD_ENGINES 3 (synthesis estimate)
 003,2026-12-23,6c5bbd6,detailed placement,19.4,0,,,,8836.5,54514,CI flow: SS func with placement parasitics and ideal clocks
 004,2026-12-23,cbc9d9c,bench,,,,,,,,sign-off lock design bench coverage mutants: 26 of 30 and 18 of 20 mutants; lines 98.6% branches 97.2%; block_cycles 439
-005,2026-12-23,aa9767d,clock tree,29.9,0,14.8,,,9057.6,,flow estimate after repair with scan_en released under a multicycle of 10 (at 1 ns: -631 ps before repair and 6894 Vt swaps)
-006,2026-12-23,aa9767d,sign-off,36.8,0,10.3,0,0,9510.1,61691,first route; fails port_buffers (6 scan_out) and clock slew 76.4 ps at TT and VSS drop 5.85%; no record row
+005,2026-12-23,before aa9767d (uncommitted flow),clock tree,29.9,0,14.8,,,9057.6,,flow estimate after repair with scan_en released under a multicycle of 10 (at 1 ns: -631 ps before repair and 6894 Vt swaps)
+006,2026-12-23,before aa9767d (uncommitted flow),sign-off,36.8,0,10.3,0,0,9510.1,61691,first route; fails port_buffers (6 scan_out) and clock slew 76.4 ps at TT and VSS drop 5.85%; no record row
 007,2026-12-23,aa9767d,sign-off,36.1,0,7.7,0,0,9435.2,61031,SIGNOFF PASS; denser SRAM and M7/M8 grid and four bump rows (drop 1.17% VDD 1.34% VSS); SRAM clock buffers; scan_out port buffers; recorded

@@ -37,8 +37,8 @@ if {$spef ne ""} {
   if {![file readable $spef]} {
     finish $verdict FAIL "missing parasitics $spef"
   }
-  if {[file mtime $spef] < [file mtime $::env(CLOCK_LAYOUT)]} {
-    finish $verdict FAIL "parasitics [file tail $spef] are older than the layout"
+  if {$::env(CLOCK_SPEF_LAYOUT) ne "same"} {
+    finish $verdict FAIL "parasitics [file tail $spef] are not from this layout ($::env(CLOCK_SPEF_LAYOUT))"
   }
   read_spef $spef
   report_parasitic_annotation
