@@ -321,3 +321,16 @@ all: place check
 
 # Own sign-off scripts
 include scripts/signoff_checks/checks.mk
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the documents
+# ----------------------------------------------------------------------------
+
+# The layout tool draws no picture, so OpenROAD renders the DEF offscreen.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_RESOLUTION=0.3 \
+              openroad -no_init -exit flow/picture.tcl
+
+.PHONY: pictures
+pictures:
+	PICTURE_DEF=$(PLACE_DIR)/$(DESIGN).def PICTURE_FILE=doc/images/placed.png $(PICTURE_RUN) > $(BUILD)/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_FILE=doc/images/routed.png $(PICTURE_RUN) >> $(BUILD)/picture.log 2>&1

@@ -49,6 +49,10 @@ export FLOORPLAN_UTILIZATION  = 0.56
 export FLOORPLAN_ASPECT       = 0.75
 export FLOORPLAN_CORE_MARGIN  = 2.16
 
+# Outline fixed at RTL freeze: 183 steps of 1.08 x 0.81 um give the die of
+# 197.64 x 148.23 um that the frozen netlist derived at 56%.
+export FLOORPLAN_FROZEN_STEP  = 183
+
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

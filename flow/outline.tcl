@@ -41,9 +41,15 @@ set utilization $::env(FLOORPLAN_UTILIZATION)
 set margin      $::env(FLOORPLAN_CORE_MARGIN)
 set needed      [expr {($cell_area + $macro_area) / $utilization}]
 
+# From RTL freeze on the outline is fixed, and the derived size is only
+# reported beside it.
 set step 1
 while {([expr {1.08 * $step - 2 * $margin}] * [expr {0.81 * $step - 2 * $margin}]) < $needed} {
   incr step
+}
+puts "Outline: derived step $step"
+if {[info exists ::env(FLOORPLAN_FROZEN_STEP)] && $::env(FLOORPLAN_FROZEN_STEP) ne ""} {
+  set step $::env(FLOORPLAN_FROZEN_STEP)
 }
 set die_width  [format %.3f [expr {1.08 * $step}]]
 set die_height [format %.3f [expr {0.81 * $step}]]

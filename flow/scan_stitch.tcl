@@ -131,4 +131,7 @@ foreach chain $ranked order $orders {
 }
 close $report
 
+# The port buffers are new cells, so their supply pins join the grid here.
+global_connect
+
 puts "Scan stitch: [llength $flops] flops in $chains chains"
