@@ -39,8 +39,9 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - high
      - Every gate is enabled while ``reset`` is high, and the minimum reset
        length of four cycles covers the gate latch (specification 6.1, 6.2).
-     - ``reset_header``, ``reset_frame``, ``reset_traffic``; gate-level runs
-       from random start states in sign-off
+     - ``reset_header``, ``reset_frame``, ``reset_traffic``; sign-off's
+       gate-level runs of every bench run from three random starts and all
+       ones (run 007)
    * - R3
      - The raw window is reloaded at every block row start, and the first
        block of a row ends 450 to 568 cycles after the one before.
@@ -79,7 +80,7 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - The first outline leaves 0.076 um2 for each non-scan cell.
      - medium
      - The outline is derived from the placed cell area at 56% utilization.
-     - floorplan run of the first synthesis (runs/)
+     - run 003: 57.0% after detailed placement in a 197.64 x 148.23 um die
    * - R9
      - With three engines the refill takes 26 cycles, not 13.
      - medium
@@ -93,7 +94,8 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - medium
      - Logic is budgeted at 700 ps and SRAM output paths at 570 ps
        (specification 7).
-     - placed timing at SS (runs/)
+     - run 003 (placed, +19.4 ps at SS) and run 007 (sign-off, setup
+       +36.1 ps at SS, hold +7.7 ps at FF)
    * - S1
      - After a reset in mid-frame, the old frame's raw tiles that follow the
        next header are stored as the new frame's and fill the raw ring, and

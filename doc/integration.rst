@@ -12,7 +12,7 @@ Dowagiac-HDR Integration Notes
 
 Dowagiac-HDR is delivered as a hard macro for a row of four abutted
 instances, one per sensor. The instance has one clock pin (``clk``) and one
-ground and one supply net on M9. Signals use M1 to M7. The block needs no
+ground and one supply net on M9. The die is 197.64 x 148.23 um. Signals use M1 to M7. The block needs no
 configuration other than the in-band frame header (Dowagiac-HDR Interface,
 section 4.1).
 
@@ -30,9 +30,10 @@ period for the abutment wiring and the neighbours' clock skew.
 =======
 
 ``clk`` is the only clock. The macro's clock tree reaches every register,
-clock gate and SRAM clock pin. The top must balance its own registers on port
-paths against the macro's insertion delay, which is given in the Liberty
-models of the macro.
+clock gate and SRAM clock pin. The insertion delay at SS is 241 ps at most,
+with 23 ps of skew over the registers and SRAM clock pins (runs/, run 007,
+own clock check). The top must balance its own registers on port paths
+against this insertion delay.
 
 4 Reset
 =======
@@ -46,12 +47,25 @@ section 7).
 ======
 
 ``scan_en`` selects scan shift at 100 MHz. The sixteen chains run from
-``scan_in[i]`` to ``scan_out[i]``. In functional mode ``scan_en`` must be held
-low.
+``scan_in[i]`` to ``scan_out[i]``, each of 774 or 775 scan flops, and every
+stage inverts (the scan flop drives its inverted output into the next stage).
+In functional mode ``scan_en`` must be held low. It must change at least 10 ns
+before the next rising edge of ``clk``, because neither timing mode times its
+change.
 
-6 Views
+6 Power
 =======
 
-The hand-off views are built by ``make views`` into build/views: the GDS, the
-LEF abstract, Liberty models at SS, TT and FF, the routed netlist, SPEF for
-each corner, the SDC of each mode and the pin-order file.
+The supply pins are the M9 straps, every 21.6 um. The block's IR drop of
+1.34% was judged with bumps in four rows over the straps, each rail fed every
+43.2 um (Dowagiac-HDR Specification, section 9). The chip must feed the
+straps at least as densely, and the chip's own drop adds to the block's. The
+block draws 78.8 mW at TT in the workload run, 50.7 mW of it in the SRAMs.
+
+7 Views
+========
+
+The GDS, the routed netlist and the DEF are built by ``make final`` into
+build/flow/final, and the SPEF of each corner by the sign-off run into
+build/signoff/full/parasitics. The LEF abstract, the Liberty models at SS, TT
+and FF and the pin-order file are not built yet.

@@ -455,3 +455,53 @@ north edge, between the window banks. The output stream and ``scan_out`` are on
 the south edge between the raw SRAMs. ``sync_in`` is on the west edge and
 ``sync_out`` on the east edge, at mid height between the macros, each bit at
 the same offset from the bottom edge on both sides.
+
+9 Power grid
+============
+
+The block has one supply (VDD) and one ground (VSS), with its pins on the M9
+straps. The grid is given in the following table.
+
+=========  ===========  ==========  =========  ===========================================
+Layer      Width, um    Pitch, um   Direction  Use
+=========  ===========  ==========  =========  ===========================================
+M1, M2     0.018        0.54        rows       cell rails
+M5         0.120        2.16        vertical   core straps, ring
+M6         0.288        4.32        horizontal core straps, ring
+M7         0.544        5.40        vertical   core straps
+M8         1.600        10.80       horizontal core straps
+M9         1.600        21.60       vertical   straps and block supply pins
+M5 (SRAM)  0.120        1.08        vertical   over each macro, joined to its M4 bars
+M6 (SRAM)  0.288        2.16        horizontal over each macro
+=========  ===========  ==========  =========  ===========================================
+
+Each SRAM draws about 6 mW at the workload's activity, 50.7 mW in all against
+28.2 mW for the rest of the block, and its current enters the grid through
+the M4 bars in the middle of the macro. The dense M5 and M6 straps over each
+macro keep the drop inside the macro grid under 1%. The M6 to M7 vias are cut
+at a pitch of 0.34 x 0.08 um and the M8 to M9 vias at 0.114 um to meet the
+via spacing rules above M6.
+
+Static IR drop is judged with the rails fed from bumps on the M9 straps: four
+rows, 34 um apart with the outer rows over the SRAM rows, each bump 16 um
+wide, VDD and VSS alternating along a row and every rail fed every 43.2 um.
+The bump plan is an assumption of the block and must be matched by the chip.
+With it the drop is 1.17% on VDD and 1.34% on VSS against the limit of 3%
+(runs/, run 007). The chip's own drop adds to the block's.
+
+10 Layout constraints
+=====================
+
+Sign-off times each mode with its own constraints, ``func`` with ``scan_en``
+held at 0 and ``shift`` with it held at 1. The layout flow repairs both modes
+at once with constraints that read the ``func`` file and release ``scan_en``,
+so that hold repair also sees the shift paths into the scan inputs and the
+clock gates' test enables. The enable itself switches only between shift and
+capture, under the 10 ns shift clock, so its paths carry a multicycle of 10
+for setup and 9 for hold in the layout constraints alone. Without it, repair
+at the 1 ns period resized 10,744 cells for paths that are never timed at that
+period (runs/, run 005). The multicycle is not part of any sign-off mode.
+Note that both sign-off modes hold ``scan_en`` constant, so no mode times the
+enable's own change. The tester must therefore change ``scan_en`` at least
+10 ns before the next rising edge of ``clk``, which the integration notes
+state as a rule of use.

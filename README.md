@@ -10,37 +10,50 @@ frame into 20-bit linear pixels. One instance serves one 8 MP sensor at 60 fps,
 and four abut in a row. The block has one clock, eight SRAM macros, a 128-bit
 AXI4-Stream input and a 64-bit AXI4-Stream output.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the detailed placement of run 003 (commit 6c5bbd6): window
-banks in the north corners, raw SRAMs facing each other across the pixel path
-in the south, vector SRAMs in the south corners, sync pins at mid height on the
-west and east edges. It is drawn by flow/picture.tcl.
+The picture shows the routed layout of run 007 without its supply grid:
+window banks in the north corners, raw SRAMs facing each other across the
+pixel path in the south, vector SRAMs in the south corners, sync pins at mid
+height on the west and east edges (doc/images/placed.png shows the placement).
+`make pictures` draws both with flow/picture.tcl.
 
 ## Status
 
-The block is **not signed off**. The RTL, the model, the testbench, the
-constraints and the flow through detailed placement are in place, and
-placement meets timing with ideal clocks. The clock tree, routing, GDS and the
-full sign-off run are the open work.
+The block is **signed off** at commit aa9767d: the full run of the sign-off
+command (`make signoff`) ended in `SIGNOFF PASS dowagiac_hdr: 28 passed`
+(run 007), and the own scripts pass on the same layout. The RTL is frozen at
+commit 6c5bbd6 (the rtl/ folder has not changed since), and the outline is
+fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message. The Liberty models, the LEF abstract and the pin-order file
+are not built yet.
 
-The targets against measured results are given in the following table.
+The targets against measured results are given in the following table. Each
+figure names the run in runs/ and its commit.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles per block | at most 448 | 439 | bench `workload` in run 004, cbc9d9c | met |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | +19.4 ps (placed, ideal clocks) | run 003, 6c5bbd6 | open until routed sign-off |
-| Hold at FF, both modes | slack at least 0 | not run | | open |
-| Clock insertion delay at SS | at most 350 ps | no tree yet | | open |
-| Clock skew at SS, SRAM pins included | at most 80 ps | no tree yet | | open |
-| SLVT share of cells | at most 32% | 3.3% (placed) | run 003, 6c5bbd6 | open until routed |
-| Starting utilization | 56% | 57.0% after detailed placement | run 003, 6c5bbd6 | met |
-| Placed cells | about 50,000 | 54,514 at `SAD_ENGINES` = 2 | run 003, 6c5bbd6 | met |
-| Static IR drop per rail | at most 3% | not run | | open |
+| Throughput, cycles per block | at most 448 | 439 | 004, cbc9d9c; 007, aa9767d | met |
+| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +36.1 ps | 007, aa9767d | met |
+| Setup at SS, shift, 100 MHz | slack at least 0 | +6,510 ps | 007, aa9767d | met |
+| Hold at SS, TT, FF (func) | slack at least 0 | +29.6, +16.9, +7.7 ps | 007, aa9767d | met |
+| Hold at SS, FF (shift) | slack at least 0 | +29.6, +7.7 ps | 007, aa9767d | met |
+| Clock insertion delay at SS | at most 350 ps | 240.9 ps | own clock check on 007, aa9767d | met |
+| Clock skew at SS, SRAM pins included | at most 80 ps | 23.0 ps | own clock check on 007, aa9767d | met |
+| SLVT share of cells | at most 32% | 1.7% | own Vt check on 007, aa9767d | met |
+| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 007, aa9767d | met |
+| DRC, LVS | clean | 0, 0 | 007, aa9767d | met |
+| Starting utilization | 56% | 56.0% at the floorplan, 59.6% routed | 003, 007 | met |
+| Placed cells | about 50,000 | 54,514 placed, 61,031 routed | 003, 007 | met |
+| Power at TT, workload | none | 78.8 mW | 007, aa9767d | recorded |
 | Liberty models against flat timing | within 10 ps | not built | | open |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | run 004, cbc9d9c | met |
-| Coverage, lines and branches | 90% | 98.6%, 97.2% | run 004, cbc9d9c | met |
-| Equivalence of the placed netlist | proved | proved | `make equiv`, 6c5bbd6 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 004, cbc9d9c | met |
+| Coverage, lines and branches | 90% | 98.6%, 97.2% | 004, cbc9d9c | met |
+| Equivalence, routed netlist to RTL | proved | proved | 007, aa9767d | met |
+
+The block is a single level, so flat timing across a hierarchy does not
+apply.
 
 ## Use
 
@@ -48,15 +61,20 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow through
-detailed placement with its stage checks (unconstrained endpoints,
-constraints that match nothing, macro legality, supply connections), the
-floorplan and scan target check and its bad-input run, the equivalence proof
-of the placed netlist against the RTL, and the early sign-off of the placed
-design. It takes about seven minutes on 15 cores.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through detailed placement with its stage checks
+(unconstrained endpoints, constraints that match nothing, macro legality,
+supply connections), the floorplan and scan target check and its bad-input
+run, the equivalence proof of the placed netlist against the RTL, and the
+early sign-off of the placed design.
 
-Other targets: `make synth`, `make floorplan`, `make place`, and
-`python3 model/make_cases.py` to regenerate the bench cases from the model.
+`make signoff` builds the block from synthesis to GDS (`synth`, `floorplan`,
+`place`, `cts`, `grt`, `route`, `final`) and runs the full sign-off and the
+own scripts (`make own-checks`: scan shift through every chain, the four-state
+reset check, the SLVT share, clock insertion and skew at every corner, and
+utilization; `make own-bad` shows each failing on a bad input). It takes
+about 35 minutes. `python3 model/make_cases.py` regenerates the bench cases
+from the model.
 
 ## Layout of the repository
 
