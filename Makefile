@@ -334,3 +334,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_RESOLUTIO
 pictures:
 	PICTURE_DEF=$(PLACE_DIR)/$(DESIGN).def PICTURE_FILE=doc/images/placed.png $(PICTURE_RUN) > $(BUILD)/picture.log 2>&1
 	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_FILE=doc/images/routed.png $(PICTURE_RUN) >> $(BUILD)/picture.log 2>&1
+
+# Hand-off views
+include flow/views.mk

@@ -6,3 +6,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 005,2026-12-23,before aa9767d (uncommitted flow),clock tree,29.9,0,14.8,,,9057.6,,flow estimate after repair with scan_en released under a multicycle of 10 (at 1 ns: -631 ps before repair and 6894 Vt swaps)
 006,2026-12-23,before aa9767d (uncommitted flow),sign-off,36.8,0,10.3,0,0,9510.1,61691,first route; fails port_buffers (6 scan_out) and clock slew 76.4 ps at TT and VSS drop 5.85%; no record row
 007,2026-12-23,aa9767d,sign-off,36.1,0,7.7,0,0,9435.2,61031,SIGNOFF PASS; denser SRAM and M7/M8 grid and four bump rows (drop 1.17% VDD 1.34% VSS); SRAM clock buffers; scan_out port buffers; recorded
+008,2026-12-24,03cded9,sign-off,36.1,0,7.7,0,0,9435.2,61031,make signoff from a clean clone: SIGNOFF PASS 29 checks including record; own checks pass; same figures as run 007
+009,2026-12-24,03cded9,views,,,,,,,,Liberty SS TT FF and LEF abstract and pin order; ports within 0.51 0.36 0.36 ps of flat timing (limit 10); SS model +20 ps caught at 21.49 ps; with the BUFx4 driver on both sides sync_in[5] setup differs by 10.57 ps at SS

@@ -20,14 +20,18 @@ height on the west and east edges (doc/images/placed.png shows the placement).
 
 ## Status
 
-The block is **signed off** at commit aa9767d: the full run of the sign-off
-command (`make signoff`) ended in `SIGNOFF PASS dowagiac_hdr: 28 passed`
-(run 007), and the own scripts pass on the same layout. The RTL is frozen at
+The block is **signed off** at commit 03cded9: `make signoff` from a clean
+clone rebuilt it from synthesis to GDS, the sign-off command ended in
+`SIGNOFF PASS dowagiac_hdr: 29 passed` and every own script passed (run 008,
+the same figures as run 007). The RTL is frozen at
 commit 6c5bbd6 (the rtl/ folder has not changed since), and the outline is
 fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit message. The Liberty models, the LEF abstract and the pin-order file
-are not built yet.
+commit message. `make views` builds the hand-off views (run 009). The
+Liberty models match the flat extracted timing within 0.51 ps when both are
+timed without a driving cell, but with the specification's BUFx4 driver on
+both sides the `sync_in[5]` setup constraint differs by 10.57 ps at SS, over
+the 10 ps limit, so that target stays open (signoff/pending).
 
 The targets against measured results are given in the following table. Each
 figure names the run in runs/ and its commit.
@@ -47,7 +51,7 @@ figure names the run in runs/ and its commit.
 | Starting utilization | 56% | 56.0% at the floorplan, 59.6% routed | 003, 007 | met |
 | Placed cells | about 50,000 | 54,514 placed, 61,031 routed | 003, 007 | met |
 | Power at TT, workload | none | 78.8 mW | 007, aa9767d | recorded |
-| Liberty models against flat timing | within 10 ps | not built | | open |
+| Liberty models against flat timing | within 10 ps | 0.51, 0.36, 0.36 ps at SS, TT, FF without a driver; 10.57 ps at SS with the BUFx4 driver | 009, 03cded9 | open |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 004, cbc9d9c | met |
 | Coverage, lines and branches | 90% | 98.6%, 97.2% | 004, cbc9d9c | met |
 | Equivalence, routed netlist to RTL | proved | proved | 007, aa9767d | met |
@@ -87,7 +91,7 @@ from the model.
 | tests/cases/ | bench cases written by the model, and a bad flow setting |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | flow settings and layout hooks |
-| scripts/ | flow helpers and the floorplan target check |
+| scripts/ | flow utilities, own sign-off scripts, the floorplan target check |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table and records |
 | tools/ | tool commands, synthesis script and tool versions |
