@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          $(LAYOUT_TOOL_ARGS)
 
 FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_FILES     := flow/scan_stitch.tcl flow/scan_enable.tcl
+PLACE_FILES     := flow/scan_stitch.tcl flow/sync_place.tcl flow/scan_enable.tcl
 CHECK_FILES     := flow/place_checks.tcl flow/write_views.tcl
 
 # Every stage also writes a DEF and a netlist beside its database.
@@ -243,6 +243,7 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-driven || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
