@@ -20,44 +20,44 @@ height on the west and east edges (doc/images/placed.png shows the placement).
 
 ## Status
 
-The block is **signed off** at commit 03cded9: `make signoff` from a clean
+The block is **signed off** at commit 47e8898: `make signoff` from a clean
 clone rebuilt it from synthesis to GDS, the sign-off command ended in
-`SIGNOFF PASS dowagiac_hdr: 29 passed` and every own script passed (run 008,
-the same figures as run 007). The RTL is frozen at
-commit 6c5bbd6 (the rtl/ folder has not changed since), and the outline is
-fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
+`SIGNOFF PASS dowagiac_hdr: 28 passed` (its record check writing
+runs/signoff.csv under `--record`), and every own script and model check
+passed (run 010). The
+RTL is frozen at commit 6c5bbd6 (rtl/ has not changed since), and the outline
+is fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit message. `make views` builds the hand-off views (run 009). The
-Liberty models match the flat extracted timing within 0.51 ps when both are
-timed without a driving cell, but with the specification's BUFx4 driver on
-both sides the `sync_in[5]` setup constraint differs by 10.57 ps at SS, over
-the 10 ps limit, so that target stays open (signoff/pending).
+commit message. `make views` builds the hand-off views: GDS, LEF abstract,
+Liberty models at SS, TT and FF, routed netlist, SDC of each mode and the
+pin-order file; the SPEF of each corner comes from the sign-off run.
 
 The targets against measured results are given in the following table. Each
 figure names the run in runs/ and its commit.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles per block | at most 448 | 439 | 004, cbc9d9c; 007, aa9767d | met |
-| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +36.1 ps | 007, aa9767d | met |
-| Setup at SS, shift, 100 MHz | slack at least 0 | +6,510 ps | 007, aa9767d | met |
-| Hold at SS, TT, FF (func) | slack at least 0 | +29.6, +16.9, +7.7 ps | 007, aa9767d | met |
-| Hold at SS, FF (shift) | slack at least 0 | +29.6, +7.7 ps | 007, aa9767d | met |
-| Clock insertion delay at SS | at most 350 ps | 240.9 ps | own clock check on 007, aa9767d | met |
-| Clock skew at SS, SRAM pins included | at most 80 ps | 23.0 ps | own clock check on 007, aa9767d | met |
-| SLVT share of cells | at most 32% | 1.7% | own Vt check on 007, aa9767d | met |
-| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 007, aa9767d | met |
-| DRC, LVS | clean | 0, 0 | 007, aa9767d | met |
-| Starting utilization | 56% | 56.0% at the floorplan, 59.6% routed | 003, 007 | met |
-| Placed cells | about 50,000 | 54,514 placed, 61,031 routed | 003, 007 | met |
-| Power at TT, workload | none | 78.8 mW | 007, aa9767d | recorded |
-| Liberty models against flat timing | within 10 ps | 0.51, 0.36, 0.36 ps at SS, TT, FF without a driver; 10.57 ps at SS with the BUFx4 driver | 009, 03cded9 | open |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 004, cbc9d9c | met |
-| Coverage, lines and branches | 90% | 98.6%, 97.2% | 004, cbc9d9c | met |
-| Equivalence, routed netlist to RTL | proved | proved | 007, aa9767d | met |
+| Throughput, cycles per block | at most 448 | 439 | 010, 47e8898 | met |
+| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +44.0 ps | 010, 47e8898 | met |
+| Setup at SS, shift, 100 MHz | slack at least 0 | +6,556 ps | 010, 47e8898 | met |
+| Hold at SS, TT, FF (func and shift) | slack at least 0 | +33.2, +19.1, +11.9 ps | 010, 47e8898 | met |
+| Clock insertion delay at SS | at most 350 ps | 243.3 ps | own clock check, 010, 47e8898 | met |
+| Clock skew at SS, SRAM pins included | at most 80 ps | 24.2 ps | own clock check, 010, 47e8898 | met |
+| SLVT share of cells | at most 32% | 2.9% | own Vt check, 010, 47e8898 | met |
+| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 010, 47e8898 | met |
+| DRC, LVS | clean | 0, 0 | 010, 47e8898 | met |
+| Liberty models against flat timing, no driver | within 10 ps | 0.51, 0.38, 0.34 ps at SS, TT, FF | 010, 47e8898 | met |
+| Liberty models against flat timing, BUFx4 driver | within 10 ps | 8.30 ps at SS | 010, 47e8898 | met |
+| Starting utilization | 56% | 56.0% at the floorplan, 59.6% routed | 003, 010 | met |
+| Placed cells | about 50,000 | 54,514 placed, 60,887 routed | 003, 010 | met |
+| Power at TT, workload | none | 78.6 mW, 50.7 mW in SRAMs | 010, 47e8898 | recorded |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 010, 47e8898 | met |
+| Coverage, lines and branches | 90% | 98.6%, 97.2% | 010, 47e8898 | met |
+| Equivalence, routed netlist to RTL | proved | proved | 010, 47e8898 | met |
 
 The block is a single level, so flat timing across a hierarchy does not
-apply.
+apply. The IR drop rests on an assumed bump plan (specification, section 9),
+and the SRAM power on typical-only models, so both are estimates.
 
 ## Use
 
