@@ -30,8 +30,8 @@ period for the abutment wiring and the neighbours' clock skew.
 =======
 
 ``clk`` is the only clock. The macro's clock tree reaches every register,
-clock gate and SRAM clock pin. The insertion delay at SS is 241 ps at most,
-with 23 ps of skew over the registers and SRAM clock pins (runs/, run 007,
+clock gate and SRAM clock pin. The insertion delay at SS is 244 ps at most,
+with 24 ps of skew over the registers and SRAM clock pins (runs/, run 010,
 own clock check). The top must balance its own registers on port paths
 against this insertion delay.
 
@@ -60,12 +60,16 @@ The supply pins are the M9 straps, every 21.6 um. The block's IR drop of
 1.34% was judged with bumps in four rows over the straps, each rail fed every
 43.2 um (Dowagiac-HDR Specification, section 9). The chip must feed the
 straps at least as densely, and the chip's own drop adds to the block's. The
-block draws 78.8 mW at TT in the workload run, 50.7 mW of it in the SRAMs.
+block draws 78.6 mW at TT in the workload run, 50.7 mW of it in the SRAMs.
 
 7 Views
 ========
 
-The GDS, the routed netlist and the DEF are built by ``make final`` into
-build/flow/final, and the SPEF of each corner by the sign-off run into
-build/signoff/full/parasitics. The LEF abstract, the Liberty models at SS, TT
-and FF and the pin-order file are not built yet.
+``make views`` writes the hand-off views into build/views: the GDS, the LEF
+abstract, Liberty models at SS, TT and FF, the routed netlist, the SDC of each
+mode and the pin-order file. The SPEF of each corner is written by the
+sign-off run into build/signoff/full/parasitics. The models are written
+without a driving cell, so the top applies its own drivers and keeps its
+normal cell derate on the block. They match the flat extracted port timing
+within 0.51 ps, and within 8.30 ps at SS with a BUFx4 driver on every input
+(runs/, run 010).

@@ -12,7 +12,7 @@ AXI4-Stream input and a 64-bit AXI4-Stream output.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of run 007 without its supply grid:
+The picture shows the routed layout of run 010 without its supply grid:
 window banks in the north corners, raw SRAMs facing each other across the
 pixel path in the south, vector SRAMs in the south corners, sync pins at mid
 height on the west and east edges (doc/images/placed.png shows the placement).
