@@ -327,14 +327,39 @@ include scripts/signoff_checks/checks.mk
 # Layout pictures for the documents
 # ----------------------------------------------------------------------------
 
-# The layout tool draws no picture, so OpenROAD renders the DEF offscreen.
+# Run whose layout the pictures show, named in their titles
+PICTURE_RUN_ID ?= 010
+PICTURE_DIR    := build/pictures
+PICTURE_LEFS   := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# The layout tool draws no picture, so OpenROAD renders the routed DEF
+# offscreen, and KLayout draws the placement by unit and the congestion map.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_RESOLUTION=0.3 \
               openroad -no_init -exit flow/picture.tcl
 
 .PHONY: pictures
-pictures:
-	PICTURE_DEF=$(PLACE_DIR)/$(DESIGN).def PICTURE_FILE=doc/images/placed.png $(PICTURE_RUN) > $(BUILD)/picture.log 2>&1
-	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_FILE=doc/images/routed.png $(PICTURE_RUN) >> $(BUILD)/picture.log 2>&1
+pictures: congestion
+	$(PYTHON) scripts/pictures/placed_units.py --def $(FINAL_DIR)/$(DESIGN).def \
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out doc/images/placed.png \
+	  --title "Dowagiac-HDR, run $(PICTURE_RUN_ID): routed placement, standard cells by unit" \
+	  > $(PICTURE_DIR)/placed.log 2>&1 || { cat $(PICTURE_DIR)/placed.log; exit 1; }
+	cat $(PICTURE_DIR)/placed.log
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=doc/images/routed.png \
+	  $(PICTURE_RUN) > $(PICTURE_DIR)/routed.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
+
+# Usage and capacity of every gcell as global routing left them
+.PHONY: congestion
+congestion:
+	mkdir -p $(PICTURE_DIR)
+	CONGESTION_DB=$(GRT_DB) CONGESTION_FILE=$(PICTURE_DIR)/congestion.txt \
+	  $(LAYOUT_SCRIPT) scripts/pictures/congestion_dump.tcl > $(PICTURE_DIR)/congestion_dump.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/congestion_dump.log; exit 1; }
+	$(PYTHON) scripts/pictures/congestion_map.py --grid $(PICTURE_DIR)/congestion.txt \
+	  --out runs/$(PICTURE_RUN_ID)-congestion.png \
+	  --title "Dowagiac-HDR, run $(PICTURE_RUN_ID): global-route usage per gcell" \
+	  > $(PICTURE_DIR)/congestion.log 2>&1 || { cat $(PICTURE_DIR)/congestion.log; exit 1; }
+	cat $(PICTURE_DIR)/congestion.log
 
 # Hand-off views
 include flow/views.mk
