@@ -243,6 +243,7 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory long-run long-run-bad || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-driven || status=1; \
 	exit $$status
 
@@ -322,6 +323,9 @@ all: place check
 
 # Own sign-off scripts
 include scripts/signoff_checks/checks.mk
+
+# Long back-to-back frame run, outside CI
+include tb/long_run.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents
