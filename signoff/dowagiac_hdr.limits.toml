@@ -75,3 +75,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_block_cycles"
 max = 448
+
+# Outline fixed at RTL freeze: 4:3 at 56% starting utilization, 197.64 x 148.23 um
+[[goal]]
+figure = "die_area_um2"
+max = 29296.2
