@@ -2,9 +2,10 @@
 # scan_stitch.tcl  Stitch the scan chains by placement
 # ============================================================================
 
-# The sync registers move first, so that the chains are stitched where they
-# will stay.
+# The sync registers and port buffers move first, so that the chains are
+# stitched where they will stay.
 source [file join [file dirname [info script]] sync_place.tcl]
+source [file join [file dirname [info script]] port_place.tcl]
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
