@@ -28,6 +28,7 @@
   "bench": {
     "top": "hdr_tb",
     "files": [
+      "tb/scan_enable_check.sv",
       "tb/hdr_tb.sv"
     ],
     "inc": [],
@@ -46,7 +47,8 @@
       "+test=edges",
       "+test=malformed",
       "+test=extremes",
-      "+test=large"
+      "+test=large",
+      "+test=pressure"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,8 @@ source [file join [file dirname [info script]] dowagiac_hdr.func.sdc]
 unset_case_analysis [get_ports scan_en]
 
 # The enable switches only in scan shift, whose clock is ten times slower, so
-# its paths get the shift period here rather than the functional one.
+# its paths get the shift period here rather than the functional one. The
+# assertion in tb/scan_enable_check.sv holds the rule that this assumes:
+# scan_en changes at least 10 ns before the next rising edge of clk.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]

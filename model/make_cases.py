@@ -281,6 +281,19 @@ def case_large():
     return {'frames': sequence(scene, [(240, 2), (2, 135)])}
 
 
+def case_pressure():
+    # With 2 x 2 blocks a frame's pixel tiles all ride in the next frame's
+    # steps, so under long output stalls three frames are in flight. The
+    # lambdas differ enough that each frame's vectors change with the lambda
+    # of the frame after it or the one after that.
+    scene = Scene(101, pan=[(8, 3), (10, 2), (6, 4)],
+                  objects=[MovingObject(580, 6, 4, 12, 10, (3, 1))])
+    lambdas = [0, 255, 24, 1, 200, 40, 0, 255]
+    thresholds = [127, 6, 127, 10, 3, 127, 8, 127]
+    return {'frames': [single(scene, 2, 2, 1 + index, lambda_=lambda_, threshold=threshold)
+                       for index, (lambda_, threshold) in enumerate(zip(lambdas, thresholds))]}
+
+
 CASES = {
     'workload': case_workload,
     'gaps': case_gaps,
@@ -292,6 +305,7 @@ CASES = {
     'malformed': case_malformed,
     'extremes': case_extremes,
     'large': case_large,
+    'pressure': case_pressure,
 }
 
 

@@ -12,4 +12,5 @@ rtl/hdr_vector_filter.sv
 rtl/hdr_interpolator.sv
 rtl/hdr_merge.sv
 rtl/dowagiac_hdr.sv
+tb/scan_enable_check.sv
 tb/hdr_tb.sv

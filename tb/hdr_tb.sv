@@ -28,7 +28,7 @@ module hdr_tb;
   localparam int VALID_LOW_LAST   = RESET_CYCLES + 2;
   localparam int READY_BACK_LAST  = RESET_CYCLES + 3;
 
-  typedef enum int {TRAFFIC_FULL, TRAFFIC_LIGHT, TRAFFIC_HEAVY} traffic_t;
+  typedef enum int {TRAFFIC_FULL, TRAFFIC_LIGHT, TRAFFIC_HEAVY, TRAFFIC_PRESSURE} traffic_t;
   typedef enum int {OUTPUT_IGNORED, OUTPUT_PREFIX, OUTPUT_MAIN} output_phase_t;
 
   // ==========================================================================
@@ -71,6 +71,12 @@ module hdr_tb;
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
+  );
+
+  // scan_en is held low here, and the check still watches it.
+  scan_enable_check u_scan_enable (
+    .clk     (clk),
+    .scan_en (scan_en)
   );
 
   // ==========================================================================
@@ -308,11 +314,21 @@ module hdr_tb;
   endfunction
 
   // Heavy traffic alternates between runs of ready, random ready and stalls.
-  // The long stalls fill the output queue and back up to the input.
+  // The long stalls fill the output queue and back up to the input. Pressure
+  // traffic holds TREADY low for 1,000 to 3,000 cycles at a time against a
+  // source at full speed, with short runs of ready in between.
   function automatic bit next_sink_ready();
     int unsigned roll;
     case (traffic)
       TRAFFIC_LIGHT: return draw(100) >= 10;
+      TRAFFIC_PRESSURE: begin
+        if (sink_left == 0) begin
+          sink_mode = (sink_mode == 2) ? 0 : 2;
+          sink_left = (sink_mode == 2) ? draw_between(1000, 3000) : draw_between(100, 600);
+        end
+        sink_left--;
+        return sink_mode != 2;
+      end
       TRAFFIC_HEAVY: begin
         if (sink_left == 0) begin
           roll = draw(100);
@@ -564,16 +580,18 @@ module hdr_tb;
 
     case (test_name)
       "gaps":              traffic = TRAFFIC_HEAVY;
+      "pressure":          traffic = TRAFFIC_PRESSURE;
       "edges", "malformed",
       "reset_traffic":     traffic = TRAFFIC_LIGHT;
       default:             traffic = TRAFFIC_FULL;
     endcase
     if ($value$plusargs("traffic=%s", traffic_name)) begin
       case (traffic_name)
-        "full":  traffic = TRAFFIC_FULL;
-        "light": traffic = TRAFFIC_LIGHT;
-        "heavy": traffic = TRAFFIC_HEAVY;
-        default: report($sformatf("unknown traffic %s", traffic_name));
+        "full":     traffic = TRAFFIC_FULL;
+        "light":    traffic = TRAFFIC_LIGHT;
+        "heavy":    traffic = TRAFFIC_HEAVY;
+        "pressure": traffic = TRAFFIC_PRESSURE;
+        default:    report($sformatf("unknown traffic %s", traffic_name));
       endcase
     end
     random_state = 32'h9e37_79b9 ^ seed;
@@ -590,9 +608,9 @@ module hdr_tb;
     case_loaded   = errors == 0;
     reset_pending = reset_after >= 0;
 
-    // Runs with gaps take about three times as long as at full speed.
+    // Runs with gaps or stalls take about three times as long as at full speed.
     max_cycles = 100000 + (expected.size() + prefix.size()) * 16 + stimulus.size() * 2;
-    if (traffic == TRAFFIC_HEAVY) begin
+    if (traffic == TRAFFIC_HEAVY || traffic == TRAFFIC_PRESSURE) begin
       max_cycles = max_cycles * 4;
     end
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin

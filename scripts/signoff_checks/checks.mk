@@ -11,6 +11,7 @@ OWN_SCRIPTS  := scripts/signoff_checks
 OWN_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 OWN_LIB_DIR   = $(OWN_PLATFORM)/lib/NLDM
 OWN_MODELS   := tb/models/icg_cell.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+SCAN_CHECKER := tb/scan_enable_check.sv
 
 # Sub-makes read the same top file, which includes this one.
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -69,7 +70,7 @@ $(CELL_MODELS): $(OWN_SCRIPTS)/checks.mk
 	  -p "$(foreach lib,$(call std_libs,TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.partial"
 	@mv $@.partial $@
 
-# $(call scan_run,NETLIST,DIR) traces the chains, then shifts them.
+# $(call scan_run,NETLIST,DIR,PLUSARGS) traces the chains, then shifts them.
 define scan_run
 mkdir -p $(2); \
 for input in $(1) $(SCAN_RECORD); do \
@@ -79,16 +80,17 @@ $(PYTHON) $(OWN_SCRIPTS)/scan_chains.py expect --netlist $(1) --chains $(SCAN_RE
 trace=$$?; tail -1 $(2)/trace.log; \
 [ $$trace -eq 0 ] || echo "Scan shift: FAIL, chains do not trace as $(SCAN_RECORD) records" > $(2)/sim.log; \
 printf '%s\n' "--timescale 1ns/1ps" "+incdir+$(2)" $(CELL_MODELS) $(2)/stubs.v $(OWN_MODELS) $(1) \
-  $(OWN_SCRIPTS)/scan_shift_tb.sv > $(2)/scan.f; \
+  $(SCAN_CHECKER) $(OWN_SCRIPTS)/scan_shift_tb.sv > $(2)/scan.f; \
 [ $$trace -ne 0 ] || : > $(2)/sim.log; \
-$(SIM_RUN) -f $(2)/scan.f --top scan_shift_tb >> $(2)/sim.log 2>&1; true
+$(SIM_RUN) -f $(2)/scan.f --top scan_shift_tb $(3) >> $(2)/sim.log 2>&1; true
 endef
 
 .PHONY: own-scan
 own-scan: $(CELL_MODELS)
 	@$(call require_sim,Scan shift)
 	@$(call scan_run,$(NETLIST),$(OWN_DIR)/scan)
-	@status=0; $(call verdict,$(OWN_DIR)/scan/sim.log,Scan shift); exit $$status
+	@status=0; $(call verdict,$(OWN_DIR)/scan/sim.log,Scan shift); \
+	  $(call verdict,$(OWN_DIR)/scan/sim.log,Scan enable); exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -97,7 +99,7 @@ own-scan: $(CELL_MODELS)
 # $(call xprop_run,SOURCES,DIR)
 define xprop_run
 mkdir -p $(2); \
-printf '%s\n' "--timescale 1ns/1ps" $(OWN_MODELS) $(1) $(OWN_SCRIPTS)/reset_xprop_tb.sv > $(2)/xprop.f; \
+printf '%s\n' "--timescale 1ns/1ps" $(OWN_MODELS) $(1) $(SCAN_CHECKER) $(OWN_SCRIPTS)/reset_xprop_tb.sv > $(2)/xprop.f; \
 $(SIM_RUN) -f $(2)/xprop.f --top reset_xprop_tb > $(2)/sim.log 2>&1; true
 endef
 
@@ -184,6 +186,14 @@ own-bad-scan: $(CELL_MODELS)
 	@grep -E "^chain 5: edge" $(BAD_DIR)/scan/sim.log | head -2
 	@status=0; $(call expect_fail,$(BAD_DIR)/scan/sim.log,Scan shift,[0-9]+ of [0-9]+ bits wrong); exit $$status
 
+# scan_en rises 2 ns before the first shift edge, inside the 10 ns window.
+.PHONY: own-bad-scan-enable
+own-bad-scan-enable: $(CELL_MODELS)
+	@$(call require_sim,Scan enable)
+	@$(call scan_run,$(NETLIST),$(BAD_DIR)/scan_enable,+scan_enable_lead_ns=2)
+	@grep -E "^Scan shift: " $(BAD_DIR)/scan_enable/sim.log | tail -1
+	@status=0; $(call expect_fail,$(BAD_DIR)/scan_enable/sim.log,Scan enable,scan_en changed [0-9.]+ ns before); exit $$status
+
 # The reset of m_axis_tvalid is removed from a copy of the RTL.
 .PHONY: own-bad-xprop
 own-bad-xprop:
@@ -223,7 +233,7 @@ own-bad-util:
 .PHONY: own-bad
 own-bad:
 	@status=0; \
-	for check in scan xprop vt clock util; do \
+	for check in scan scan-enable xprop vt clock util; do \
 	  $(OWN_MAKE) own-bad-$$check || status=1; done; \
 	exit $$status
 

@@ -66,6 +66,11 @@ module reset_xprop_tb;
     .scan_out      (scan_out)
   );
 
+  scan_enable_check u_scan_enable (
+    .clk     (clk),
+    .scan_en (scan_en)
+  );
+
   always #(PERIOD_NS / 2) clk = ~clk;
 
   // ==========================================================================

@@ -9,8 +9,10 @@ module scan_shift_tb;
 
   `include "chains.svh"
 
-  localparam real PERIOD_NS    = 10.0;
-  localparam int  REPORT_LIMIT = 5;
+  localparam real PERIOD_NS         = 10.0;
+  localparam real STRETCH_NS        = 1.5 * PERIOD_NS;
+  localparam int  FUNCTIONAL_CYCLES = 2;
+  localparam int  REPORT_LIMIT      = 5;
 
   // ==========================================================================
   // Design under test
@@ -30,7 +32,7 @@ module scan_shift_tb;
   logic         m_axis_tready = 1'b0;
   logic [39:0]  sync_in       = '0;
   logic [39:0]  sync_out;
-  logic         scan_en       = 1'b1;
+  logic         scan_en       = 1'b0;
   logic [15:0]  scan_in       = '0;
   logic [15:0]  scan_out;
 
@@ -54,7 +56,16 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  always #(PERIOD_NS / 2) clk = ~clk;
+  scan_enable_check u_scan_enable (
+    .clk     (clk),
+    .scan_en (scan_en)
+  );
+
+  // The clock stays low while clock_hold is set, which stretches one low
+  // phase to STRETCH_NS for the rise of scan_en.
+  bit clock_hold = 1'b0;
+
+  always #(PERIOD_NS / 2) clk = ~clk & ~clock_hold;
 
   // ==========================================================================
   // Patterns
@@ -94,9 +105,10 @@ module scan_shift_tb;
   int first_bad  [CHAINS];
 
   initial begin
-    automatic int total_bad = 0;
-    automatic int stages = 0;
-    automatic int bits = 0;
+    automatic int  total_bad = 0;
+    automatic int  stages = 0;
+    automatic int  bits = 0;
+    automatic real lead_ns = STRETCH_NS;
 
     if (CHAINS != $bits(scan_in)) begin
       $display("Scan shift: FAIL, %0d chains described for %0d scan inputs", CHAINS, $bits(scan_in));
@@ -108,6 +120,23 @@ module scan_shift_tb;
       sent[chain][0] = next_bit(chain);
       scan_in[chain] = sent[chain][0];
     end
+
+    // scan_en rises lead_ns before the first shift edge. A lead under 10 ns
+    // breaks the rule of the Integration Notes (section 5) and serves only
+    // the bad-input run.
+    if ($value$plusargs("scan_enable_lead_ns=%f", lead_ns)) begin
+      $display("scan_en rises %0.3f ns before the first shift edge", lead_ns);
+    end
+    if (lead_ns <= 0.0 || lead_ns > STRETCH_NS) begin
+      $display("Scan shift: FAIL, scan_en lead of %0.3f ns is outside 0 to %0.3f ns", lead_ns, STRETCH_NS);
+      $fatal(1, "scan_en lead out of range");
+    end
+    repeat (FUNCTIONAL_CYCLES) @(negedge clk);
+    clock_hold = 1'b1;
+    fork
+      #(STRETCH_NS - lead_ns) scan_en = 1'b1;
+      #(STRETCH_NS - PERIOD_NS / 4) clock_hold = 1'b0;
+    join
 
     for (int edge_count = 1; edge_count <= SHIFTS; edge_count++) begin
       @(negedge clk);
@@ -140,6 +169,17 @@ module scan_shift_tb;
       total_bad += mismatches[chain];
       stages += CHAIN_LENGTH[chain];
       bits += compared[chain];
+    end
+
+    if (u_scan_enable.changes == 0) begin
+      $display("Scan enable: FAIL, no change of scan_en after the first clock edge");
+    end else if (u_scan_enable.violations == 0) begin
+      $display("Scan enable: PASS, %0d %s of scan_en, %0.3f ns or more before the next rising edge of clk",
+               u_scan_enable.changes, (u_scan_enable.changes == 1) ? "change" : "changes",
+               u_scan_enable.shortest_ns);
+    end else begin
+      $display("Scan enable: FAIL, %0d of %0d changes of scan_en less than %0.3f ns before a rising edge of clk",
+               u_scan_enable.violations, u_scan_enable.changes, u_scan_enable.WINDOW_NS);
     end
 
     if (total_bad != 0) begin
