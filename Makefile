@@ -327,6 +327,9 @@ include scripts/signoff_checks/checks.mk
 # Long back-to-back frame run, outside CI
 include tb/long_run.mk
 
+# Worst paths of the signed-off layout by class, for the run records
+include scripts/reports/reports.mk
+
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents
 # ----------------------------------------------------------------------------
