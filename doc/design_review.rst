@@ -12,7 +12,9 @@ Dowagiac-HDR Design Review
 
 The plan was reviewed before design work by reviewers who had the
 requirements and the plan only, and later by a second reading of the plan.
-Each finding is a failing case worked through the plan. The following table
+Findings C1 to C7 come from a reading of the signed-off block (run 010) and
+its records. Each finding is a failing case worked through the plan or the
+block. The following table
 gives every finding, its fix and the test or run that covers it. Bench runs are
 named by their ``+test`` argument (tb/hdr_tb.sv).
 
@@ -112,8 +114,11 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - medium
      - The ring index is the search's block count since reset, modulo 720,
        across frames (specification 4.2).
-     - ``sizes`` and ``workload`` (frames of 2 and 3 block rows); 128 x 96
-       frames are not run, because one frame takes 5.5 million cycles
+     - ``make long-run``: three back-to-back frames of 128 x 96 blocks,
+       whose 12,288 blocks wrap the ring 17 times inside each frame and start
+       each frame at another entry (16,328,606 cycles). ``sizes`` and
+       ``workload`` do not reach it: a ring that restarts at each frame
+       passes both and fails the long run.
    * - S3
      - With a change of W or H the source order of the earlier frame's raw
        tiles is undefined, giving wrong pixels or a hang.
@@ -121,3 +126,61 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - A frame with another W or H is sent only after every raw strip and
        current block of earlier frames (interface 3).
      - ``sizes``
+   * - C1
+     - The README gives DRC as 0, while the kit's deck reports 82,277
+       markers in rules that stock blocks also break, so the table does not
+       say what was judged.
+     - medium
+     - The README gives the judged count (0) and the stock marker count by
+       rule, and says that the deck runs on a sample of windows.
+     - sign-off ``drc`` check of the release run
+   * - C2
+     - The placement picture shows macros and halos but no cells, so the
+       data flow of the floorplan cannot be read from it.
+     - medium
+     - doc/images/placed.png draws the routed cells coloured by unit, with
+       the SRAMs labelled by wrapper instance. A congestion map of global
+       routing is kept with the run records.
+     - ``make pictures``; runs/010-congestion.rst
+   * - C3
+     - The layout constraints give ``scan_en`` a multicycle of 10/9, and no
+       sign-off mode times a change of the enable.
+     - medium
+     - ``scan_enable_check`` (tb/scan_enable_check.sv) fails any simulation
+       in which a rising edge of ``clk`` comes less than 10 ns after
+       ``scan_en`` changes. It watches the testbench, the scan shift
+       simulation and the reset X check, and is cited beside the exception.
+     - every bench run; ``make own-scan`` and its bad input
+       ``own-bad-scan-enable`` (a change 2 ns before an edge)
+   * - C4
+     - Back-to-back frames of 128 x 96 blocks are not run, so the ring
+       wrap inside a frame and across a frame change is unchecked (S2).
+     - medium
+     - A long run outside CI, called by ``make signoff``.
+     - ``make long-run`` and its bad input ``long-run-bad`` (runs/012)
+   * - C5
+     - No record shows the worst paths, so the known timing risks cannot be
+       judged against the layout.
+     - medium
+     - ``make worst-paths`` times the signed-off layout with sign-off's
+       parasitics and sorts the ten worst setup paths at SS and hold paths
+       at FF into classes.
+     - runs/011-worst-paths.rst
+   * - C6
+     - Hold at FF is +11.9 ps with a repair margin of 15 ps, and the
+       margin is not derived against the SRAM inputs' 50 ps hold.
+     - low
+     - The margin is derived in the specification (section 7.1). The
+       derivation shows no shortfall, so the layout was left as it was for
+       this finding.
+     - sign-off ``slack`` check; runs/011-worst-paths.rst (SRAM inputs)
+   * - C7
+     - The all-modules mutant draw catches 26 of 30 against a bar of 26,
+       with six survivors argued unreachable.
+     - low
+     - The ``pressure`` run holds the output back for 1,000 to 3,000 cycles
+       at a time while three frames are in flight. It catches 44 drawn
+       mutants but no survivor. A monitor over all twelve runs measured the
+       conditions that the three named survivors need, and no run reached
+       them (runs/012). The draw and the RTL are unchanged.
+     - ``pressure``; sign-off ``mutants`` check (26 of 30, 18 of 20)
