@@ -241,10 +241,13 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	@status=0; \
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(VIEWS_EXTRACT) || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(VIEWS_EXTRACT) VIEWS_SIGNED=$(FINAL_DIR)/$(DESIGN).def || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory long-run long-run-bad || status=1; \
-	$(MAKE) --no-print-directory views views-check views-check-driven || status=1; \
+	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
+	$(MAKE) --no-print-directory views-signed || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk  Hand-off views of the routed block and their check
+# views.mk  Hand-off views of the routed block and their checks
 # ============================================================================
 
 # Included from the Makefile after the layout flow, whose names it uses.
@@ -11,50 +11,73 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF
 VIEWS_LIMIT   ?= 10
 
-VIEWS_DB       = $(ORFS_RESULTS)/6_final.odb
-VIEWS_SIGNOFF := build/signoff/full
-VIEWS_SPEF     = $(VIEWS_SIGNOFF)/parasitics/$(1).spef
-VIEWS_MODEL    = $(VIEWS_DIR)/$(DESIGN)_$(1).lib
-VIEWS_SDC     := $(VIEWS_DIR)/$(DESIGN).func.model.sdc
+VIEWS_DB    = $(ORFS_RESULTS)/6_final.odb
+VIEWS_MODEL = $(VIEWS_DIR)/$(DESIGN)_$(1).lib
+VIEWS_SDC  := $(VIEWS_DIR)/$(DESIGN).func.model.sdc
 
 $(VIEWS_DIR)/%: TOOL_THREADS = $(VIEWS_THREADS)
-views views-check views-check-bad: TOOL_THREADS = $(VIEWS_THREADS)
+views views-check views-check-bad views-check-driven: TOOL_THREADS = $(VIEWS_THREADS)
 
 # ----------------------------------------------------------------------------
 # Layout and parasitics
 # ----------------------------------------------------------------------------
 
-# The views only read the signed-off layout. Its files are not named as
-# prerequisites, because make would then rebuild the layout from any newer
-# placement. A stamp of their content stands in for them.
+# The views are built from the layout whose digests VIEWS_SIGNOFF recorded,
+# with the parasitics that sign-off extracted into VIEWS_EXTRACT. make
+# signoff builds them ahead of its full run against the extraction alone,
+# which reads the DEF and not the GDS, and holds both files to the full
+# run's report afterwards (views-signed).
+VIEWS_SIGNOFF ?= build/signoff/full
+VIEWS_EXTRACT ?= build/signoff/extract
+VIEWS_SIGNED  ?= $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
+
+# $(call layout_check,SIGNOFF_DIR,PATH[=FILE]...)
+layout_check = $(PYTHON) scripts/views/signed_layout.py $(1)/report.json $(2)
+
+# Sign-off extracts every corner with the kit's one set of rules, so
+# SS.spef, TT.spef and FF.spef are the same file. One copy is delivered and
+# read at every corner, and the build stops if the three ever differ.
+VIEWS_PARASITICS = $(VIEWS_EXTRACT)/parasitics
+VIEWS_SPEF      := $(VIEWS_DIR)/$(DESIGN).spef
+
+# The layout's files are not named as prerequisites, because make would
+# then rebuild the layout from any newer placement. A stamp of their
+# content stands in for them, renewed only after the digests agree.
 VIEWS_INPUTS  = $(VIEWS_DB) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds \
-                $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(corner)))
+                $(VIEWS_PARASITICS)/SS.spef
 VIEWS_LAYOUT := $(VIEWS_DIR)/layout.stamp
 
 $(VIEWS_LAYOUT): FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@$(call layout_check,$(VIEWS_SIGNOFF),$(VIEWS_SIGNED)) > $(VIEWS_DIR)/layout.log 2>&1 \
+	  || { cat $(VIEWS_DIR)/layout.log; echo "Views refused: the layout is not the one $(VIEWS_SIGNOFF) signed off"; exit 1; }
+	@$(call layout_check,$(VIEWS_EXTRACT),$(FINAL_DIR)/$(DESIGN).def) >> $(VIEWS_DIR)/layout.log 2>&1 \
+	  || { tail -1 $(VIEWS_DIR)/layout.log; echo "Views refused: $(VIEWS_EXTRACT) holds no extraction of this layout"; exit 1; }
+	@for corner in TT FF; do \
+	  cmp -s $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/$$corner.spef \
+	    || { echo "Views refused: $(VIEWS_PARASITICS)/SS.spef and $$corner.spef differ"; exit 1; }; \
+	done
+	@grep "PASS" $(VIEWS_DIR)/layout.log
 	@$(STAMP) $@ $(VIEWS_INPUTS)
 
-# The extracted corners belong to the layout that sign-off read, and the
-# views are refused for a layout built since then.
-$(VIEWS_DIR)/parasitics.pass: $(VIEWS_LAYOUT)
-	@layout=$$($(PYTHON) scripts/signoff_checks/same_layout.py $(VIEWS_SIGNOFF)/report.json $(FINAL_DIR)/$(DESIGN).def); \
-	  if [ "$$layout" != same ]; then \
-	    echo "Parasitics of $(VIEWS_SIGNOFF) are not those of $(FINAL_DIR)/$(DESIGN).def ($$layout)"; exit 1; fi
-	touch $@
-
 # ----------------------------------------------------------------------------
-# Copies of the layout and constraints
+# Copies of the layout and parasitics
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_LAYOUT)
 	cp $(FINAL_DIR)/$(DESIGN).v $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_LAYOUT)
-	cp $(FINAL_DIR)/$(DESIGN).gds $@
+	cp $(FINAL_DIR)/$(DESIGN).gds $@.partial
+	mv $@.partial $@
 
-$(VIEWS_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_SPEF): $(VIEWS_LAYOUT)
+	cp $(VIEWS_PARASITICS)/SS.spef $@.partial
+	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 
 # The driving cell of the clock port would enter every arc of the models
 # (25 ps), so the models are written without any driving cell.
@@ -63,6 +86,41 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.partial
 	@if grep -q set_driving_cell $@.partial || cmp -s $< $@.partial; then \
 	  echo "$<: driving cells not removed"; rm -f $@.partial; exit 1; fi
+	mv $@.partial $@
+
+# The layout tool's timer puts the mean clock arrival at SS 0.07 ps away
+# from sign-off's and picks another register, so OpenROAD, which sign-off
+# runs, reads the routed DEF here. Macro views go last.
+VIEWS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavour,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+VIEWS_OPENROAD := openroad -no_init -threads 1 -exit
+
+# Port budgets count from the mean clock arrival at the registers. Sign-off
+# times each corner in a run of its own and takes the register nearest
+# that corner's mean, a different one at SS, TT and FF. The hand-off SDC
+# serves every corner, so its reference is resolved with all three loaded,
+# which gives the register nearest the mean at all of them.
+#
+# The functional constraints resolve it for both modes, because the tree is
+# the same and sign-off picks the same registers in shift mode. There the
+# kit's clock gate views (enable condition with SE at 1) leave the gated
+# registers without a clock in OpenROAD, which would move the mean.
+VIEWS_REFERENCE := $(VIEWS_DIR)/reference.txt
+
+$(VIEWS_REFERENCE): $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(FUNC_SDC) scripts/views/reference_pin.tcl
+	@echo "Reference pin at $(VIEWS_CORNERS): $@"
+	@REFERENCE_CORNERS="$(VIEWS_CORNERS)" \
+	$(foreach corner,$(VIEWS_CORNERS),REFERENCE_LIBS_$(corner)="$(call summary_libs,$(corner))") \
+	REFERENCE_LEFS="$(VIEWS_LEFS)" REFERENCE_DEF=$(FINAL_DIR)/$(DESIGN).def REFERENCE_SPEF=$(VIEWS_SPEF) \
+	REFERENCE_SDC=$(FUNC_SDC) REFERENCE_OUT=$@.partial \
+	  $(VIEWS_OPENROAD) scripts/views/reference_pin.tcl > $(VIEWS_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/reference.log; exit 1; }
+	mv $@.partial $@
+	@grep -E "^Reference pin" $(VIEWS_DIR)/reference.log
+
+$(VIEWS_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(VIEWS_REFERENCE) scripts/views/handoff_sdc.py
+	$(PYTHON) scripts/views/handoff_sdc.py $< $(VIEWS_REFERENCE) $@.partial
 	mv $@.partial $@
 
 # ----------------------------------------------------------------------------
@@ -83,72 +141,191 @@ $(VIEWS_DIR)/$(DESIGN).pin_order.txt: $(VIEWS_LAYOUT) flow/pin_order.tcl
 # Liberty models
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/parasitics.pass $(VIEWS_SDC) flow/write_models.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) flow/write_models.tcl
 	@echo "Liberty model at $*: $@"
 	@MODEL_LIBS="$(call summary_libs,$*)" MODEL_DB=$(VIEWS_DB) MODEL_SDC=$(VIEWS_SDC) \
-	MODEL_SPEF=$(call VIEWS_SPEF,$*) MODEL_CORNER=$* MODEL_CELL=$(DESIGN) MODEL_OUT=$@.partial \
+	MODEL_SPEF=$(VIEWS_SPEF) MODEL_CORNER=$* MODEL_CELL=$(DESIGN) MODEL_OUT=$@.partial \
 	  $(LAYOUT_SCRIPT) flow/write_models.tcl > $(VIEWS_DIR)/model.$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/model.$*.log; exit 1; }
 	mv $@.partial $@
 	@grep -E "^worst slack" $(VIEWS_DIR)/model.$*.log | sed 's/^/$*: /'
 
-VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL,$(corner))) \
-               $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
-               $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc \
-               $(VIEWS_DIR)/$(DESIGN).pin_order.txt
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
+               $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL,$(corner))) \
+               $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pin_order.txt $(VIEWS_SPEF) \
+               $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc
 
 .PHONY: views
 views: $(VIEWS_FILES)
+	@echo "Views of $(DESIGN) in $(VIEWS_DIR) (bytes)"
 	@ls -l $(VIEWS_FILES) | awk '{printf "%12d  %s\n", $$5, $$9}'
+
+# The text views that integration reads are committed in views/, and
+# sign-off's rebuilt check holds them equal to these. After a change of the
+# layout they are copied there again.
+VIEWS_COMMITTED := $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL,$(corner))) \
+                   $(VIEWS_DIR)/$(DESIGN).pin_order.txt $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc
+
+.PHONY: views-update
+views-update: $(VIEWS_COMMITTED)
+	mkdir -p views
+	cp $(VIEWS_COMMITTED) views/
+
+# After the full sign-off, the views' GDS and the DEF they were built from
+# must carry the digests of its report.
+.PHONY: views-signed
+views-signed: views
+	@$(call layout_check,$(VIEWS_SIGNOFF),$(FINAL_DIR)/$(DESIGN).def \
+	  $(FINAL_DIR)/$(DESIGN).gds=$(VIEWS_DIR)/$(DESIGN).gds) > $(VIEWS_DIR)/signed.log 2>&1; \
+	  status=$$?; grep "^Layout" $(VIEWS_DIR)/signed.log; exit $$status
+
+# A copy of the signed-off GDS with one byte changed must be refused.
+BAD_VIEWS_DIR := $(VIEWS_DIR)/bad
+
+.PHONY: views-check-bad-gds
+views-check-bad-gds:
+	@mkdir -p $(BAD_VIEWS_DIR)
+	@cp $(FINAL_DIR)/$(DESIGN).gds $(BAD_VIEWS_DIR)/$(DESIGN).gds
+	@printf 'Z' | dd of=$(BAD_VIEWS_DIR)/$(DESIGN).gds bs=1 seek=4096 conv=notrunc status=none
+	@if cmp -s $(FINAL_DIR)/$(DESIGN).gds $(BAD_VIEWS_DIR)/$(DESIGN).gds; then \
+	  echo "The copy of $(FINAL_DIR)/$(DESIGN).gds did not change"; exit 1; fi
+	@$(call layout_check,$(VIEWS_SIGNOFF),$(FINAL_DIR)/$(DESIGN).def \
+	  $(FINAL_DIR)/$(DESIGN).gds=$(BAD_VIEWS_DIR)/$(DESIGN).gds) > $(BAD_VIEWS_DIR)/layout.log 2>&1; \
+	  rm -f $(BAD_VIEWS_DIR)/$(DESIGN).gds; \
+	  line=$$(grep -E "^Layout: FAIL, $(BAD_VIEWS_DIR)/$(DESIGN).gds has digest" $(BAD_VIEWS_DIR)/layout.log); \
+	  if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
+	  else cat $(BAD_VIEWS_DIR)/layout.log; echo "Changed GDS not refused (see $(BAD_VIEWS_DIR))"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Hand-off SDC against the source
+# ----------------------------------------------------------------------------
+
+# Port slacks of the functional mode on the routed layout, under the
+# constraints as committed and under the hand-off SDC, each corner in a run
+# of its own as sign-off times them. The source takes the register nearest each
+# corner's own mean, the hand-off SDC one register for all three. Their
+# midway arrivals differ by 0.16 ps at most on this layout, but their early
+# and late arrivals by up to 1.15 ps (TT), which moves every port's slack
+# by that much. The limit leaves room for this and still refuses a budget
+# counted from another reference.
+SDC_CHECK_DIR := $(VIEWS_DIR)/sdc
+SDC_LIMIT     ?= 2
+
+# $(call slack_table,CORNER,SDC,TABLE)
+slack_table = echo "Port slacks at $(1) under $(2): $(3)" && mkdir -p $(dir $(3)) && \
+  SLACK_LIBS="$(call summary_libs,$(1))" SLACK_LEFS="$(VIEWS_LEFS)" SLACK_DEF=$(FINAL_DIR)/$(DESIGN).def \
+  SLACK_SPEF=$(VIEWS_SPEF) SLACK_SDC=$(2) SLACK_TABLE=$(3).partial \
+  $(VIEWS_OPENROAD) scripts/views/port_slack.tcl > $(basename $(3)).log 2>&1 \
+  || { tail -20 $(basename $(3)).log; exit 1; }; \
+  mv $(3).partial $(3)
+
+$(SDC_CHECK_DIR)/source.%.txt: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(FUNC_SDC) scripts/views/port_slack.tcl
+	@$(call slack_table,$*,$(FUNC_SDC),$@)
+
+$(SDC_CHECK_DIR)/handoff.%.txt: $(VIEWS_DIR)/$(DESIGN).func.sdc scripts/views/port_slack.tcl
+	@$(call slack_table,$*,$<,$@)
+
+SDC_TABLES := $(foreach corner,$(VIEWS_CORNERS),$(SDC_CHECK_DIR)/source.$(corner).txt $(SDC_CHECK_DIR)/handoff.$(corner).txt)
+
+# Each table is a single-threaded OpenROAD run, so VIEWS_THREADS of them
+# run at once.
+.PHONY: views-check-sdc
+views-check-sdc: $(VIEWS_SPEF) $(VIEWS_DIR)/$(DESIGN).func.sdc
+	@$(MAKE) --no-print-directory -j $(VIEWS_THREADS) $(SDC_TABLES)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(PYTHON) scripts/views/compare_slacks.py "func $$corner" $(SDC_LIMIT) \
+	    $(SDC_CHECK_DIR)/source.$$corner.txt $(SDC_CHECK_DIR)/handoff.$$corner.txt \
+	    > $(SDC_CHECK_DIR)/compare.$$corner.log 2>&1 || status=1; \
+	  grep -E "^(Worst|Hand-off|  )" $(SDC_CHECK_DIR)/compare.$$corner.log \
+	    || { tail -5 $(SDC_CHECK_DIR)/compare.$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# A hand-off SDC whose budgets lost the reference pin counts them from the
+# clock edge, which the comparison must reject.
+.PHONY: views-check-sdc-bad
+views-check-sdc-bad: $(SDC_CHECK_DIR)/source.SS.txt $(VIEWS_DIR)/$(DESIGN).func.sdc
+	@mkdir -p $(BAD_VIEWS_DIR)
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(BAD_VIEWS_DIR)/$(DESIGN).func.sdc
+	@if grep -q -- -reference_pin $(BAD_VIEWS_DIR)/$(DESIGN).func.sdc; then \
+	  echo "Reference pin left in $(BAD_VIEWS_DIR)/$(DESIGN).func.sdc"; exit 1; fi
+	@$(call slack_table,SS,$(BAD_VIEWS_DIR)/$(DESIGN).func.sdc,$(BAD_VIEWS_DIR)/handoff.SS.txt)
+	@$(PYTHON) scripts/views/compare_slacks.py "func SS" $(SDC_LIMIT) \
+	  $(SDC_CHECK_DIR)/source.SS.txt $(BAD_VIEWS_DIR)/handoff.SS.txt > $(BAD_VIEWS_DIR)/compare_sdc.SS.log 2>&1; \
+	  grep "^Worst" $(BAD_VIEWS_DIR)/compare_sdc.SS.log; \
+	  line=$$(grep -E "^Hand-off SDC func SS: FAIL, worst difference" $(BAD_VIEWS_DIR)/compare_sdc.SS.log); \
+	  if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
+	  else tail -5 $(BAD_VIEWS_DIR)/compare_sdc.SS.log; echo "Bad hand-off SDC not caught (see $(BAD_VIEWS_DIR))"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Models against flat timing
 # ----------------------------------------------------------------------------
 
-CHECK_DIR := $(VIEWS_DIR)/check
+CHECK_DIR  := $(VIEWS_DIR)/check
+DRIVEN_DIR := $(VIEWS_DIR)/driven
 
 # Port tables of the routed block with its SPEF, and of a wrapper around
-# the model, both under the model SDC
-$(CHECK_DIR)/flat.%.txt: $(VIEWS_DIR)/parasitics.pass $(VIEWS_SDC) scripts/views/port_timing.tcl
-	@mkdir -p $(CHECK_DIR)
-	@echo "Flat port timing at $*: $@"
-	@PORT_SIDE=flat PORT_LIBS="$(call summary_libs,$*)" PORT_DB=$(VIEWS_DB) PORT_SDC=$(VIEWS_SDC) \
-	PORT_SPEF=$(call VIEWS_SPEF,$*) PORT_TABLE=$@.partial \
-	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(CHECK_DIR)/flat.$*.log 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/flat.$*.log; exit 1; }
-	mv $@.partial $@
+# the model. The check compares them under the model SDC, without any
+# driving cell, and the driven check under the functional SDC, with its
+# BUFx4 driver on every input on both sides, where the model's lumped pin
+# capacitance meets a real driver.
 
-# $(call model_table,CORNER,LIBERTY,DIR)
-model_table = echo "Model port timing at $(1): $(3)/model.$(1).txt" && mkdir -p $(3) && \
+# $(call flat_table,CORNER,SDC,DIR)
+flat_table = echo "Flat port timing at $(1): $(3)/flat.$(1).txt" && mkdir -p $(3) && \
+  PORT_SIDE=flat PORT_LIBS="$(call summary_libs,$(1))" PORT_DB=$(VIEWS_DB) PORT_SDC=$(2) \
+  PORT_SPEF=$(VIEWS_SPEF) PORT_TABLE=$(3)/flat.$(1).txt.partial \
+  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(3)/flat.$(1).log 2>&1 \
+  || { tail -20 $(3)/flat.$(1).log; exit 1; }; \
+  mv $(3)/flat.$(1).txt.partial $(3)/flat.$(1).txt
+
+# $(call model_table,CORNER,LIBERTY,SDC,DIR)
+model_table = echo "Model port timing at $(1): $(4)/model.$(1).txt" && mkdir -p $(4) && \
   PORT_SIDE=model PORT_LIBS="$(call summary_libs,$(1))" PORT_MODEL=$(2) PORT_CELL=$(DESIGN) \
-  PORT_WRAPPER=$(3)/wrapper.$(1).v PORT_SDC=$(VIEWS_SDC) PORT_TABLE=$(3)/model.$(1).txt \
-  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(3)/model.$(1).log 2>&1 \
-  || { tail -20 $(3)/model.$(1).log; exit 1; }
+  PORT_WRAPPER=$(4)/wrapper.$(1).v PORT_SDC=$(3) PORT_TABLE=$(4)/model.$(1).txt \
+  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(4)/model.$(1).log 2>&1 \
+  || { tail -20 $(4)/model.$(1).log; exit 1; }
+
+# $(call compare_corners,DIR) compares every corner and sets status.
+compare_corners = for corner in $(VIEWS_CORNERS); do \
+  $(TCLSH) scripts/views/compare_models.tcl $$corner $(VIEWS_LIMIT) \
+    $(1)/flat.$$corner.txt $(1)/model.$$corner.txt > $(1)/compare.$$corner.log 2>&1 \
+    || status=1; \
+  grep -E "^(Worst|Model|  )" $(1)/compare.$$corner.log \
+    || { tail -5 $(1)/compare.$$corner.log; status=1; }; \
+  done
+
+$(CHECK_DIR)/flat.%.txt: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/port_timing.tcl
+	@$(call flat_table,$*,$(VIEWS_SDC),$(CHECK_DIR))
 
 $(CHECK_DIR)/model.%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_SDC) scripts/views/port_timing.tcl
-	@$(call model_table,$*,$<,$(CHECK_DIR))
+	@$(call model_table,$*,$<,$(VIEWS_SDC),$(CHECK_DIR))
+
+$(DRIVEN_DIR)/flat.%.txt: $(VIEWS_SPEF) $(FUNC_SDC) scripts/views/port_timing.tcl
+	@$(call flat_table,$*,$(FUNC_SDC),$(DRIVEN_DIR))
+
+$(DRIVEN_DIR)/model.%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(FUNC_SDC) scripts/views/port_timing.tcl
+	@$(call model_table,$*,$<,$(FUNC_SDC),$(DRIVEN_DIR))
 
 .PHONY: views-check
 views-check: $(foreach corner,$(VIEWS_CORNERS),$(CHECK_DIR)/flat.$(corner).txt $(CHECK_DIR)/model.$(corner).txt)
-	@status=0; \
-	for corner in $(VIEWS_CORNERS); do \
-	  $(TCLSH) scripts/views/compare_models.tcl $$corner $(VIEWS_LIMIT) \
-	    $(CHECK_DIR)/flat.$$corner.txt $(CHECK_DIR)/model.$$corner.txt > $(CHECK_DIR)/compare.$$corner.log 2>&1 \
-	    || status=1; \
-	  grep -E "^(Worst|Model|  )" $(CHECK_DIR)/compare.$$corner.log \
-	    || { tail -5 $(CHECK_DIR)/compare.$$corner.log; status=1; }; \
-	done; \
-	exit $$status
+	@status=0; $(call compare_corners,$(CHECK_DIR)); exit $$status
+
+.PHONY: views-check-driven
+views-check-driven: $(foreach corner,$(VIEWS_CORNERS),$(DRIVEN_DIR)/flat.$(corner).txt $(DRIVEN_DIR)/model.$(corner).txt)
+	@status=0; $(call compare_corners,$(DRIVEN_DIR)); exit $$status
 
 # Every delay of a copy of the SS model is made 20 ps later, which the
 # check must reject on its figure.
-BAD_VIEWS_DIR := $(VIEWS_DIR)/bad
-
 .PHONY: views-check-bad
 views-check-bad: $(CHECK_DIR)/flat.SS.txt $(call VIEWS_MODEL,SS)
 	mkdir -p $(BAD_VIEWS_DIR)
 	$(PYTHON) scripts/views/shift_liberty.py $(call VIEWS_MODEL,SS) $(BAD_VIEWS_DIR)/$(DESIGN)_SS.lib 20
-	@$(call model_table,SS,$(BAD_VIEWS_DIR)/$(DESIGN)_SS.lib,$(BAD_VIEWS_DIR))
+	@$(call model_table,SS,$(BAD_VIEWS_DIR)/$(DESIGN)_SS.lib,$(VIEWS_SDC),$(BAD_VIEWS_DIR))
 	@$(TCLSH) scripts/views/compare_models.tcl SS $(VIEWS_LIMIT) \
 	  $(CHECK_DIR)/flat.SS.txt $(BAD_VIEWS_DIR)/model.SS.txt > $(BAD_VIEWS_DIR)/compare.SS.log 2>&1; \
 	  grep "^Worst" $(BAD_VIEWS_DIR)/compare.SS.log; \
@@ -156,27 +333,33 @@ views-check-bad: $(CHECK_DIR)/flat.SS.txt $(call VIEWS_MODEL,SS)
 	  if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
 	  else tail -5 $(BAD_VIEWS_DIR)/compare.SS.log; echo "Bad model not caught (see $(BAD_VIEWS_DIR))"; exit 1; fi
 
-# The same comparison at SS with the specification's driver on every input
-# on both sides, where the model's lumped pin capacitance meets a real
-# driver.
-DRIVEN_DIR := $(VIEWS_DIR)/driven
+# ----------------------------------------------------------------------------
+# Two abutted instances
+# ----------------------------------------------------------------------------
 
-$(DRIVEN_DIR)/flat.SS.txt: $(VIEWS_DIR)/parasitics.pass $(FUNC_SDC) scripts/views/port_timing.tcl
-	@mkdir -p $(DRIVEN_DIR)
-	@PORT_SIDE=flat PORT_LIBS="$(call summary_libs,SS)" PORT_DB=$(VIEWS_DB) PORT_SDC=$(FUNC_SDC) \
-	PORT_SPEF=$(call VIEWS_SPEF,SS) PORT_TABLE=$@.partial \
-	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(DRIVEN_DIR)/flat.SS.log 2>&1 \
-	  || { tail -20 $(DRIVEN_DIR)/flat.SS.log; exit 1; }
-	mv $@.partial $@
+# The sync chain of two instances side by side, timed with the models of
+# each corner. Each corner fails on a negative slack or on a slew at the east
+# instance's sync_in above the limit of its model.
+ABUTMENT_DIR := $(VIEWS_DIR)/abutment
+ABUTMENT_STA := sta -no_init -exit
 
-$(DRIVEN_DIR)/model.SS.txt: $(call VIEWS_MODEL,SS) $(FUNC_SDC) scripts/views/port_timing.tcl
-	@mkdir -p $(DRIVEN_DIR)
-	@PORT_SIDE=model PORT_LIBS="$(call summary_libs,SS)" PORT_MODEL=$< PORT_CELL=$(DESIGN) \
-	PORT_WRAPPER=$(DRIVEN_DIR)/wrapper.SS.v PORT_SDC=$(FUNC_SDC) PORT_TABLE=$@ \
-	  $(LAYOUT_SCRIPT) scripts/views/port_timing.tcl > $(DRIVEN_DIR)/model.SS.log 2>&1 \
-	  || { tail -20 $(DRIVEN_DIR)/model.SS.log; exit 1; }
+# $(call abutment_run,CORNER,MODEL,DIR)
+abutment_run = mkdir -p $(3) && ABUTMENT_CORNER=$(1) ABUTMENT_MODEL=$(2) ABUTMENT_CELL=$(DESIGN) \
+  ABUTMENT_DIR=$(3) $(ABUTMENT_STA) scripts/views/abutment.tcl > $(3)/$(1).log 2>&1
 
-.PHONY: views-check-driven
-views-check-driven: $(DRIVEN_DIR)/flat.SS.txt $(DRIVEN_DIR)/model.SS.txt
-	@$(TCLSH) scripts/views/compare_models.tcl SS $(VIEWS_LIMIT) $^ > $(DRIVEN_DIR)/compare.SS.log 2>&1; \
-	  status=$$?; grep -E "^(Worst|Model|  )" $(DRIVEN_DIR)/compare.SS.log; exit $$status
+.PHONY: views-abutment
+views-abutment: $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL,$(corner)))
+	@status=0; \
+	$(foreach corner,$(VIEWS_CORNERS), \
+	  $(call abutment_run,$(corner),$(call VIEWS_MODEL,$(corner)),$(ABUTMENT_DIR)); \
+	  $(call verdict,$(ABUTMENT_DIR)/$(corner).log,Abutment $(corner));) \
+	exit $$status
+
+# A copy of the SS model whose sync_in pins allow only 20 ps of slew must be
+# refused on the slew.
+.PHONY: views-abutment-bad
+views-abutment-bad: $(call VIEWS_MODEL,SS)
+	@mkdir -p $(BAD_VIEWS_DIR)/abutment
+	@$(PYTHON) scripts/views/limit_slew.py $(call VIEWS_MODEL,SS) $(BAD_VIEWS_DIR)/abutment/$(DESIGN)_SS.lib sync_in 20
+	@$(call abutment_run,SS,$(BAD_VIEWS_DIR)/abutment/$(DESIGN)_SS.lib,$(BAD_VIEWS_DIR)/abutment); \
+	  status=0; $(call expect_fail,$(BAD_VIEWS_DIR)/abutment/SS.log,Abutment SS,.*slew .* of 20.0 ps); exit $$status
