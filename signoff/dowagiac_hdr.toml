@@ -93,3 +93,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes the text views into build/views, and the copies that
+# integration reads are committed in views/.
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr.lef"
+built     = "build/views/dowagiac_hdr.lef"
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr_SS.lib"
+built     = "build/views/dowagiac_hdr_SS.lib"
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr_TT.lib"
+built     = "build/views/dowagiac_hdr_TT.lib"
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr_FF.lib"
+built     = "build/views/dowagiac_hdr_FF.lib"
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr.pin_order.txt"
+built     = "build/views/dowagiac_hdr.pin_order.txt"
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr.func.sdc"
+built     = "build/views/dowagiac_hdr.func.sdc"
+
+[[rebuilt]]
+committed = "views/dowagiac_hdr.shift.sdc"
+built     = "build/views/dowagiac_hdr.shift.sdc"
