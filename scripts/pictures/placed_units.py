@@ -28,7 +28,8 @@ MACRO_FILL = "#2c2c2c"
 NEUTRAL_NAME = re.compile(r"(clkbuf_|clkload|\w+_clock_buffer$|input\d+$|output\d+$"
                           r"|scan_out_\d+_buffer$|hold\d+$|rebuffer\d+$|load_slew\d+$"
                           r"|split\d+$|wire\d+$|max_length\d+$)")
-ANONYMOUS_NAME = re.compile(r"_\d+_$")
+# Synthesis leaves most logic unnamed, and repair remaps some of it.
+ANONYMOUS_NAME = re.compile(r"(_\d+_|remap\d+)$")
 PHYSICAL_MASTER = re.compile(r"(TAPCELL|FILLER|DECAP)")
 CLOCK_GATE_MASTER = re.compile(r"ICG")
 BUFFER_MASTER = re.compile(r"(BUF|INV|HB\d|CKINV)")
