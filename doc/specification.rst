@@ -405,6 +405,38 @@ merge multipliers are staged to 700 ps. The SRAMs need 50 ps of hold on every
 input at every corner, so their inputs come from registers in the wrapper, with
 room for hold buffers beside the macro.
 
+7.1 Hold margin
+---------------
+
+The SRAM's 50 ps hold is its Liberty constraint, which the typical-only view
+gives at every corner, and the 8 ps hold uncertainty is part of the
+constraints. Both are inside every hold slack, so the repair margin covers
+only what changes between repair and the timing that the chip will see. The
+layout flow repairs hold after the clock tree against placement estimates,
+at the slow and fast corners together, while sign-off times the extracted
+routed layout one corner at a time. The margin is derived at FF, the binding
+corner, in the following table.
+
+=====================================================  ======
+Item                                                   ps
+=====================================================  ======
+estimate to extracted routing, at most seen            7
+flat timing at the top against the block alone         6
+rounding                                               2
+hold repair margin (``HOLD_SLACK_MARGIN``)             15
+=====================================================  ======
+
+The first item is the loss from the repair target to the signed-off slack:
+3.1 ps in run 010 (+11.9 ps) and 6.8 ps in run 011 (+8.2 ps, into the address
+input of a luma SRAM). The second allows for a top whose own parasitics on
+the macro's ports and clock pin move the block's internal hold by a few
+picoseconds. The signed-off hold slack at FF must therefore be at least
+6 ps, which run 011 meets with 2.2 ps to spare, so the margin shows no
+shortfall. A larger margin costs hold buffers on the scan paths above all:
+at 15 ps the layout holds 6,151 hold buffers, and 5,029 of the 5,353 hold
+endpoints under 20 ps at FF are scan inputs, where a flop's output drives the
+next scan input directly (runs/011-worst-paths.rst).
+
 8 Floorplan
 ===========
 
