@@ -12,52 +12,63 @@ AXI4-Stream input and a 64-bit AXI4-Stream output.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of run 010 without its supply grid:
+The picture shows the routed layout of run 011 without its supply grid:
 window banks in the north corners, raw SRAMs facing each other across the
 pixel path in the south, vector SRAMs in the south corners, sync pins at mid
-height on the west and east edges (doc/images/placed.png shows the placement).
-`make pictures` draws both with flow/picture.tcl.
+height on the west and east edges. doc/images/placed.png shows the cells
+coloured by unit, and runs/011-congestion.png the usage of global routing.
+`make pictures` draws all three.
 
 ## Status
 
-The block is **signed off** at commit 47e8898: `make signoff` from a clean
-clone rebuilt it from synthesis to GDS, the sign-off command ended in
-`SIGNOFF PASS dowagiac_hdr: 28 passed` (its record check writing
-runs/signoff.csv under `--record`), and every own script and model check
-passed (run 010). The
-RTL is frozen at commit 6c5bbd6 (rtl/ has not changed since), and the outline
-is fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
+The block is **signed off** and released as 1.0 (see Release). The RTL is
+frozen at commit 6c5bbd6 (rtl/ has not changed since), and the outline is
+fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit message. `make views` builds the hand-off views: GDS, LEF abstract,
-Liberty models at SS, TT and FF, routed netlist, SDC of each mode and the
-pin-order file; the SPEF of each corner comes from the sign-off run.
+commit message.
 
 The targets against measured results are given in the following table. Each
-figure names the run in runs/ and its commit.
+figure names the run in runs/ and its commit. Run 011 built the layout that
+the release run rebuilt.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles per block | at most 448 | 439 | 010, 47e8898 | met |
-| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +44.0 ps | 010, 47e8898 | met |
-| Setup at SS, shift, 100 MHz | slack at least 0 | +6,556 ps | 010, 47e8898 | met |
-| Hold at SS, TT, FF (func and shift) | slack at least 0 | +33.2, +19.1, +11.9 ps | 010, 47e8898 | met |
-| Clock insertion delay at SS | at most 350 ps | 243.3 ps | own clock check, 010, 47e8898 | met |
-| Clock skew at SS, SRAM pins included | at most 80 ps | 24.2 ps | own clock check, 010, 47e8898 | met |
-| SLVT share of cells | at most 32% | 2.9% | own Vt check, 010, 47e8898 | met |
-| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 010, 47e8898 | met |
-| DRC, LVS | clean | 0, 0 | 010, 47e8898 | met |
-| Liberty models against flat timing, no driver | within 10 ps | 0.51, 0.38, 0.34 ps at SS, TT, FF | 010, 47e8898 | met |
-| Liberty models against flat timing, BUFx4 driver | within 10 ps | 8.30 ps at SS | 010, 47e8898 | met |
-| Starting utilization | 56% | 56.0% at the floorplan, 59.6% routed | 003, 010 | met |
-| Placed cells | about 50,000 | 54,514 placed, 60,887 routed | 003, 010 | met |
-| Power at TT, workload | none | 78.6 mW, 50.7 mW in SRAMs | 010, 47e8898 | recorded |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 010, 47e8898 | met |
-| Coverage, lines and branches | 90% | 98.6%, 97.2% | 010, 47e8898 | met |
+| Throughput, cycles per block | at most 448 | 439 | 012, d21686d | met |
+| Die area | at most 29,296.2 um2 | 29,296.2 um2 | 011, 856e9b5 | met |
+| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +36.2 ps | 011, 856e9b5 | met |
+| Setup at SS, shift, 100 MHz | slack at least 0 | +6,486 ps | 011, 856e9b5 | met |
+| Hold at SS, TT, FF (func and shift) | slack at least 0 | +17.5, +12.8, +8.2 ps | 011, 856e9b5 | met |
+| Clock insertion delay at SS | at most 350 ps | 247.3 ps | own clock check, 011 | met |
+| Clock skew at SS, SRAM pins included | at most 80 ps | 26.8 ps | own clock check, 011 | met |
+| SLVT share of cells | at most 32% | 1.7% | own Vt check, 011 | met |
+| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 011, 856e9b5 | met |
+| DRC, judged rules | no marker | 0 | 010, 47e8898 | met |
+| DRC, stock rules (not judged) | none | 82,277 markers in 15 rules | 010, 47e8898 | recorded |
+| LVS | clean | clean | 010, 47e8898 | met |
+| Liberty models against flat timing, no driver | within 10 ps | 0.93, 0.60, 0.52 ps at SS, TT, FF | 011, 856e9b5 | met |
+| Liberty models against flat timing, BUFx4 driver | within 10 ps | 3.22, 3.58, 2.70 ps at SS, TT, FF | 011, 856e9b5 | met |
+| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +371.2 ps at SS, hold +131.0 ps at FF, slew 96.3 of 288.5 ps at SS | 011, 856e9b5 | met |
+| Starting utilization | 56% | 56.0% at the floorplan, 59.5% routed | 003, 011 | met |
+| Placed cells | about 50,000 | 54,514 placed, 60,852 routed | 003, 011 | met |
+| Power at TT, workload | none | 78.6 mW, 50.7 mW in SRAMs | 011, 856e9b5 | recorded |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 012, d21686d | met |
+| Coverage, lines and branches | 90% | 98.6%, 97.2% | 012, d21686d | met |
+| Long run, three back-to-back 128 x 96 frames | every beat equal to the model | 16,328,606 cycles, 0 errors | 012, d21686d | met |
 | Equivalence, routed netlist to RTL | proved | proved | 010, 47e8898 | met |
 
-The block is a single level, so flat timing across a hierarchy does not
-apply. The IR drop rests on an assumed bump plan (specification, section 9),
-and the SRAM power on typical-only models, so both are estimates.
+The DRC deck of the kit runs on 60 of the die's 300 windows, drawn at
+random, and its markers in the 15 rules that stock blocks also break
+(V7.M8.AUX.2 30,402, V4.M5.AUX.2 19,405, V5.M6.AUX.2 9,884, V2.M3.AUX.2
+9,184, LIG.S.4-5 4,234, M1.S.2 4,222, V6.M7.AUX.2 2,893, M4.S.5 1,602 and
+seven rules with 346 or fewer) are counted but not judged. The block is a
+single level, so flat timing across a hierarchy does not apply. The IR drop
+rests on an assumed bump plan (specification, section 9), and the SRAM power
+on typical-only models, so both are estimates.
+
+## Release
+
+Release 1.0 is the commit that the release run of the table was made from.
+The run is recorded in runs/ with the closing lines of its report.
 
 ## Use
 
@@ -73,12 +84,24 @@ run, the equivalence proof of the placed netlist against the RTL, and the
 early sign-off of the placed design.
 
 `make signoff` builds the block from synthesis to GDS (`synth`, `floorplan`,
-`place`, `cts`, `grt`, `route`, `final`) and runs the full sign-off and the
-own scripts (`make own-checks`: scan shift through every chain, the four-state
-reset check, the SLVT share, clock insertion and skew at every corner, and
-utilization; `make own-bad` shows each failing on a bad input). It takes
-about 35 minutes. `python3 model/make_cases.py` regenerates the bench cases
-from the model.
+`place`, `cts`, `grt`, `route`, `final`), extracts it with the sign-off
+command's parasitics check, builds the hand-off views from that extraction,
+and then runs the full sign-off, the own scripts (`make own-checks`: scan
+shift through every chain, the scan enable window, the four-state reset
+check, the SLVT share, clock insertion and skew at every corner, and
+utilization, each also on a bad input), the long run and its bad input, the
+model and hand-off constraint comparisons at SS, TT and FF, the check of two
+abutted instances, and the check that the views carry the signed-off digests.
+Add `SIGNOFF_ARGS=--release` for the release bars. `make views` alone
+rebuilds the views and refuses a layout other than the signed-off one.
+
+`make views` writes into build/views the GDS, the LEF abstract, the Liberty
+models at SS, TT and FF, the routed netlist, one SPEF for all three corners
+(the kit has one set of extraction rules), the hand-off SDC of each mode and
+the pin-order file. The text views are committed in views/, and sign-off
+holds them equal to the build. doc/integration.rst is the datasheet for chip
+integration. `make worst-paths` writes the tables of runs/011-worst-paths.rst,
+and `python3 model/make_cases.py` regenerates the bench cases from the model.
 
 ## Layout of the repository
 
@@ -86,19 +109,21 @@ from the model.
 |---|---|
 | doc/ | specification, interface, integration notes, review table |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, unit benches, simulation models of the macros |
-| model/ | bit-exact reference model and case generator |
+| tb/ | top-level testbench, scan enable checker, long run, unit benches, simulation models of the macros |
+| model/ | bit-exact reference model and case generators |
 | tests/cases/ | bench cases written by the model, and a bad flow setting |
-| constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | flow settings and layout hooks |
-| scripts/ | flow utilities, own sign-off scripts, the floorplan target check |
+| constraints/ | SDC for the `func` and `shift` modes, and for the layout |
+| flow/ | flow settings, layout hooks and view writers |
+| scripts/ | own sign-off scripts, view checks, path reports, pictures, the floorplan target check |
 | signoff/ | sign-off configuration and the locked limits |
+| views/ | committed text views for integration |
 | runs/ | run table and records |
 | tools/ | tool commands, synthesis script and tool versions |
 
 ## Tools
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts
-with the ASAP7 platform, Verilator and Python 3. Synthesis, layout, simulation
-and equivalence tools, their versions and which step each runs are given in
+with the ASAP7 platform, OpenROAD and OpenSTA, KLayout's Python module,
+Verilator, Python 3 with numpy, and Yosys. Synthesis, layout, simulation and
+equivalence tools, their versions and which step each runs are given in
 tools/README.rst.
