@@ -488,6 +488,12 @@ the south edge between the raw SRAMs. ``sync_in`` is on the west edge and
 ``sync_out`` on the east edge, at mid height between the macros, each bit at
 the same offset from the bottom edge on both sides.
 
+Every port other than ``clk`` and the scan ports has a buffer in the row of
+its pin, against the edge, and each ``sync_q`` register stands beside its
+``sync_in`` pin. A pin then loads its neighbour with one buffer input and a
+short wire, which two abutted instances need to meet the slew limit of
+``sync_in`` at SS (runs/011-port-buffers.rst).
+
 9 Power grid
 ============
 
@@ -536,4 +542,6 @@ period (runs/, run 005). The multicycle is not part of any sign-off mode.
 Note that both sign-off modes hold ``scan_en`` constant, so no mode times the
 enable's own change. The tester must therefore change ``scan_en`` at least
 10 ns before the next rising edge of ``clk``, which the integration notes
-state as a rule of use.
+state as a rule of use. ``scan_enable_check`` (tb/scan_enable_check.sv)
+asserts the rule in the testbench, the scan shift simulation and the reset X
+check.
