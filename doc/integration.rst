@@ -10,66 +10,624 @@ Dowagiac-HDR Integration Notes
 1 Macro
 =======
 
-Dowagiac-HDR is delivered as a hard macro for a row of four abutted
-instances, one per sensor. The instance has one clock pin (``clk``) and one
-ground and one supply net on M9. The die is 197.64 x 148.23 um. Signals use M1 to M7. The block needs no
-configuration other than the in-band frame header (Dowagiac-HDR Interface,
-section 4.1).
+Dowagiac-HDR reconstructs HDR video for one 8 MP sensor and is delivered as a
+flat ASAP7 hard macro for 1.0 GHz (Dowagiac-HDR Specification, section 1). A
+row of four abutted instances serves the four sensors of the chip. The macro
+measures 197.64 x 148.23 um (29,296 um2) and contains 60,852 placed cells,
+12,386 registers and eight SRAM macros (six fakeram_256x64 and two
+fakeram_256x128). Of the placed cells 72.2% are RVT, 26.2% LVT and 1.7% SLVT,
+and together with the tap cells and the macros they fill 59.5% of the core.
+The macro has one clock (``clk``), one supply (VDD, 0.7 V at TT) and one
+ground (VSS). Its signals are routed on M2 to M7 and its supply grid uses M1,
+M2 and M5 to M9. The signal pins are on M5 on the north and south edges and on
+M4 on the west and east edges, and the supply pins are the M9 straps. The
+block needs no configuration other than the in-band frame header
+(Dowagiac-HDR Interface, section 4.1).
 
-2 Abutment
-==========
+The figures of this datasheet come from the layout of run 011 (commit
+856e9b5) and from the views written from it, unless a section names another
+source. In this layout every port buffer, other than those of ``clk`` and the
+scan ports, is placed beside its pin (section 3.3). Sign-off of run 011 ran
+the slack, electrical, clock tree, parasitics, power and IR drop checks, and
+all of them pass. DRC, LVS, antenna, routing, equivalence and the other
+checks of a full sign-off were not run on this layout. The layout of run 010
+was the last to pass them.
 
-``sync_out`` of one instance drives ``sync_in`` of its east neighbour. The
-pins of both buses sit at the same offsets from the bottom edge and in the same
-bit order, so abutted instances join them without routing. Each instance
-registers the bus once, so the chain has a latency of one cycle per instance.
-The west and east budgets are 350 ps each way, which leaves 300 ps of the
-period for the abutment wiring and the neighbours' clock skew.
+1.1 Views
+---------
 
-3 Clock
-=======
+The views are listed in the following table. The text views are committed in
+views/. ``make views`` builds the GDS, the routed netlist and the parasitics
+into build/views, which is not committed. The three corners share one SPEF,
+because the kit has one set of extraction rules, so the corners differ in
+their libraries alone. The DEF behind the views has the digest that the
+sign-off report of run 011 holds. That sign-off recorded no digest of the GDS,
+so the GDS of run 011 is not tied to a sign-off run.
 
-``clk`` is the only clock. The macro's clock tree reaches every register,
-clock gate and SRAM clock pin. The insertion delay at SS is 244 ps at most,
-with 24 ps of skew over the registers and SRAM clock pins (runs/, run 010,
-own clock check). The top must balance its own registers on port paths
-against this insertion delay.
++------------------------------+---------------+----------------------------------------------+
+| File                         | Folder        | Contents                                     |
++==============================+===============+==============================================+
+| dowagiac_hdr.lef             | views/        | abstract: outline, signal pins, supply pins, |
+|                              |               | obstructions                                 |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr_SS.lib          | views/        | Liberty model at SS, 0.63 V, 100 C (library  |
+|                              |               | dowagiac_hdr_SS)                             |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr_TT.lib          | views/        | Liberty model at TT, 0.70 V, 25 C            |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr_FF.lib          | views/        | Liberty model at FF, 0.77 V, 0 C             |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr.pin_order.txt   | views/        | signal pins by edge, in order, with layer    |
+|                              |               | and offset                                   |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr.func.sdc        | views/        | functional mode, 1.0 GHz, ``scan_en`` held   |
+|                              |               | at 0                                         |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr.shift.sdc       | views/        | scan shift mode, 100 MHz, ``scan_en`` held   |
+|                              |               | at 1                                         |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr.gds             | build/views/  | layout, written from the DEF whose digest    |
+|                              |               | sign-off recorded                            |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr.v               | build/views/  | routed netlist                               |
++------------------------------+---------------+----------------------------------------------+
+| dowagiac_hdr.spef            | build/views/  | extracted parasitics, one file for SS, TT    |
+|                              |               | and FF                                       |
++------------------------------+---------------+----------------------------------------------+
 
-4 Reset
-=======
+The Liberty models describe the functional mode. They were written without a
+driving cell on any input, so the top applies its own drivers. The setup and
+hold constraints of the models hold the derates of the block, and the timing
+of the top applies its cell derate to their clock-to-output arcs, as for any
+cell. Against the flat block with its extracted parasitics, the models differ
+by at most 0.93, 0.60 and 0.52 ps at SS, TT and FF over 630 port values per
+corner, each time on the late clock-to-output of a ``sync_out`` bit (run
+011). With a BUFx4 driver on each input on both sides, they differ by at most
+3.22 ps at SS, 3.58 ps at TT and 2.70 ps at FF, each time on the hold
+constraint of ``sync_in[13]``, where the model gives the smaller hold (run
+011). The limit is 10 ps.
 
-``rst_n`` is synchronous and registered at its pin. It must be held low for at
-least four cycles. The stream source may keep sending through a reset, since
-the block drops data until the next frame header (Dowagiac-HDR Interface,
-section 7).
-
-5 Test
+2 Pins
 ======
 
-``scan_en`` selects scan shift at 100 MHz. The sixteen chains run from
-``scan_in[i]`` to ``scan_out[i]``, each of 774 or 775 scan flops, and every
-stage inverts (the scan flop drives its inverted output into the next stage).
-In functional mode ``scan_en`` must be held low. It must change at least 10 ns
-before the next rising edge of ``clk``, because neither timing mode times its
-change.
+2.1 Pins by edge
+----------------
 
-6 Power
+The signal pins are spread over the edges as the following table shows
+(pin-order file and LEF of run 011, the same as in run 010). Offsets are pin
+centres in um from the south-west corner, x on the north and south edges and y
+on the west and east edges. Each signal pin is a rectangle 0.024 um wide and
+0.096 um deep at the outline.
+
++-------+-------+-----------+------+-------------------+----------------------------+
+| Edge  | Layer | Pitch, um | Pins | Span, um          | Interfaces                 |
++=======+=======+===========+======+===================+============================+
+| north | M5    | 0.624     | 153  | 51.372 to 146.220 | input stream, clock,       |
+|       |       |           |      |                   | reset, scan inputs         |
++-------+-------+-----------+------+-------------------+----------------------------+
+| south | M5    | 0.576     | 84   | 74.844 to 122.652 | output stream, scan        |
+|       |       |           |      |                   | outputs                    |
++-------+-------+-----------+------+-------------------+----------------------------+
+| west  | M4    | 1.392     | 40   | 46.908 to 101.196 | sync chain input           |
++-------+-------+-----------+------+-------------------+----------------------------+
+| east  | M4    | 1.392     | 40   | 46.908 to 101.196 | sync chain output          |
++-------+-------+-----------+------+-------------------+----------------------------+
+
+The order of the pins within each edge is given in the following table. The
+pin-order file lists every pin with its offset.
+
++-------+----------------------------+--------------------+----------------------------------+
+| Edge  | Pins                       | Offsets, um        | Order                            |
++=======+============================+====================+==================================+
+| north | ``s_axis_tdata[127:0]``    | 51.372 to 140.604  | bit 0 westmost, rising by one    |
+|       |                            |                    | pitch                            |
++-------+----------------------------+--------------------+----------------------------------+
+| north | ``scan_in[15:0]``          | 53.868 to 143.724  | among the data pins, 5.6 to 6.2  |
+|       |                            |                    | um apart, bit 0 westmost         |
++-------+----------------------------+--------------------+----------------------------------+
+| north | ``clk``                    | 98.796             | between ``s_axis_tdata[67]`` and |
+|       |                            |                    | ``s_axis_tdata[68]``             |
++-------+----------------------------+--------------------+----------------------------------+
+| north | ``s_axis_tdest[2:0]``,     | 141.228 to 144.972 | in this order, ``scan_in[15]``   |
+|       | ``s_axis_tlast``,          |                    | after ``s_axis_tlast``           |
+|       | ``s_axis_tvalid``,         |                    |                                  |
+|       | ``s_axis_tready``          |                    |                                  |
++-------+----------------------------+--------------------+----------------------------------+
+| north | ``rst_n``, ``scan_en``     | 145.596, 146.220   | eastmost                         |
++-------+----------------------------+--------------------+----------------------------------+
+| south | ``m_axis_tdata[63:0]``     | 74.844 to 119.772  | bit 0 westmost, rising by one    |
+|       |                            |                    | pitch                            |
++-------+----------------------------+--------------------+----------------------------------+
+| south | ``scan_out[15:0]``         | 75.996 to 121.500  | among the data pins, 2.9 to 3.5  |
+|       |                            |                    | um apart, bit 0 westmost         |
++-------+----------------------------+--------------------+----------------------------------+
+| south | ``m_axis_tlast``,          | 120.348 to 122.652 | in this order, ``scan_out[15]``  |
+|       | ``m_axis_tuser``,          |                    | after ``m_axis_tuser``           |
+|       | ``m_axis_tvalid``,         |                    |                                  |
+|       | ``m_axis_tready``          |                    |                                  |
++-------+----------------------------+--------------------+----------------------------------+
+| west  | ``sync_in[39:0]``          | 46.908 to 101.196  | bit i at 46.908 + 1.392 i        |
++-------+----------------------------+--------------------+----------------------------------+
+| east  | ``sync_out[39:0]``         | 46.908 to 101.196  | bit i at 46.908 + 1.392 i        |
++-------+----------------------------+--------------------+----------------------------------+
+
+2.2 Abutment
+------------
+
+``sync_out[i]`` sits on the east edge at the same height as ``sync_in[i]`` on
+the west edge, 46.908 + 1.392 i um above the south edge, both on M4. Two
+instances placed side by side in the same orientation, with their south edges
+aligned and a pitch of 197.64 um, therefore join every ``sync_out[i]`` of the
+west instance to ``sync_in[i]`` of the east instance through the touching pin
+shapes, without routing. ``make views`` stops if any bit differs in height
+between the two edges. Instances of different orientations do not chain,
+because a flip about the horizontal axis reverses the bit order and moves the
+bus by 0.126 um.
+
+Each instance registers the bus once, so the chain has a latency of one cycle
+per instance. The top drives ``sync_in`` of the westmost instance and takes
+``sync_out`` of the eastmost one under the port budgets of section 3.1. The
+timing between neighbours is given in section 3.3.
+
+3 Port timing
+=============
+
+3.1 Ports
+---------
+
+The hand-off constraints give every port a budget outside the macro, counted
+from the mean clock arrival at the registers of the macro (section 4). In
+functional mode the budgets are 500 ps for the input stream, reset and scan
+ports, 450 ps for the output stream and 350 ps each way for the sync chain,
+with 30 ps of setup and 8 ps of hold uncertainty. In shift mode each port has
+3,000 ps (Dowagiac-HDR Specification, section 7).
+
+The port timing of the Liberty models of run 011 is given by interface in the
+following table. Setup and hold are the largest constraint among the inputs of
+the interface, and the clock-to-output range runs from the earliest to the
+latest of its outputs. The values are read from the model tables at 20 ps of
+transition on ``clk`` and on the inputs, with 4 fF of load on each output in
+addition to the capacitance of the pin itself, which the timing tool adds.
+They count from the rising edge at the ``clk`` pin of the macro, so they
+contain its clock insertion delay, and a negative setup lets data arrive after
+that edge. The derate of the top is not applied. The tables of the models
+cover clock transitions up to 311 ps, input transitions up to the
+max_transition of each input (at least 288 ps) and output loads up to 92 fF.
+
++---------------+--------+-----------+----------+---------------------+
+| Interface     | Corner | Setup, ps | Hold, ps | Clock to output, ps |
++===============+========+===========+==========+=====================+
+| input stream  | SS     | 42.6      | 134.9    | 352.6 to 381.3      |
++---------------+--------+-----------+----------+---------------------+
+|               | TT     | 17.2      | 104.2    | 254.1 to 268.4      |
++---------------+--------+-----------+----------+---------------------+
+|               | FF     | 7.7       | 90.0     | 196.5 to 204.4      |
++---------------+--------+-----------+----------+---------------------+
+| output stream | SS     | 253.6     | 110.8    | 311.7 to 479.9      |
++---------------+--------+-----------+----------+---------------------+
+|               | TT     | 160.5     | 89.5     | 226.7 to 334.2      |
++---------------+--------+-----------+----------+---------------------+
+|               | FF     | 113.6     | 78.0     | 177.1 to 252.1      |
++---------------+--------+-----------+----------+---------------------+
+| sync chain    | SS     | -21.3     | 128.9    | 404.9 to 614.5      |
++---------------+--------+-----------+----------+---------------------+
+|               | TT     | -31.8     | 96.1     | 297.5 to 428.4      |
++---------------+--------+-----------+----------+---------------------+
+|               | FF     | -34.5     | 83.0     | 231.8 to 322.8      |
++---------------+--------+-----------+----------+---------------------+
+| reset         | SS     | -42.5     | 128.0    | none                |
++---------------+--------+-----------+----------+---------------------+
+|               | TT     | -41.1     | 99.7     | none                |
++---------------+--------+-----------+----------+---------------------+
+|               | FF     | -34.8     | 83.0     | none                |
++---------------+--------+-----------+----------+---------------------+
+| scan          | SS     | -37.9     | 136.1    | 289.8 to 391.8      |
++---------------+--------+-----------+----------+---------------------+
+|               | TT     | -39.1     | 106.6    | 213.4 to 283.3      |
++---------------+--------+-----------+----------+---------------------+
+|               | FF     | -39.0     | 88.5     | 168.1 to 222.4      |
++---------------+--------+-----------+----------+---------------------+
+
+The setup and hold of the output stream are those of ``m_axis_tready``, and
+the clock-to-output of the input stream is that of ``s_axis_tready``.
+``scan_en`` has no arcs, because the functional mode holds it constant. The
+scan arcs are those of the functional mode. Scan shift itself is timed at 100
+MHz by the shift constraints (section 6).
+
+The pin capacitance in the TT model of run 011 is given in the following
+table. The capacitance of an output is the wire from its output buffer, and it
+counts in the load of its clock-to-output arc. The largest input values are
+those of ``sync_in[13]`` and ``sync_in[15]`` (17.2 and 15.0 fF), whose first
+cell stands about 80 um from the pin (section 3.3), and of ``scan_en``
+(14.2 fF), whose buffer is not moved to the pin.
+
++----------------------------------------------+-----------+-----------------+
+| Pins                                         | Direction | Capacitance, fF |
++==============================================+===========+=================+
+| ``clk``                                      | in        | 8.7             |
++----------------------------------------------+-----------+-----------------+
+| ``s_axis_tdata``, ``s_axis_tdest``,          | in        | 0.7 to 6.8      |
+| ``s_axis_tlast``, ``s_axis_tvalid``          |           |                 |
++----------------------------------------------+-----------+-----------------+
+| ``s_axis_tready``                            | out       | 0.5             |
++----------------------------------------------+-----------+-----------------+
+| ``m_axis_tdata``, ``m_axis_tlast``,          | out       | 0.2 to 3.0      |
+| ``m_axis_tuser``, ``m_axis_tvalid``          |           |                 |
++----------------------------------------------+-----------+-----------------+
+| ``m_axis_tready``                            | in        | 1.0             |
++----------------------------------------------+-----------+-----------------+
+| ``sync_in``                                  | in        | 0.8 to 17.2     |
++----------------------------------------------+-----------+-----------------+
+| ``sync_out``                                 | out       | 0.4 to 6.1      |
++----------------------------------------------+-----------+-----------------+
+| ``rst_n``                                    | in        | 0.9             |
++----------------------------------------------+-----------+-----------------+
+| ``scan_en``                                  | in        | 14.2            |
++----------------------------------------------+-----------+-----------------+
+| ``scan_in``                                  | in        | 0.9 to 8.0      |
++----------------------------------------------+-----------+-----------------+
+| ``scan_out``                                 | out       | 0.2 to 1.4      |
++----------------------------------------------+-----------+-----------------+
+
+3.2 Minimum period
+------------------
+
+The models of run 011 give a minimum period on ``clk`` of 962.6 ps at SS,
+706.1 ps at TT and 571.1 ps at FF. It covers the block's internal paths under
+the functional constraints, with the 30 ps setup uncertainty and the derates.
+At SS it leaves 37.4 ps of margin at the 1.0 GHz of sign-off, which is the
+worst internal setup slack of run 011 (a path in the merge unit). The worst
+setup slack that sign-off of run 011 found, +36.2 ps at SS, lies on the path
+from the input ``m_axis_tready``, which the port budget of section 3.1
+governs and the minimum period leaves out. The port budgets are fixed in ps
+and were not checked at any other period.
+
+The worst internal hold slack of run 011 is +8.2 ps at FF, into the address
+input of a luma SRAM. It covers the 6 ps that the hold margin of the block
+keeps for a top whose own parasitics on the ports and the ``clk`` pin move
+the internal hold (Dowagiac-HDR Specification, section 7.1).
+
+3.3 Two abutted instances
+-------------------------
+
+``make views-abutment`` (scripts/views/abutment.tcl) times the sync chain
+between two abutted instances with the SS, TT and FF models in sta. The
+abutment wire is taken as zero length, so each ``sync_out[i]`` drives only the
+pin capacitance of ``sync_in[i]`` of its neighbour. Both ``clk`` pins share
+one ideal edge with 20 ps of transition, the uncertainty is 30 ps for setup
+and 8 ps for hold, and the model arcs take the 5% derate of the block. The
+check fails on a negative margin or on a transition above the max_transition
+that the model gives a ``sync_in`` pin. The results of run 011 are given in
+the following table, before any skew that the top leaves between the two
+``clk`` pins. All three corners pass.
+
++--------+------------------+-----------------+---------------------------------+
+| Corner | Setup margin, ps | Hold margin, ps | Worst transition at ``sync_in`` |
+|        |                  |                 | against its limit, ps           |
++========+==================+=================+=================================+
+| SS     | 371.2 (bit 34)   | 279.9 (bit 6)   | 96.3 against 288.5 (bit 13)     |
++--------+------------------+-----------------+---------------------------------+
+| TT     | 570.4 (bit 34)   | 185.8 (bit 2)   | 61.2 against 288.4 (bit 13)     |
++--------+------------------+-----------------+---------------------------------+
+| FF     | 679.3 (bit 34)   | 131.0 (bit 2)   | 43.0 against 288.2 (bit 13)     |
++--------+------------------+-----------------+---------------------------------+
+
+At SS the worst setup path launches at ``sync_out[34]`` with a derated,
+falling clock-to-output of 643.9 ps into 3.5 fF and meets a setup of
+-45.2 ps, against 970 ps. At FF the worst hold path leaves ``sync_out[2]``
+after 216.9 ps and meets 77.9 ps of hold plus the 8 ps uncertainty. The top
+may therefore let the clock of the receiving instance lead by up to 371.2 ps
+at SS and lag by up to 131.0 ps at FF.
+
+The layout of run 010 failed this check at SS, with 289.7 ps against 265.0 ps
+at ``sync_in[38]``. Its port buffers stood up to 190 um from their pins, and
+the models lumped the wire between into the pin capacitance, up to 20.3 fF on
+a ``sync_in`` pin and 40.3 fF on a ``sync_out`` pin. Run 011 places every
+port buffer beside its pin after global placement, other than those of
+``clk`` and the scan ports. In its final layout the first cell on each of
+these 283 pins stands a median of 4 um from the pin and at most 44 um
+(``sync_out[1]``), with two exceptions. ``sync_in[13]`` and ``sync_in[15]``
+have lost their port buffers in repair and drive a repair buffer about 80 um
+inside the west edge instead. They therefore carry the largest ``sync_in``
+capacitance, and bit 13 sets the worst transition above and the worst driven
+model difference of section 1.1.
+
+4 Clock
 =======
 
-The supply pins are the M9 straps, every 21.6 um. The block's IR drop of
-1.34% was judged with bumps in four rows over the straps, each rail fed every
-43.2 um (Dowagiac-HDR Specification, section 9). The chip must feed the
-straps at least as densely, and the chip's own drop adds to the block's. The
-block draws 78.6 mW at TT in the workload run, 50.7 mW of it in the SRAMs.
+``clk`` is the only clock. The clock tree of the macro has 352 buffers and
+reaches the 12,386 registers, the three clock gates and the eight SRAM clock
+pins. The insertion delay and skew found by the own clock check of run 011 are
+given in the following table. The check times the routed block with its
+extracted parasitics from the ``clk`` port, driven by the BUFx4 of the
+functional constraints, and leaves the derates out. Skew is taken over the
+registers and the SRAM clock pins, against limits of 350 ps of insertion delay
+and 80 ps of skew at SS, which are met. The last column is the mean arrival at
+the registers that the sign-off of run 011 measured for the port budgets.
 
-7 Views
-========
++--------+--------------------+----------+---------------+------------------+
+| Corner | Registers and SRAM | Skew, ps | Clock gate    | Mean arrival at  |
+|        | clock pins, ps     |          | pins, ps      | sign-off, ps     |
++========+====================+==========+===============+==================+
+| SS     | 220.5 to 247.3     | 26.8     | 74.8 to 115.4 | 226.4            |
++--------+--------------------+----------+---------------+------------------+
+| TT     | 161.3 to 181.2     | 19.8     | 53.6 to 84.6  | 164.5            |
++--------+--------------------+----------+---------------+------------------+
+| FF     | 125.2 to 143.7     | 18.4     | 41.7 to 67.3  | 129.8            |
++--------+--------------------+----------+---------------+------------------+
 
-``make views`` writes the hand-off views into build/views: the GDS, the LEF
-abstract, Liberty models at SS, TT and FF, the routed netlist, the SDC of each
-mode and the pin-order file. The SPEF of each corner is written by the
-sign-off run into build/signoff/full/parasitics. The models are written
-without a driving cell, so the top applies its own drivers and keeps its
-normal cell derate on the block. They match the flat extracted port timing
-within 0.51 ps, and within 8.30 ps at SS with a BUFx4 driver on every input
-(runs/, run 010).
+The hand-off constraints give the budgets with the clock pin of
+``u_merge.queue_long[1]$_SDFFE_PP0P_`` as the reference pin. Its arrival
+comes within 0.22 ps of the mean at every corner (226.6, 164.7 and 129.6 ps
+at SS, TT and FF, build/views/reference.txt). The port slacks under the
+hand-off constraints differ from those under the source constraints by at
+most 1.645, 0.295 and 0.281 ps at SS, TT and FF, against a limit of 2 ps
+(run 011).
+
+The port budgets count from the mean arrival, so a register of the top that
+sends to or receives from a port of the macro must be balanced against the
+insertion delay of the macro. Its clock must arrive later than the clock at
+the ``clk`` pin of the macro by the mean arrival measured from that pin. The
+sign-off figures run from the clock source through the BUFx4 on ``clk``.
+Measured from the pin itself on the netlist and parasitics of run 011
+(build/views/dowagiac_hdr.v and build/views/dowagiac_hdr.spef) with sta, the
+mean arrival is as given in the following table, together with the
+clock tree path that the models carry on ``clk`` for a rising edge.
+
++--------+-------------------+---------------------+----------------------+
+| Corner | Mean arrival,     | Mean arrival, 20 ps | Clock tree path of   |
+|        | ideal edge at     | transition at       | the models at 20 ps, |
+|        | ``clk``, ps       | ``clk``, ps         | ps                   |
++========+===================+=====================+======================+
+| SS     | 196.3             | 202.2               | 186.6 to 222.9       |
++--------+-------------------+---------------------+----------------------+
+| TT     | 145.4             | 150.6               | 141.1 to 167.1       |
++--------+-------------------+---------------------+----------------------+
+| FF     | 116.8             | 121.0               | 111.8 to 134.8       |
++--------+-------------------+---------------------+----------------------+
+
+The port arcs of the models already contain the insertion delay, so the top
+must not add a latency for the macro. The ``clk`` pin has 8.6 to 8.9 fF of
+capacitance, and its minimum pulse width at SS is 93 ps high and 88 ps low.
+
+5 Reset
+=======
+
+``rst_n`` is synchronous and active low, and is registered at its pin. It must
+be low for at least four consecutive rising edges of ``clk``: one for the pin
+register, one for the clock gate enable register, one at the gated registers
+and one for the read data registers of the SRAM wrappers (Dowagiac-HDR
+Specification, section 6.2). The ports behave as given in the following table
+while the logic is in reset (Dowagiac-HDR Interface, section 7).
+
++-------------------+--------------------------------------------------------------+
+| Port              | Behaviour                                                    |
++===================+==============================================================+
+| ``s_axis_tready`` | low from the first rising edge at which ``rst_n`` is low,    |
+|                   | high again two cycles after ``rst_n`` rises                  |
++-------------------+--------------------------------------------------------------+
+| ``m_axis_tvalid`` | low from the second rising edge at which ``rst_n`` is low    |
++-------------------+--------------------------------------------------------------+
+| ``sync_out``      | keeps forwarding ``sync_in``                                 |
++-------------------+--------------------------------------------------------------+
+| ``scan_out``      | low                                                          |
++-------------------+--------------------------------------------------------------+
+
+SRAM contents are not cleared. The stream source may keep sending through a
+reset, because the block accepts no beat while in reset and afterwards drops
+all beats until the first beat of a frame header. It then drops raw strips and
+current blocks until the number of current blocks given in the ``pending``
+field of the header has passed, so that tiles of frames cut by the reset are
+not taken for the new frame. Output resumes with block 0 of the frame of that
+header.
+
+6 Test
+======
+
+Scan is full. All 12,386 registers are scan flops in sixteen chains, which the
+layout flow stitches by location after global placement. Chain i runs from
+``scan_in[i]`` on the north edge to ``scan_out[i]`` on the south edge. Each
+scan flop passes its inverted output to the next stage, so a bit shifted in
+reaches ``scan_out`` unchanged on a chain with an even number of stages and
+inverted on a chain with an odd number. The chains are listed in the following
+table, from the scan chain record that the layout flow of run 011 wrote with
+its results (scan_chains.txt), which also gives the order of the registers in
+each chain.
+
++-------+----------------------------+-----------------------------+--------+---------------+
+| Chain | Input, north edge, um      | Output, south edge, um      | Stages | Bit at output |
++=======+============================+=============================+========+===============+
+| 0     | ``scan_in[0]`` at 53.868   | ``scan_out[0]`` at 75.996   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 1     | ``scan_in[1]`` at 60.108   | ``scan_out[1]`` at 78.876   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 2     | ``scan_in[2]`` at 65.724   | ``scan_out[2]`` at 82.332   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 3     | ``scan_in[3]`` at 71.964   | ``scan_out[3]`` at 85.212   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 4     | ``scan_in[4]`` at 78.204   | ``scan_out[4]`` at 88.092   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 5     | ``scan_in[5]`` at 83.820   | ``scan_out[5]`` at 90.972   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 6     | ``scan_in[6]`` at 90.060   | ``scan_out[6]`` at 94.428   | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 7     | ``scan_in[7]`` at 95.676   | ``scan_out[7]`` at 97.308   | 775    | inverted      |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 8     | ``scan_in[8]`` at 101.916  | ``scan_out[8]`` at 100.188  | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 9     | ``scan_in[9]`` at 107.532  | ``scan_out[9]`` at 103.068  | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 10    | ``scan_in[10]`` at 113.772 | ``scan_out[10]`` at 106.524 | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 11    | ``scan_in[11]`` at 119.388 | ``scan_out[11]`` at 109.404 | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 12    | ``scan_in[12]`` at 125.628 | ``scan_out[12]`` at 112.284 | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 13    | ``scan_in[13]`` at 131.868 | ``scan_out[13]`` at 115.164 | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 14    | ``scan_in[14]`` at 137.484 | ``scan_out[14]`` at 118.620 | 774    | unchanged     |
++-------+----------------------------+-----------------------------+--------+---------------+
+| 15    | ``scan_in[15]`` at 143.724 | ``scan_out[15]`` at 121.500 | 775    | inverted      |
++-------+----------------------------+-----------------------------+--------+---------------+
+
+The own scan shift check of run 011 shifted 12,430 bits through all sixteen
+chains of the routed netlist in the simulator without a mismatch.
+
+Shift runs at 100 MHz with ``scan_en`` high. In this mode sign-off of run 011
+found +6,486 ps of setup slack at SS and the same hold slack as in functional
+mode (+17.5, +12.8 and +8.2 ps at SS, TT and FF). In functional mode
+``scan_en`` must be held low, since the clock gates take it as their test
+enable and the functional constraints hold it at 0. Both modes hold
+``scan_en`` constant, so no mode times its change. ``scan_en`` must therefore
+change at least 10 ns before the next rising edge of ``clk``. The assertion
+``scan_enable_check`` (tb/scan_enable_check.sv) holds this rule in the
+testbench, the scan shift simulation and the reset X check, and fails the
+simulation when a rising edge of ``clk`` comes less than 10 ns after a change
+of ``scan_en``. In the scan shift simulation of run 011 the enable rises 15 ns
+before the first shift edge and the check passes. Its bad input, ``make
+own-bad-scan-enable``, raises the enable 2 ns before an edge and fails as
+intended.
+
+7 Power
+=======
+
+7.1 Supply pins
+---------------
+
+VDD and VSS each have nine M9 straps, 1.6 um wide at a pitch of 21.6 um,
+running from y = 2.151 to 146.079 um. The VSS straps are centred at x = 4.86 +
+21.6 k um and the VDD straps at x = 8.06 + 21.6 k um, for k = 0 to 8. They are
+the supply pins of the LEF. Below them each rail has M8 straps 1.6 um wide
+every 10.8 um, and the rest of the grid is given in the Dowagiac-HDR
+Specification, section 9.
+
+7.2 Current
+-----------
+
+The block draws 78.6 mW at TT in the workload run of the sign-off of run 011,
+averaged over 46.4 us of traffic. At 0.7 V this is 112.3 mA on each rail. The
+parts are given in the following table.
+
++----------------------+-----------+-------------+
+| Part                 | Power, mW | Current, mA |
++======================+===========+=============+
+| SRAM macros (eight)  | 50.66     | 72.37       |
++----------------------+-----------+-------------+
+| registers            | 16.57     | 23.67       |
++----------------------+-----------+-------------+
+| clock network        | 5.92      | 8.46        |
++----------------------+-----------+-------------+
+| combinational logic  | 5.48      | 7.83        |
++----------------------+-----------+-------------+
+| total                | 78.63     | 112.33      |
++----------------------+-----------+-------------+
+
+7.3 Feed
+--------
+
+The static IR drop of the block was found with the rails fed from bumps on the
+M9 straps (signoff/dowagiac_hdr.toml, power sources). The chip must feed the
+straps at these points or more densely. There are four rows of bumps, 34 um
+apart, the outer rows over the SRAMs. Each bump is 16 um long along its strap
+and stands for five feed points of 1.6 x 1.6 um at steps of 3.6 um. Along a
+row the bumps take VDD and VSS in turn, and the next row starts with the other
+rail, so each rail has a bump every 43.2 um along a row, 18 bumps and 90 feed
+points in all. The bump centres are given in the following table.
+
++-----+-------+------------------------------------+------------------------------------+
+| Row | y, um | VDD bumps at x, um                 | VSS bumps at x, um                 |
++=====+=======+====================================+====================================+
+| 1   | 22.9  | 8.06, 51.26, 94.46, 137.66, 180.86 | 26.46, 69.66, 112.86, 156.06       |
++-----+-------+------------------------------------+------------------------------------+
+| 2   | 57.0  | 29.66, 72.86, 116.06, 159.26       | 4.86, 48.06, 91.26, 134.46, 177.66 |
++-----+-------+------------------------------------+------------------------------------+
+| 3   | 91.0  | as row 1                           | as row 1                           |
++-----+-------+------------------------------------+------------------------------------+
+| 4   | 125.0 | as row 2                           | as row 2                           |
++-----+-------+------------------------------------+------------------------------------+
+
+At the workload each bump carries 6.2 mA on average. The instance pitch of
+197.64 um is not a multiple of the 21.6 um strap pitch, so the bumps of
+abutted instances do not form one regular array, and the bump map of the chip
+must follow the straps of each instance.
+
+7.4 IR drop
+-----------
+
+The supply budget is 3% of 0.7 V (21.0 mV) on each rail, shared between the
+chip and the block. The static drop of run 011, with ideal sources at the feed
+points of section 7.3, is given in the following table with what it leaves for
+the chip up to the bumps.
+
++------+-----------------+------------------------------------+------------------+
+| Rail | Drop in the     | Worst point                        | Left for the     |
+|      | block           |                                    | chip             |
++======+=================+====================================+==================+
+| VDD  | 8.19 mV, 1.17%  | ``u_search.u_luma_next_bank0`` at  | 12.8 mV, 1.83%   |
+|      |                 | (187.1, 125.1)                     |                  |
++------+-----------------+------------------------------------+------------------+
+| VSS  | 9.37 mV, 1.34%  | ``u_filter.u_vector_backward`` at  | 11.6 mV, 1.66%   |
+|      |                 | (187.1, 22.9)                      |                  |
++------+-----------------+------------------------------------+------------------+
+
+8 Obstructions
+==============
+
+The LEF of run 011 obstructs the whole outline, from (0, 0) to (197.64,
+148.23) um, on each metal layer from M1 to M9 and on the six threshold-voltage
+implant layers. It defines no other keep-out and no halo. The cells of the
+block stand at least 2.16 um inside the outline, and its M7 to M9 straps end
+at least 2.15 um inside it, but its M5 and M6 supply ring and straps come to
+within 0.47 um of the outline. What the top may do over the block is given in
+the following table.
+
++---------------------+------------------------------------+----------------------------+
+| Layers              | Inside the outline                 | Use in the block           |
++=====================+====================================+============================+
+| M1 to M3            | nothing                            | cell rails, signal routing |
++---------------------+------------------------------------+----------------------------+
+| M4                  | nothing, the ``sync`` pins are     | signal routing, SRAM pins, |
+|                     | reached at the west and east edges | ``sync`` pins              |
++---------------------+------------------------------------+----------------------------+
+| M5                  | nothing, the north and south pins  | signal routing, straps,    |
+|                     | are reached at their edges         | north and south pins       |
++---------------------+------------------------------------+----------------------------+
+| M6, M7              | nothing                            | signal routing, straps     |
++---------------------+------------------------------------+----------------------------+
+| M8                  | nothing                            | straps                     |
++---------------------+------------------------------------+----------------------------+
+| M9                  | no routing, supply from above onto | straps, supply pins        |
+|                     | the straps                         |                            |
++---------------------+------------------------------------+----------------------------+
+| LVTN, LVTP, RVTN,   | no cells of the top                | threshold-voltage implants |
+| RVTP, SLVTN, SLVTP  |                                    |                            |
++---------------------+------------------------------------+----------------------------+
+
+The top routes nothing over the block. It reaches each signal pin from outside
+the outline on the layer of the pin, and the supply only from above, through
+V9 onto the M9 straps. Although the block routes no signal on M8 or M9, the
+abstract blocks both layers in full, so the grid of the chip on these layers
+must end at the outline of the row.
+
+9 Estimates
+===========
+
+The following figures rest on estimates or assumptions.
+
+* SRAM timing. The fakeram macros have a typical Liberty view only. Their arcs
+  are used at every corner with a cell delay derate of 0.90 early and 1.10
+  late, twice the 5% of the other cells (constraints/dowagiac_hdr.func.sdc and
+  constraints/dowagiac_hdr.shift.sdc), and the SS and FF models inherit them.
+* SRAM power. Of the 50.7 mW in the SRAMs, 22.7 mW come from the typical
+  Liberty and 28.0 mW from the figures that the sign-off configuration sets
+  per macro, 3.0 mW for a fakeram_256x64 and 5.0 mW for a fakeram_256x128
+  (signoff/dowagiac_hdr.limits.toml).
+* Activity. The power of section 7.2 uses the activity of the workload bench,
+  simulated without cell delays, so glitch power is left out.
+* IR drop. The drop of section 7.4 is static, with ideal sources at the feed
+  points. It leaves out the package, the bumps, the chip's grid and dynamic
+  drop.
+* Feed. The bump plan of section 7.3 is an assumption of the block and must
+  be matched by the chip.
+* Abutment. The timing of section 3.3 rests on the models alone. Two abutted
+  instances have not been checked as one layout for DRC or LVS.
