@@ -42,19 +42,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # The one buffer that the port drives or that drives the port
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      lappend buffers [$iterm getInst]
-    }
-  }
-  if {[llength $buffers] != 1} {
+  # The one cell on the port's net, which is the port buffer, or an inverter
+  # where synthesis left one at a register's input and the port got no
+  # buffer of its own
+  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {[llength $cells] != 1} {
     continue
   }
-  set buffer [lindex $buffers 0]
-  set width  [[$buffer getMaster] getWidth]
+  set buffer [lindex $cells 0]
+  set master [$buffer getMaster]
+  if {[$master isBlock] || [$buffer isFixed]} {
+    continue
+  }
+  set width [$master getWidth]
 
   # The pin lies on the edge that it is nearest to.
   lassign [$bterm getFirstPinLocation] placed pin_x pin_y
