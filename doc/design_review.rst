@@ -165,7 +165,7 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - ``make worst-paths`` times the signed-off layout with sign-off's
        parasitics and sorts the ten worst setup paths at SS and hold paths
        at FF into classes.
-     - runs/011-worst-paths.rst
+     - runs/013-worst-paths.rst (runs/011-worst-paths.rst for run 011)
    * - C6
      - Hold at FF is +11.9 ps with a repair margin of 15 ps, and the
        margin is not derived against the SRAM inputs' 50 ps hold.
@@ -173,7 +173,7 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
      - The margin is derived in the specification (section 7.1). The
        derivation shows no shortfall, so the layout was left as it was for
        this finding.
-     - sign-off ``slack`` check; runs/011-worst-paths.rst (SRAM inputs)
+     - sign-off ``slack`` check; runs/013-worst-paths.rst (SRAM inputs)
    * - C7
      - The all-modules mutant draw catches 26 of 30 against a bar of 26,
        with six survivors argued unreachable.

@@ -427,15 +427,16 @@ hold repair margin (``HOLD_SLACK_MARGIN``)             15
 =====================================================  ======
 
 The first item is the loss from the repair target to the signed-off slack:
-3.1 ps in run 010 (+11.9 ps) and 6.8 ps in run 011 (+8.2 ps, into the address
-input of a luma SRAM). The second allows for a top whose own parasitics on
-the macro's ports and clock pin move the block's internal hold by a few
-picoseconds. The signed-off hold slack at FF must therefore be at least
-6 ps, which run 011 meets with 2.2 ps to spare, so the margin shows no
-shortfall. A larger margin costs hold buffers on the scan paths above all:
-at 15 ps the layout holds 6,151 hold buffers, and 5,029 of the 5,353 hold
-endpoints under 20 ps at FF are scan inputs, where a flop's output drives the
-next scan input directly (runs/011-worst-paths.rst).
+3.1 ps in run 010 (+11.9 ps), 6.8 ps in run 011 (+8.2 ps) and 4.8 ps in run
+013 (+10.2 ps), the last two into inputs of a luma SRAM. The second allows
+for a top whose own parasitics on the macro's ports and clock pin move the
+block's internal hold by a few picoseconds. The signed-off hold slack at FF
+must therefore be at least 6 ps, which run 013 meets with 4.2 ps to spare, so
+the margin shows no shortfall. A larger margin costs hold buffers, on the
+scan paths above all: at 15 ps the layout of run 013 holds 6,771 hold
+buffers, and in run 011 5,190 of the 5,425 hold endpoints under 20 ps at FF
+were scan inputs, where a flop's output drives the next scan input directly
+(runs/011-worst-paths.rst, runs/013-worst-paths.rst).
 
 8 Floorplan
 ===========
@@ -492,7 +493,9 @@ Every port other than ``clk`` and the scan ports has a buffer in the row of
 its pin, against the edge, and each ``sync_q`` register stands beside its
 ``sync_in`` pin. A pin then loads its neighbour with one buffer input and a
 short wire, which two abutted instances need to meet the slew limit of
-``sync_in`` at SS (runs/011-port-buffers.rst).
+``sync_in`` at SS (runs/011-port-buffers.rst, runs/013-port-cells.rst). Where
+a port net holds one cell and no buffer (``sync_in[13]`` and ``sync_in[15]``
+drive an inverter), that cell stands at the pin instead.
 
 9 Power grid
 ============

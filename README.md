@@ -12,11 +12,11 @@ AXI4-Stream input and a 64-bit AXI4-Stream output.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of run 011 without its supply grid:
+The picture shows the routed layout of run 013 without its supply grid:
 window banks in the north corners, raw SRAMs facing each other across the
 pixel path in the south, vector SRAMs in the south corners, sync pins at mid
 height on the west and east edges. doc/images/placed.png shows the cells
-coloured by unit, and runs/011-congestion.png the usage of global routing.
+coloured by unit, and runs/013-congestion.png the usage of global routing.
 `make pictures` draws all three.
 
 ## Status
@@ -28,29 +28,29 @@ needs a reason from a report, a review or a failing test, written in its
 commit message.
 
 The targets against measured results are given in the following table. Each
-figure names the run in runs/ and its commit. Run 011 built the layout that
-the release run rebuilt.
+figure names the run in runs/ and its commit. Run 013 built the layout at
+commit f0a354a.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput, cycles per block | at most 448 | 439 | 012, d21686d | met |
-| Die area | at most 29,296.2 um2 | 29,296.2 um2 | 011, 856e9b5 | met |
-| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +36.2 ps | 011, 856e9b5 | met |
-| Setup at SS, shift, 100 MHz | slack at least 0 | +6,486 ps | 011, 856e9b5 | met |
-| Hold at SS, TT, FF (func and shift) | slack at least 0 | +17.5, +12.8, +8.2 ps | 011, 856e9b5 | met |
-| Clock insertion delay at SS | at most 350 ps | 247.3 ps | own clock check, 011 | met |
-| Clock skew at SS, SRAM pins included | at most 80 ps | 26.8 ps | own clock check, 011 | met |
-| SLVT share of cells | at most 32% | 1.7% | own Vt check, 011 | met |
-| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 011, 856e9b5 | met |
+| Die area | at most 29,296.2 um2 | 29,296.2 um2 | 013, f0a354a | met |
+| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +43.8 ps | 013, f0a354a | met |
+| Setup at SS, shift, 100 MHz | slack at least 0 | +6,550 ps | 013, f0a354a | met |
+| Hold at SS, TT, FF (func and shift) | slack at least 0 | +34.5, +20.1, +10.2 ps | 013, f0a354a | met |
+| Clock insertion delay at SS | at most 350 ps | 262.6 ps | own clock check, 013 | met |
+| Clock skew at SS, SRAM pins included | at most 80 ps | 28.6 ps | own clock check, 013 | met |
+| SLVT share of cells | at most 32% | 2.8% | own Vt check, 013 | met |
+| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 013, f0a354a | met |
 | DRC, judged rules | no marker | 0 | 010, 47e8898 | met |
 | DRC, stock rules (not judged) | none | 82,277 markers in 15 rules | 010, 47e8898 | recorded |
 | LVS | clean | clean | 010, 47e8898 | met |
-| Liberty models against flat timing, no driver | within 10 ps | 0.93, 0.60, 0.52 ps at SS, TT, FF | 011, 856e9b5 | met |
-| Liberty models against flat timing, BUFx4 driver | within 10 ps | 3.22, 3.58, 2.70 ps at SS, TT, FF | 011, 856e9b5 | met |
-| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +371.2 ps at SS, hold +131.0 ps at FF, slew 96.3 of 288.5 ps at SS | 011, 856e9b5 | met |
-| Starting utilization | 56% | 56.0% at the floorplan, 59.5% routed | 003, 011 | met |
-| Placed cells | about 50,000 | 54,514 placed, 60,852 routed | 003, 011 | met |
-| Power at TT, workload | none | 78.6 mW, 50.7 mW in SRAMs | 011, 856e9b5 | recorded |
+| Liberty models against flat timing, no driver | within 10 ps | 1.06, 0.51, 0.49 ps at SS, TT, FF | 013, f0a354a | met |
+| Liberty models against flat timing, BUFx4 driver | within 10 ps | 2.35, 1.48, 1.52 ps at SS, TT, FF | 013, f0a354a | met |
+| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +310.2 ps at SS, hold +147.5 ps at FF, slew 38.9 of 319.7 ps at SS | 013, f0a354a | met |
+| Starting utilization | 56% | 56.0% at the floorplan, 59.9% routed | 003, 013 | met |
+| Placed cells | about 50,000 | 54,514 placed, 61,607 routed | 003, 013 | met |
+| Power at TT, workload | none | 79.1 mW, 50.7 mW in SRAMs | 013, f0a354a | recorded |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 012, d21686d | met |
 | Coverage, lines and branches | 90% | 98.6%, 97.2% | 012, d21686d | met |
 | Long run, three back-to-back 128 x 96 frames | every beat equal to the model | 16,328,606 cycles, 0 errors | 012, d21686d | met |
@@ -100,7 +100,7 @@ models at SS, TT and FF, the routed netlist, one SPEF for all three corners
 (the kit has one set of extraction rules), the hand-off SDC of each mode and
 the pin-order file. The text views are committed in views/, and sign-off
 holds them equal to the build. doc/integration.rst is the datasheet for chip
-integration. `make worst-paths` writes the tables of runs/011-worst-paths.rst,
+integration. `make worst-paths` writes the tables of runs/013-worst-paths.rst,
 and `python3 model/make_cases.py` regenerates the bench cases from the model.
 
 ## Layout of the repository
