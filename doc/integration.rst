@@ -13,25 +13,28 @@ Dowagiac-HDR Integration Notes
 Dowagiac-HDR reconstructs HDR video for one 8 MP sensor and is delivered as a
 flat ASAP7 hard macro for 1.0 GHz (Dowagiac-HDR Specification, section 1). A
 row of four abutted instances serves the four sensors of the chip. The macro
-measures 197.64 x 148.23 um (29,296 um2) and contains 60,852 placed cells,
+measures 197.64 x 148.23 um (29,296 um2) and contains 61,607 placed cells,
 12,386 registers and eight SRAM macros (six fakeram_256x64 and two
-fakeram_256x128). Of the placed cells 72.2% are RVT, 26.2% LVT and 1.7% SLVT,
-and together with the tap cells and the macros they fill 59.5% of the core.
+fakeram_256x128). Of the placed cells 71.4% are RVT, 25.8% LVT and 2.8% SLVT,
+and together with the tap cells and the macros they fill 59.9% of the core.
 The macro has one clock (``clk``), one supply (VDD, 0.7 V at TT) and one
-ground (VSS). Its signals are routed on M2 to M7 and its supply grid uses M1,
+ground (VSS). Its signals are routed on M2 to M7, with M1 only at cell pins, and its supply grid uses M1,
 M2 and M5 to M9. The signal pins are on M5 on the north and south edges and on
 M4 on the west and east edges, and the supply pins are the M9 straps. The
 block needs no configuration other than the in-band frame header
 (Dowagiac-HDR Interface, section 4.1).
 
-The figures of this datasheet come from the layout of run 011 (commit
-856e9b5) and from the views written from it, unless a section names another
-source. In this layout every port buffer, other than those of ``clk`` and the
-scan ports, is placed beside its pin (section 3.3). Sign-off of run 011 ran
-the slack, electrical, clock tree, parasitics, power and IR drop checks, and
-all of them pass. DRC, LVS, antenna, routing, equivalence and the other
-checks of a full sign-off were not run on this layout. The layout of run 010
-was the last to pass them.
+The figures of this datasheet come from the layout of run 013 (commit
+f0a354a) and from the views written from it, unless a section names another
+source. In this layout the one cell on the net of each port, other than
+``clk`` and the scan ports, is moved to its pin after global placement
+(section 3.3). Its figures come from the slack, electrical, clock tree,
+parasitics, power and IR drop checks of sign-off, from the own checks (clock
+tree, scan shift, scan enable, reset X check, Vt share, utilization) and from
+the view checks, all of which pass on this layout. DRC, LVS, antenna,
+routing, equivalence and the other checks of a full sign-off were not run on
+it and are left to the release run. The last full sign-off on record
+(runs/signoff.csv) is that of run 010, which passed them.
 
 1.1 Views
 ---------
@@ -41,8 +44,8 @@ views/. ``make views`` builds the GDS, the routed netlist and the parasitics
 into build/views, which is not committed. The three corners share one SPEF,
 because the kit has one set of extraction rules, so the corners differ in
 their libraries alone. The DEF behind the views has the digest that the
-sign-off report of run 011 holds. That sign-off recorded no digest of the GDS,
-so the GDS of run 011 is not tied to a sign-off run.
+sign-off report of run 013 holds. That sign-off recorded no digest of the GDS,
+so the GDS of run 013 is not tied to a sign-off run.
 
 +------------------------------+---------------+----------------------------------------------+
 | File                         | Folder        | Contents                                     |
@@ -80,12 +83,12 @@ driving cell on any input, so the top applies its own drivers. The setup and
 hold constraints of the models hold the derates of the block, and the timing
 of the top applies its cell derate to their clock-to-output arcs, as for any
 cell. Against the flat block with its extracted parasitics, the models differ
-by at most 0.93, 0.60 and 0.52 ps at SS, TT and FF over 630 port values per
+by at most 1.06, 0.51 and 0.49 ps at SS, TT and FF over 630 port values per
 corner, each time on the late clock-to-output of a ``sync_out`` bit (run
-011). With a BUFx4 driver on each input on both sides, they differ by at most
-3.22 ps at SS, 3.58 ps at TT and 2.70 ps at FF, each time on the hold
-constraint of ``sync_in[13]``, where the model gives the smaller hold (run
-011). The limit is 10 ps.
+013). With a BUFx4 driver on each input on both sides, they differ by at most
+2.35 ps at SS, 1.48 ps at TT and 1.52 ps at FF, again on the late
+clock-to-output of a ``sync_out`` bit, where the model gives the larger delay
+(run 013). The limit is 10 ps.
 
 2 Pins
 ======
@@ -94,10 +97,10 @@ constraint of ``sync_in[13]``, where the model gives the smaller hold (run
 ----------------
 
 The signal pins are spread over the edges as the following table shows
-(pin-order file and LEF of run 011, the same as in run 010). Offsets are pin
-centres in um from the south-west corner, x on the north and south edges and y
-on the west and east edges. Each signal pin is a rectangle 0.024 um wide and
-0.096 um deep at the outline.
+(pin-order file and LEF of run 013, the same as in runs 010 and 011).
+Offsets are pin centres in um from the south-west corner, x on the north and
+south edges and y on the west and east edges. Each signal pin is a rectangle
+0.024 um wide and 0.096 um deep at the outline.
 
 +-------+-------+-----------+------+-------------------+----------------------------+
 | Edge  | Layer | Pitch, um | Pins | Span, um          | Interfaces                 |
@@ -182,7 +185,7 @@ ports, 450 ps for the output stream and 350 ps each way for the sync chain,
 with 30 ps of setup and 8 ps of hold uncertainty. In shift mode each port has
 3,000 ps (Dowagiac-HDR Specification, section 7).
 
-The port timing of the Liberty models of run 011 is given by interface in the
+The port timing of the Liberty models of run 013 is given by interface in the
 following table. Setup and hold are the largest constraint among the inputs of
 the interface, and the clock-to-output range runs from the earliest to the
 latest of its outputs. The values are read from the model tables at 20 ps of
@@ -191,41 +194,42 @@ addition to the capacitance of the pin itself, which the timing tool adds.
 They count from the rising edge at the ``clk`` pin of the macro, so they
 contain its clock insertion delay, and a negative setup lets data arrive after
 that edge. The derate of the top is not applied. The tables of the models
-cover clock transitions up to 311 ps, input transitions up to the
-max_transition of each input (at least 288 ps) and output loads up to 92 fF.
+cover clock transitions up to 306 ps, input transitions up to the
+max_transition of each input (at least 282 ps) and output loads up to 92 fF,
+or 184 fF on ``scan_out``.
 
 +---------------+--------+-----------+----------+---------------------+
 | Interface     | Corner | Setup, ps | Hold, ps | Clock to output, ps |
 +===============+========+===========+==========+=====================+
-| input stream  | SS     | 42.6      | 134.9    | 352.6 to 381.3      |
+| input stream  | SS     | 74.4      | 129.3    | 359.3 to 384.0      |
 +---------------+--------+-----------+----------+---------------------+
-|               | TT     | 17.2      | 104.2    | 254.1 to 268.4      |
+|               | TT     | 36.0      | 101.0    | 261.2 to 274.6      |
 +---------------+--------+-----------+----------+---------------------+
-|               | FF     | 7.7       | 90.0     | 196.5 to 204.4      |
+|               | FF     | 16.3      | 88.3     | 204.3 to 212.4      |
 +---------------+--------+-----------+----------+---------------------+
-| output stream | SS     | 253.6     | 110.8    | 311.7 to 479.9      |
+| output stream | SS     | 193.0     | 139.4    | 321.7 to 469.9      |
 +---------------+--------+-----------+----------+---------------------+
-|               | TT     | 160.5     | 89.5     | 226.7 to 334.2      |
+|               | TT     | 117.9     | 110.8    | 234.6 to 330.5      |
 +---------------+--------+-----------+----------+---------------------+
-|               | FF     | 113.6     | 78.0     | 177.1 to 252.1      |
+|               | FF     | 82.9      | 94.6     | 183.2 to 250.7      |
 +---------------+--------+-----------+----------+---------------------+
-| sync chain    | SS     | -21.3     | 128.9    | 404.9 to 614.5      |
+| sync chain    | SS     | 55.1      | 89.0     | 420.7 to 607.8      |
 +---------------+--------+-----------+----------+---------------------+
-|               | TT     | -31.8     | 96.1     | 297.5 to 428.4      |
+|               | TT     | 34.3      | 74.9     | 305.8 to 429.2      |
 +---------------+--------+-----------+----------+---------------------+
-|               | FF     | -34.5     | 83.0     | 231.8 to 322.8      |
+|               | FF     | 21.4      | 72.5     | 240.5 to 327.4      |
 +---------------+--------+-----------+----------+---------------------+
-| reset         | SS     | -42.5     | 128.0    | none                |
+| reset         | SS     | -18.1     | 133.8    | none                |
 +---------------+--------+-----------+----------+---------------------+
-|               | TT     | -41.1     | 99.7     | none                |
+|               | TT     | -27.4     | 105.0    | none                |
 +---------------+--------+-----------+----------+---------------------+
-|               | FF     | -34.8     | 83.0     | none                |
+|               | FF     | -31.3     | 90.0     | none                |
 +---------------+--------+-----------+----------+---------------------+
-| scan          | SS     | -37.9     | 136.1    | 289.8 to 391.8      |
+| scan          | SS     | 41.5      | 120.5    | 298.5 to 395.0      |
 +---------------+--------+-----------+----------+---------------------+
-|               | TT     | -39.1     | 106.6    | 213.4 to 283.3      |
+|               | TT     | 7.8       | 97.6     | 221.3 to 285.4      |
 +---------------+--------+-----------+----------+---------------------+
-|               | FF     | -39.0     | 88.5     | 168.1 to 222.4      |
+|               | FF     | -9.4      | 85.6     | 175.1 to 222.9      |
 +---------------+--------+-----------+----------+---------------------+
 
 The setup and hold of the output stream are those of ``m_axis_tready``, and
@@ -234,55 +238,55 @@ the clock-to-output of the input stream is that of ``s_axis_tready``.
 scan arcs are those of the functional mode. Scan shift itself is timed at 100
 MHz by the shift constraints (section 6).
 
-The pin capacitance in the TT model of run 011 is given in the following
+The pin capacitance in the TT model of run 013 is given in the following
 table. The capacitance of an output is the wire from its output buffer, and it
-counts in the load of its clock-to-output arc. The largest input values are
-those of ``sync_in[13]`` and ``sync_in[15]`` (17.2 and 15.0 fF), whose first
-cell stands about 80 um from the pin (section 3.3), and of ``scan_en``
-(14.2 fF), whose buffer is not moved to the pin.
+counts in the load of its clock-to-output arc. The largest input value is that
+of ``scan_en`` (17.8 fF), which is left out of the move to the pins and drives
+five repair and hold cells, the farthest 84 um from the pin.
 
 +----------------------------------------------+-----------+-----------------+
 | Pins                                         | Direction | Capacitance, fF |
 +==============================================+===========+=================+
-| ``clk``                                      | in        | 8.7             |
+| ``clk``                                      | in        | 10.6            |
 +----------------------------------------------+-----------+-----------------+
-| ``s_axis_tdata``, ``s_axis_tdest``,          | in        | 0.7 to 6.8      |
+| ``s_axis_tdata``, ``s_axis_tdest``,          | in        | 0.7 to 4.9      |
 | ``s_axis_tlast``, ``s_axis_tvalid``          |           |                 |
 +----------------------------------------------+-----------+-----------------+
-| ``s_axis_tready``                            | out       | 0.5             |
+| ``s_axis_tready``                            | out       | 1.1             |
 +----------------------------------------------+-----------+-----------------+
-| ``m_axis_tdata``, ``m_axis_tlast``,          | out       | 0.2 to 3.0      |
+| ``m_axis_tdata``, ``m_axis_tlast``,          | out       | 0.2 to 1.7      |
 | ``m_axis_tuser``, ``m_axis_tvalid``          |           |                 |
 +----------------------------------------------+-----------+-----------------+
 | ``m_axis_tready``                            | in        | 1.0             |
 +----------------------------------------------+-----------+-----------------+
-| ``sync_in``                                  | in        | 0.8 to 17.2     |
+| ``sync_in``                                  | in        | 0.8 to 1.4      |
 +----------------------------------------------+-----------+-----------------+
-| ``sync_out``                                 | out       | 0.4 to 6.1      |
+| ``sync_out``                                 | out       | 0.4 to 3.2      |
 +----------------------------------------------+-----------+-----------------+
-| ``rst_n``                                    | in        | 0.9             |
+| ``rst_n``                                    | in        | 1.0             |
 +----------------------------------------------+-----------+-----------------+
-| ``scan_en``                                  | in        | 14.2            |
+| ``scan_en``                                  | in        | 17.8            |
 +----------------------------------------------+-----------+-----------------+
-| ``scan_in``                                  | in        | 0.9 to 8.0      |
+| ``scan_in``                                  | in        | 0.9 to 7.0      |
 +----------------------------------------------+-----------+-----------------+
-| ``scan_out``                                 | out       | 0.2 to 1.4      |
+| ``scan_out``                                 | out       | 0.3 to 1.5      |
 +----------------------------------------------+-----------+-----------------+
 
 3.2 Minimum period
 ------------------
 
-The models of run 011 give a minimum period on ``clk`` of 962.6 ps at SS,
-706.1 ps at TT and 571.1 ps at FF. It covers the block's internal paths under
+The models of run 013 give a minimum period on ``clk`` of 956.2 ps at SS,
+704.5 ps at TT and 570.3 ps at FF. It covers the block's internal paths under
 the functional constraints, with the 30 ps setup uncertainty and the derates.
-At SS it leaves 37.4 ps of margin at the 1.0 GHz of sign-off, which is the
-worst internal setup slack of run 011 (a path in the merge unit). The worst
-setup slack that sign-off of run 011 found, +36.2 ps at SS, lies on the path
-from the input ``m_axis_tready``, which the port budget of section 3.1
-governs and the minimum period leaves out. The port budgets are fixed in ps
-and were not checked at any other period.
+At SS it leaves 43.8 ps of margin at the 1.0 GHz of sign-off, which is the
+worst setup slack that sign-off of run 013 found, on a path inside the merge
+unit (``u_merge.blend_high_4`` into ``u_merge.sum_high_5``). At TT and FF the
+worst setup slack of sign-off, +230.4 and +296.0 ps, lies on the path from
+the input ``m_axis_tready``, which the port budget of section 3.1 governs and
+the minimum period leaves out. The port budgets are fixed in ps and were not
+checked at any other period.
 
-The worst internal hold slack of run 011 is +8.2 ps at FF, into the address
+The worst internal hold slack of run 013 is +10.2 ps at FF, into a write data
 input of a luma SRAM. It covers the 6 ps that the hold margin of the block
 keeps for a top whose own parasitics on the ports and the ``clk`` pin move
 the internal hold (Dowagiac-HDR Specification, section 7.1).
@@ -297,7 +301,7 @@ pin capacitance of ``sync_in[i]`` of its neighbour. Both ``clk`` pins share
 one ideal edge with 20 ps of transition, the uncertainty is 30 ps for setup
 and 8 ps for hold, and the model arcs take the 5% derate of the block. The
 check fails on a negative margin or on a transition above the max_transition
-that the model gives a ``sync_in`` pin. The results of run 011 are given in
+that the model gives a ``sync_in`` pin. The results of run 013 are given in
 the following table, before any skew that the top leaves between the two
 ``clk`` pins. All three corners pass.
 
@@ -305,71 +309,75 @@ the following table, before any skew that the top leaves between the two
 | Corner | Setup margin, ps | Hold margin, ps | Worst transition at ``sync_in`` |
 |        |                  |                 | against its limit, ps           |
 +========+==================+=================+=================================+
-| SS     | 371.2 (bit 34)   | 279.9 (bit 6)   | 96.3 against 288.5 (bit 13)     |
+| SS     | 310.2 (bit 35)   | 309.1 (bit 1)   | 38.9 against 319.7 (bit 0)      |
 +--------+------------------+-----------------+---------------------------------+
-| TT     | 570.4 (bit 34)   | 185.8 (bit 2)   | 61.2 against 288.4 (bit 13)     |
+| TT     | 529.7 (bit 35)   | 209.3 (bit 1)   | 25.1 against 319.7 (bit 0)      |
 +--------+------------------+-----------------+---------------------------------+
-| FF     | 679.3 (bit 34)   | 131.0 (bit 2)   | 43.0 against 288.2 (bit 13)     |
+| FF     | 649.5 (bit 35)   | 147.5 (bit 1)   | 18.2 against 319.7 (bit 0)      |
 +--------+------------------+-----------------+---------------------------------+
 
-At SS the worst setup path launches at ``sync_out[34]`` with a derated,
-falling clock-to-output of 643.9 ps into 3.5 fF and meets a setup of
--45.2 ps, against 970 ps. At FF the worst hold path leaves ``sync_out[2]``
-after 216.9 ps and meets 77.9 ps of hold plus the 8 ps uncertainty. The top
-may therefore let the clock of the receiving instance lead by up to 371.2 ps
-at SS and lag by up to 131.0 ps at FF.
+At SS the worst setup path launches at ``sync_out[35]`` with a derated,
+falling clock-to-output of 636.4 ps into 3.4 fF and meets a setup of 23.4 ps,
+against 970 ps. At FF the worst hold path leaves ``sync_out[1]`` after
+226.8 ps and meets 71.4 ps of hold plus the 8 ps uncertainty. The top may
+therefore let the clock of the receiving instance lead by up to 310.2 ps at
+SS and lag by up to 147.5 ps at FF.
 
 The layout of run 010 failed this check at SS, with 289.7 ps against 265.0 ps
 at ``sync_in[38]``. Its port buffers stood up to 190 um from their pins, and
 the models lumped the wire between into the pin capacitance, up to 20.3 fF on
-a ``sync_in`` pin and 40.3 fF on a ``sync_out`` pin. Run 011 places every
-port buffer beside its pin after global placement, other than those of
-``clk`` and the scan ports. In its final layout the first cell on each of
-these 283 pins stands a median of 4 um from the pin and at most 44 um
-(``sync_out[1]``), with two exceptions. ``sync_in[13]`` and ``sync_in[15]``
-have lost their port buffers in repair and drive a repair buffer about 80 um
-inside the west edge instead. They therefore carry the largest ``sync_in``
-capacitance, and bit 13 sets the worst transition above and the worst driven
-model difference of section 1.1.
+a ``sync_in`` pin and 40.3 fF on a ``sync_out`` pin. The layout flow now
+moves the one cell on the net of each port to the row of its pin after global
+placement, other than for ``clk`` and the scan ports. That cell is the port
+buffer, or the inverter that ``sync_in[13]`` and ``sync_in[15]`` drive in
+place of one (runs/013-port-cells.rst). In the final layout of run 013 the
+first cell on each of these 283 pins stands a median of 4 um from the pin and
+at most 40 um (``s_axis_tdest[0]``). Every ``sync_in`` pin has its first cell
+within 9.4 um, so the ``sync_in`` pins carry 0.8 to 1.4 fF. The ``sync_out``
+buffers stand a median of 5.0 um from their pins, but 13 of the 40 stand 10 to
+23.5 um away. The farthest, that of ``sync_out[0]``, gives the largest
+``sync_out`` capacitance (3.2 fF) and so the worst transition in the table
+above, at ``sync_in[0]`` of the neighbour. Distances are measured along x plus
+y, from the pin centre to the origin of the cell in the final DEF.
 
 4 Clock
 =======
 
-``clk`` is the only clock. The clock tree of the macro has 352 buffers and
+``clk`` is the only clock. The clock tree of the macro has 410 buffers and
 reaches the 12,386 registers, the three clock gates and the eight SRAM clock
-pins. The insertion delay and skew found by the own clock check of run 011 are
+pins. The insertion delay and skew found by the own clock check of run 013 are
 given in the following table. The check times the routed block with its
 extracted parasitics from the ``clk`` port, driven by the BUFx4 of the
 functional constraints, and leaves the derates out. Skew is taken over the
 registers and the SRAM clock pins, against limits of 350 ps of insertion delay
 and 80 ps of skew at SS, which are met. The last column is the mean arrival at
-the registers that the sign-off of run 011 measured for the port budgets.
+the registers that the sign-off of run 013 measured for the port budgets.
 
 +--------+--------------------+----------+---------------+------------------+
 | Corner | Registers and SRAM | Skew, ps | Clock gate    | Mean arrival at  |
 |        | clock pins, ps     |          | pins, ps      | sign-off, ps     |
 +========+====================+==========+===============+==================+
-| SS     | 220.5 to 247.3     | 26.8     | 74.8 to 115.4 | 226.4            |
+| SS     | 233.9 to 262.6     | 28.6     | 86.3 to 122.7 | 238.4            |
 +--------+--------------------+----------+---------------+------------------+
-| TT     | 161.3 to 181.2     | 19.8     | 53.6 to 84.6  | 164.5            |
+| TT     | 170.7 to 194.9     | 24.3     | 63.4 to 89.0  | 174.3            |
 +--------+--------------------+----------+---------------+------------------+
-| FF     | 125.2 to 143.7     | 18.4     | 41.7 to 67.3  | 129.8            |
+| FF     | 134.3 to 157.2     | 22.9     | 50.5 to 69.7  | 138.0            |
 +--------+--------------------+----------+---------------+------------------+
 
 The hand-off constraints give the budgets with the clock pin of
-``u_merge.queue_long[1]$_SDFFE_PP0P_`` as the reference pin. Its arrival
-comes within 0.22 ps of the mean at every corner (226.6, 164.7 and 129.6 ps
-at SS, TT and FF, build/views/reference.txt). The port slacks under the
-hand-off constraints differ from those under the source constraints by at
-most 1.645, 0.295 and 0.281 ps at SS, TT and FF, against a limit of 2 ps
-(run 011).
+``u_search.gen_engine[1].u_engine.s1_vector[1]$_DFF_P_`` as the reference
+pin. Its arrival comes within 0.09 ps of the mean at every corner (238.4,
+174.2 and 138.1 ps at SS, TT and FF, build/views/reference.txt). The port
+slacks under the hand-off constraints differ from those under the source
+constraints by at most 0.517, 0.420 and 0.332 ps at SS, TT and FF, against a
+limit of 2 ps (run 013).
 
 The port budgets count from the mean arrival, so a register of the top that
 sends to or receives from a port of the macro must be balanced against the
 insertion delay of the macro. Its clock must arrive later than the clock at
 the ``clk`` pin of the macro by the mean arrival measured from that pin. The
 sign-off figures run from the clock source through the BUFx4 on ``clk``.
-Measured from the pin itself on the netlist and parasitics of run 011
+Measured from the pin itself on the netlist and parasitics of run 013
 (build/views/dowagiac_hdr.v and build/views/dowagiac_hdr.spef) with sta, the
 mean arrival is as given in the following table, together with the
 clock tree path that the models carry on ``clk`` for a rising edge.
@@ -379,16 +387,16 @@ clock tree path that the models carry on ``clk`` for a rising edge.
 |        | ideal edge at     | transition at       | the models at 20 ps, |
 |        | ``clk``, ps       | ``clk``, ps         | ps                   |
 +========+===================+=====================+======================+
-| SS     | 196.3             | 202.2               | 186.6 to 222.9       |
+| SS     | 205.6             | 211.5               | 199.0 to 235.4       |
 +--------+-------------------+---------------------+----------------------+
-| TT     | 145.4             | 150.6               | 141.1 to 167.1       |
+| TT     | 153.4             | 158.4               | 148.9 to 179.0       |
 +--------+-------------------+---------------------+----------------------+
-| FF     | 116.8             | 121.0               | 111.8 to 134.8       |
+| FF     | 124.2             | 128.1               | 119.8 to 147.2       |
 +--------+-------------------+---------------------+----------------------+
 
 The port arcs of the models already contain the insertion delay, so the top
-must not add a latency for the macro. The ``clk`` pin has 8.6 to 8.9 fF of
-capacitance, and its minimum pulse width at SS is 93 ps high and 88 ps low.
+must not add a latency for the macro. The ``clk`` pin has 10.5 to 10.8 fF of
+capacitance, and its minimum pulse width at SS is 85 ps high and 87 ps low.
 
 5 Reset
 =======
@@ -430,7 +438,7 @@ layout flow stitches by location after global placement. Chain i runs from
 scan flop passes its inverted output to the next stage, so a bit shifted in
 reaches ``scan_out`` unchanged on a chain with an even number of stages and
 inverted on a chain with an odd number. The chains are listed in the following
-table, from the scan chain record that the layout flow of run 011 wrote with
+table, from the scan chain record that the layout flow of run 013 wrote with
 its results (scan_chains.txt), which also gives the order of the registers in
 each chain.
 
@@ -470,12 +478,12 @@ each chain.
 | 15    | ``scan_in[15]`` at 143.724 | ``scan_out[15]`` at 121.500 | 775    | inverted      |
 +-------+----------------------------+-----------------------------+--------+---------------+
 
-The own scan shift check of run 011 shifted 12,430 bits through all sixteen
+The own scan shift check of run 013 shifted 12,430 bits through all sixteen
 chains of the routed netlist in the simulator without a mismatch.
 
-Shift runs at 100 MHz with ``scan_en`` high. In this mode sign-off of run 011
-found +6,486 ps of setup slack at SS and the same hold slack as in functional
-mode (+17.5, +12.8 and +8.2 ps at SS, TT and FF). In functional mode
+Shift runs at 100 MHz with ``scan_en`` high. In this mode sign-off of run 013
+found +6,550 ps of setup slack at SS and the same hold slack as in functional
+mode (+34.5, +20.1 and +10.2 ps at SS, TT and FF). In functional mode
 ``scan_en`` must be held low, since the clock gates take it as their test
 enable and the functional constraints hold it at 0. Both modes hold
 ``scan_en`` constant, so no mode times its change. ``scan_en`` must therefore
@@ -483,7 +491,7 @@ change at least 10 ns before the next rising edge of ``clk``. The assertion
 ``scan_enable_check`` (tb/scan_enable_check.sv) holds this rule in the
 testbench, the scan shift simulation and the reset X check, and fails the
 simulation when a rising edge of ``clk`` comes less than 10 ns after a change
-of ``scan_en``. In the scan shift simulation of run 011 the enable rises 15 ns
+of ``scan_en``. In the scan shift simulation of run 013 the enable rises 15 ns
 before the first shift edge and the check passes. Its bad input, ``make
 own-bad-scan-enable``, raises the enable 2 ns before an edge and fails as
 intended.
@@ -504,8 +512,8 @@ Specification, section 9.
 7.2 Current
 -----------
 
-The block draws 78.6 mW at TT in the workload run of the sign-off of run 011,
-averaged over 46.4 us of traffic. At 0.7 V this is 112.3 mA on each rail. The
+The block draws 79.1 mW at TT in the workload run of the sign-off of run 013,
+averaged over 46.4 us of traffic. At 0.7 V this is 113.0 mA on each rail. The
 parts are given in the following table.
 
 +----------------------+-----------+-------------+
@@ -513,13 +521,13 @@ parts are given in the following table.
 +======================+===========+=============+
 | SRAM macros (eight)  | 50.66     | 72.37       |
 +----------------------+-----------+-------------+
-| registers            | 16.57     | 23.67       |
+| registers            | 16.54     | 23.63       |
 +----------------------+-----------+-------------+
-| clock network        | 5.92      | 8.46        |
+| clock network        | 6.24      | 8.92        |
 +----------------------+-----------+-------------+
-| combinational logic  | 5.48      | 7.83        |
+| combinational logic  | 5.67      | 8.10        |
 +----------------------+-----------+-------------+
-| total                | 78.63     | 112.33      |
+| total                | 79.11     | 113.01      |
 +----------------------+-----------+-------------+
 
 7.3 Feed
@@ -546,7 +554,7 @@ points in all. The bump centres are given in the following table.
 | 4   | 125.0 | as row 2                           | as row 2                           |
 +-----+-------+------------------------------------+------------------------------------+
 
-At the workload each bump carries 6.2 mA on average. The instance pitch of
+At the workload each bump carries 6.3 mA on average. The instance pitch of
 197.64 um is not a multiple of the 21.6 um strap pitch, so the bumps of
 abutted instances do not form one regular array, and the bump map of the chip
 must follow the straps of each instance.
@@ -555,7 +563,7 @@ must follow the straps of each instance.
 -----------
 
 The supply budget is 3% of 0.7 V (21.0 mV) on each rail, shared between the
-chip and the block. The static drop of run 011, with ideal sources at the feed
+chip and the block. The static drop of run 013, with ideal sources at the feed
 points of section 7.3, is given in the following table with what it leaves for
 the chip up to the bumps.
 
@@ -563,17 +571,17 @@ the chip up to the bumps.
 | Rail | Drop in the     | Worst point                        | Left for the     |
 |      | block           |                                    | chip             |
 +======+=================+====================================+==================+
-| VDD  | 8.19 mV, 1.17%  | ``u_search.u_luma_next_bank0`` at  | 12.8 mV, 1.83%   |
+| VDD  | 8.20 mV, 1.17%  | ``u_search.u_luma_next_bank0`` at  | 12.8 mV, 1.83%   |
 |      |                 | (187.1, 125.1)                     |                  |
 +------+-----------------+------------------------------------+------------------+
-| VSS  | 9.37 mV, 1.34%  | ``u_filter.u_vector_backward`` at  | 11.6 mV, 1.66%   |
+| VSS  | 9.38 mV, 1.34%  | ``u_filter.u_vector_backward`` at  | 11.6 mV, 1.66%   |
 |      |                 | (187.1, 22.9)                      |                  |
 +------+-----------------+------------------------------------+------------------+
 
 8 Obstructions
 ==============
 
-The LEF of run 011 obstructs the whole outline, from (0, 0) to (197.64,
+The LEF of run 013 obstructs the whole outline, from (0, 0) to (197.64,
 148.23) um, on each metal layer from M1 to M9 and on the six threshold-voltage
 implant layers. It defines no other keep-out and no halo. The cells of the
 block stand at least 2.16 um inside the outline, and its M7 to M9 straps end
