@@ -489,9 +489,12 @@ the south edge between the raw SRAMs. ``sync_in`` is on the west edge and
 ``sync_out`` on the east edge, at mid height between the macros, each bit at
 the same offset from the bottom edge on both sides.
 
-Every port other than ``clk`` and the scan ports has a buffer in the row of
-its pin, against the edge, and each ``sync_q`` register stands beside its
-``sync_in`` pin. A pin then loads its neighbour with one buffer input and a
+Every port other than ``clk`` and the scan ports has its buffer placed in
+the row of its pin, against the edge, after global placement, and each
+``sync_q`` register stands beside its ``sync_in`` pin. Later repair and
+legalization move some of them (in run 013 the first cell of every
+``sync_in`` net ends within 9.4 um of its pin, and of every ``sync_out`` net
+within 23.5 um). A pin then loads its neighbour with one buffer input and a
 short wire, which two abutted instances need to meet the slew limit of
 ``sync_in`` at SS (runs/011-port-buffers.rst, runs/013-port-cells.rst). Where
 a port net holds one cell and no buffer (``sync_in[13]`` and ``sync_in[15]``
