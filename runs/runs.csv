@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 011,2026-12-24,856e9b5,layout,36.2,0,8.2,2,,,60852,port buffers beside their pins; sign-off --only slack electrical clocks parasitics and --only power ir pass; abutted sync slew 96.3 of 288.5 ps at SS (run 010 failed 289.7 of 265.0); driven models 3.22 3.58 2.70 ps; worst paths in 011-worst-paths.rst
 013,2026-12-24,f0a354a,layout,43.8,0,10.2,3,,,61607,single cell of every port net beside its pin (sync_in 13 and 15 drive an inverter); sign-off --only slack electrical clocks parasitics and --only power ir pass; abutted sync slew 38.9 of 319.7 ps at SS; driven models 2.35 1.48 1.52 ps
 014,2026-12-24,97c7e8f,sign-off,43.8,0,10.2,,0,9516.8,61607,full sign-off of the run 013 layout rebuilt from a clean clone (same DEF digest) with --record: SIGNOFF PASS 29 passed; stock DRC markers 82104 in 15 rules; make signoff with --release --record stopped at SIGNOFF ERROR (a release compares with the record)
+015,2026-12-24,754f9dd,release,43.8,0,10.2,,0,9516.8,61607,release 1.0: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS 30 passed; own checks long run model and SDC and abutment checks pass; 49 min 15 s; make views 5.5 s with views equal to those committed

@@ -21,54 +21,79 @@ coloured by unit, and runs/013-congestion.png the usage of global routing.
 
 ## Status
 
-The block is **signed off** and released as 1.0 (see Release). The RTL is
-frozen at commit 6c5bbd6 (rtl/ has not changed since), and the outline is
-fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze on, an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit message.
+The block is **signed off** and released as 1.0 at commit 754f9dd (see
+Release). The RTL is frozen at commit 6c5bbd6 (rtl/ has not changed since),
+and the outline is fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 The targets against measured results are given in the following table. Each
-figure names the run in runs/ and its commit. Run 013 built the layout at
-commit f0a354a.
+figure names the run in runs/ and its commit. Run 015 is the release run,
+from a clean clone of 754f9dd, and its layout has the DEF digest of run 013.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles per block | at most 448 | 439 | 012, d21686d | met |
-| Die area | at most 29,296.2 um2 | 29,296.2 um2 | 013, f0a354a | met |
-| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +43.8 ps | 013, f0a354a | met |
-| Setup at SS, shift, 100 MHz | slack at least 0 | +6,550 ps | 013, f0a354a | met |
-| Hold at SS, TT, FF (func and shift) | slack at least 0 | +34.5, +20.1, +10.2 ps | 013, f0a354a | met |
-| Clock insertion delay at SS | at most 350 ps | 262.6 ps | own clock check, 013 | met |
-| Clock skew at SS, SRAM pins included | at most 80 ps | 28.6 ps | own clock check, 013 | met |
-| SLVT share of cells | at most 32% | 2.8% | own Vt check, 013 | met |
-| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 013, f0a354a | met |
-| DRC, judged rules | no marker | 0 | 010, 47e8898 | met |
-| DRC, stock rules (not judged) | none | 82,277 markers in 15 rules | 010, 47e8898 | recorded |
-| LVS | clean | clean | 010, 47e8898 | met |
-| Liberty models against flat timing, no driver | within 10 ps | 1.06, 0.51, 0.49 ps at SS, TT, FF | 013, f0a354a | met |
-| Liberty models against flat timing, BUFx4 driver | within 10 ps | 2.35, 1.48, 1.52 ps at SS, TT, FF | 013, f0a354a | met |
-| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +310.2 ps at SS, hold +147.5 ps at FF, slew 38.9 of 319.7 ps at SS | 013, f0a354a | met |
-| Starting utilization | 56% | 56.0% at the floorplan, 59.9% routed | 003, 013 | met |
-| Placed cells | about 50,000 | 54,514 placed, 61,607 routed | 003, 013 | met |
-| Power at TT, workload | none | 79.1 mW, 50.7 mW in SRAMs | 013, f0a354a | recorded |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 012, d21686d | met |
-| Coverage, lines and branches | 90% | 98.6%, 97.2% | 012, d21686d | met |
-| Long run, three back-to-back 128 x 96 frames | every beat equal to the model | 16,328,606 cycles, 0 errors | 012, d21686d | met |
-| Equivalence, routed netlist to RTL | proved | proved | 010, 47e8898 | met |
+| Throughput, cycles per block | at most 448 | 439 | 015, 754f9dd | met |
+| Die area | at most 29,296.2 um2 | 29,296.2 um2 | 015, 754f9dd | met |
+| Setup at SS, func, 1.0 GHz, extracted, 5% OCV | slack at least 0 | +43.8 ps | 015, 754f9dd | met |
+| Setup at SS, shift, 100 MHz | slack at least 0 | +6,550 ps | 015, 754f9dd | met |
+| Hold at SS, TT, FF (func and shift) | slack at least 0 | +34.5, +20.1, +10.2 ps | 015, 754f9dd | met |
+| Clock insertion delay at SS | at most 350 ps | 262.6 ps | own clock check, 015 | met |
+| Clock skew at SS, SRAM pins included | at most 80 ps | 28.6 ps | own clock check, 015 | met |
+| SLVT share of cells | at most 32% | 2.8% | own Vt check, 015 | met |
+| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 015, 754f9dd | met |
+| DRC, judged rules | no marker | 0 | 015, 754f9dd | met |
+| DRC, stock rules (not judged) | none | 82,104 markers in 15 rules | 015, 754f9dd | recorded |
+| LVS | clean | clean | 015, 754f9dd | met |
+| Liberty models against flat timing, no driver | within 10 ps | 1.06, 0.51, 0.49 ps at SS, TT, FF | 015, 754f9dd | met |
+| Liberty models against flat timing, BUFx4 driver | within 10 ps | 2.35, 1.48, 1.52 ps at SS, TT, FF | 015, 754f9dd | met |
+| Hand-off SDC against the source constraints | within 2 ps | 0.52, 0.42, 0.33 ps at SS, TT, FF | 015, 754f9dd | met |
+| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +310.2 ps at SS, hold +147.5 ps at FF, slew 38.9 of 319.7 ps at SS | 015, 754f9dd | met |
+| Starting utilization | 56% | 56.0% at the floorplan, 59.9% routed | 003, 015 | met |
+| Placed cells | about 50,000 | 54,514 placed, 61,607 routed | 003, 015 | met |
+| Power at TT, workload | none | 79.1 mW, 50.7 mW in SRAMs | 015, 754f9dd | recorded |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 015, 754f9dd | met |
+| Coverage, lines and branches | 90% | 98.6%, 97.2% | 015, 754f9dd | met |
+| Long run, three back-to-back 128 x 96 frames | every beat equal to the model | 16,328,606 cycles, 0 errors | 015, 754f9dd | met |
+| Equivalence, routed netlist to RTL | proved | routed to synthesized netlist proved; synthesized netlist to RTL proved but for 342 register next states, which 64 random runs of 20,000 cycles found equal; the placed netlist proved equal to the RTL by `make equiv` | 015, 754f9dd; CI | met |
 
 The DRC deck of the kit runs on 60 of the die's 300 windows, drawn at
 random, and its markers in the 15 rules that stock blocks also break
-(V7.M8.AUX.2 30,402, V4.M5.AUX.2 19,405, V5.M6.AUX.2 9,884, V2.M3.AUX.2
-9,184, LIG.S.4-5 4,234, M1.S.2 4,222, V6.M7.AUX.2 2,893, M4.S.5 1,602 and
-seven rules with 346 or fewer) are counted but not judged. The block is a
+(V7.M8.AUX.2 30,374, V4.M5.AUX.2 19,367, V5.M6.AUX.2 9,653, V2.M3.AUX.2
+9,165, M1.S.2 4,278, LIG.S.4-5 4,277, V6.M7.AUX.2 2,901, M4.S.5 1,631 and
+seven rules with 323 or fewer) are counted but not judged. The block is a
 single level, so flat timing across a hierarchy does not apply. The IR drop
 rests on an assumed bump plan (specification, section 9), and the SRAM power
-on typical-only models, so both are estimates.
+and timing on typical-only models, so they are estimates.
 
 ## Release
 
-Release 1.0 is the commit that the release run of the table was made from.
-The run is recorded in runs/ with the closing lines of its report.
+Release 1.0 is commit 754f9dd. From a clean clone of it with no build folder,
+`make signoff SIGNOFF_ARGS=--release` ended in `SIGNOFF PASS dowagiac_hdr:
+30 passed` with every own script, the long run, both model comparisons, the
+hand-off constraint check and the abutment check passing, in 49 minutes 15
+seconds. `make views` then took 5.5 seconds, and the committed views were
+byte-identical to the ones built (run 015, runs/015-release.rst). The layout
+was built and characterized in run 013 (runs/013-port-cells.rst,
+runs/013-worst-paths.rst), and run 014 wrote the sign-off record
+(runs/signoff.csv) from the same layout.
+
+The text views that integration reads are in views/, and `make views`
+writes the GDS, the routed netlist and the single SPEF into build/views.
+doc/integration.rst is the datasheet. The findings of the block's review are
+closed in doc/design_review.rst (C1 to C7). Items that stay open:
+
+- Six mutants survive, four of them in all modules against a bar met with no
+  margin (runs/004, runs/012).
+- The worst hold slack at FF is +10.2 ps into an SRAM input, 4.2 ps above the
+  allowance for a top's flat timing (specification, section 7.1).
+- The IR drop rests on an assumed bump plan, and the SRAMs have typical-only
+  timing and power views.
+- DRC is judged on a sample of windows, the stock rules are not judged, and
+  abutted instances were not run through DRC or LVS.
+- The hand-off shift SDC is not compared against its source, only the
+  functional one.
+- The long run takes the output at full speed only.
 
 ## Use
 
