@@ -196,9 +196,7 @@ views-check-bad-gds:
 	@$(call layout_check,$(VIEWS_SIGNOFF),$(FINAL_DIR)/$(DESIGN).def \
 	  $(FINAL_DIR)/$(DESIGN).gds=$(BAD_VIEWS_DIR)/$(DESIGN).gds) > $(BAD_VIEWS_DIR)/layout.log 2>&1; \
 	  rm -f $(BAD_VIEWS_DIR)/$(DESIGN).gds; \
-	  line=$$(grep -E "^Layout: FAIL, $(BAD_VIEWS_DIR)/$(DESIGN).gds has digest" $(BAD_VIEWS_DIR)/layout.log); \
-	  if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
-	  else cat $(BAD_VIEWS_DIR)/layout.log; echo "Changed GDS not refused (see $(BAD_VIEWS_DIR))"; exit 1; fi
+	  status=0; $(call expect_fail,$(BAD_VIEWS_DIR)/layout.log,Layout,$(BAD_VIEWS_DIR)/$(DESIGN).gds has digest); exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC against the source
@@ -258,9 +256,7 @@ views-check-sdc-bad: $(SDC_CHECK_DIR)/source.SS.txt $(VIEWS_DIR)/$(DESIGN).func.
 	@$(PYTHON) scripts/views/compare_slacks.py "func SS" $(SDC_LIMIT) \
 	  $(SDC_CHECK_DIR)/source.SS.txt $(BAD_VIEWS_DIR)/handoff.SS.txt > $(BAD_VIEWS_DIR)/compare_sdc.SS.log 2>&1; \
 	  grep "^Worst" $(BAD_VIEWS_DIR)/compare_sdc.SS.log; \
-	  line=$$(grep -E "^Hand-off SDC func SS: FAIL, worst difference" $(BAD_VIEWS_DIR)/compare_sdc.SS.log); \
-	  if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
-	  else tail -5 $(BAD_VIEWS_DIR)/compare_sdc.SS.log; echo "Bad hand-off SDC not caught (see $(BAD_VIEWS_DIR))"; exit 1; fi
+	  status=0; $(call expect_fail,$(BAD_VIEWS_DIR)/compare_sdc.SS.log,Hand-off SDC func SS,worst difference); exit $$status
 
 # ----------------------------------------------------------------------------
 # Models against flat timing
@@ -329,9 +325,7 @@ views-check-bad: $(CHECK_DIR)/flat.SS.txt $(call VIEWS_MODEL,SS)
 	@$(TCLSH) scripts/views/compare_models.tcl SS $(VIEWS_LIMIT) \
 	  $(CHECK_DIR)/flat.SS.txt $(BAD_VIEWS_DIR)/model.SS.txt > $(BAD_VIEWS_DIR)/compare.SS.log 2>&1; \
 	  grep "^Worst" $(BAD_VIEWS_DIR)/compare.SS.log; \
-	  line=$$(grep -E "^Model SS: FAIL, worst difference" $(BAD_VIEWS_DIR)/compare.SS.log); \
-	  if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
-	  else tail -5 $(BAD_VIEWS_DIR)/compare.SS.log; echo "Bad model not caught (see $(BAD_VIEWS_DIR))"; exit 1; fi
+	  status=0; $(call expect_fail,$(BAD_VIEWS_DIR)/compare.SS.log,Model SS,worst difference); exit $$status
 
 # ----------------------------------------------------------------------------
 # Two abutted instances

@@ -36,7 +36,7 @@ paths_run = PATHS_CORNER=$(1) PATHS_OUT=$(2)/paths.$(1).tsv \
 define paths_report
 @mkdir -p $(1)
 @rm -f $(1)/paths.*.tsv $(1)/worst_paths.rst $(1)/sram_hold.txt
-@[ "$$($(PYTHON) scripts/signoff_checks/same_layout.py $(PATHS_SIGNOFF)/report.json $(PATHS_DEF))" = same ] \
+@$(PYTHON) scripts/views/signed_layout.py $(PATHS_SIGNOFF)/report.json $(PATHS_DEF) > $(1)/layout.log 2>&1 \
   && cmp -s $(PATHS_DEF) $(ORFS_RESULTS)/6_final.def \
   || { echo "Worst paths: FAIL, the sign-off parasitics are not from $(2)"; exit 1; }
 @$(foreach corner,$(PATHS_CORNERS),$(call paths_run,$(corner),$(1),$(2),$(3)) \

@@ -20,24 +20,14 @@ foreach library $::env(PATHS_LIBS) {
   }
   read_liberty $library
 }
-set layout $::env(PATHS_LAYOUT)
-foreach input [list $layout $::env(PATHS_SPEF) $::env(PATHS_SDC)] {
+foreach input [list $::env(PATHS_SPEF) $::env(PATHS_SDC)] {
   if {![file readable $input]} {
     fail "missing $input"
   }
 }
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  set lef_dir $::env(PLATFORM_DIR)/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro {fakeram_256x64 fakeram_256x128} {
-    read_lef $lef_dir/$macro.lef
-  }
-  read_def $layout
+source [file join [file dirname [info script]] .. signoff_checks read_layout.tcl]
+if {[catch {read_layout $::env(PATHS_LAYOUT)} message]} {
+  fail $message
 }
 
 # The port budgets ask for clock arrivals while the SDC is read, and a net

@@ -140,7 +140,7 @@ clock_spefs = $(if $(CLOCK_PARASITICS),$(wildcard $(CLOCK_PARASITICS)/*.spef))
 corner_spef = $(firstword $(filter %$(1).spef %/$(2).spef %_$(2).spef,$(clock_spefs)) $(clock_spefs))
 
 # $(call clock_run,CORNER,TAG,DIR,LAYOUT,INSERTION,SKEW)
-clock_run = CLOCK_SPEF_LAYOUT=$$($(PYTHON) $(OWN_SCRIPTS)/same_layout.py build/signoff/full/report.json $(4)) \
+clock_run = CLOCK_SPEF_LAYOUT=$$($(PYTHON) scripts/views/signed_layout.py build/signoff/full/report.json $(4) > /dev/null && echo same || echo other) \
   CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs,$(2))" CLOCK_LAYOUT=$(4) \
   CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF="$(call corner_spef,$(1),$(2))" CLOCK_REPORT=$(3)/latency.$(1).txt \
   CLOCK_MAX_INSERTION=$(5) CLOCK_MAX_SKEW=$(6) CLOCK_MAX_FANOUT=$(CLOCK_MAX_FANOUT) \
