@@ -170,10 +170,12 @@ views: $(VIEWS_FILES)
 VIEWS_COMMITTED := $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL,$(corner))) \
                    $(VIEWS_DIR)/$(DESIGN).pin_order.txt $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc
 
+VIEWS_COMMITTED_DIR ?= views
+
 .PHONY: views-update
 views-update: $(VIEWS_COMMITTED)
-	mkdir -p views
-	cp $(VIEWS_COMMITTED) views/
+	mkdir -p $(VIEWS_COMMITTED_DIR)
+	cp $(VIEWS_COMMITTED) $(VIEWS_COMMITTED_DIR)/
 
 # After the full sign-off, the views' GDS and the DEF they were built from
 # must carry the digests of its report.

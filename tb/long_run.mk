@@ -8,6 +8,7 @@ LONG_DIR       := build/long
 LONG_CASES     := $(LONG_DIR)/cases
 LONG_GENERATOR := model/make_long_case.py
 LONG_MODEL     := model/hdr_model.py
+LONG_BENCH     := tb/bench.f
 
 # A frame of 128 x 96 blocks holds 12,288 blocks, 48 more than 17 turns of
 # the 720-entry vector ring, so the ring wraps 17 times inside every frame and
@@ -61,7 +62,7 @@ define long_bench
 if [ -z "$(SIM_RUN)" ]; then echo "Long run: FAIL, SIM_RUN is not set (tools/tools.mk)"; exit 1; fi; \
 rm -rf $(2) && mkdir -p $(2); \
 start=$$(date +%s.%N); \
-timeout $(LONG_TIMEOUT) $(SIM_RUN) -f tb/bench.f --top hdr_tb +cases=$(LONG_CASES) +test=$(1) \
+timeout $(LONG_TIMEOUT) $(SIM_RUN) -f $(LONG_BENCH) --top hdr_tb +cases=$(LONG_CASES) +test=$(1) \
   > $(2)/sim.log 2>&1; \
 echo $$? > $(2)/status; \
 end=$$(date +%s.%N); \

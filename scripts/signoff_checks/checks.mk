@@ -126,7 +126,8 @@ own-vt:
 # ----------------------------------------------------------------------------
 
 CLOCK_SDC           ?= constraints/dowagiac_hdr.func.sdc
-CLOCK_PARASITICS    ?= $(if $(filter $(FINAL_DEF),$(LAYOUT)),build/signoff/full/parasitics)
+CLOCK_SIGNOFF       ?= build/signoff/full
+CLOCK_PARASITICS    ?= $(if $(filter $(FINAL_DEF),$(LAYOUT)),$(CLOCK_SIGNOFF)/parasitics)
 CLOCK_MAX_INSERTION ?= 350
 CLOCK_MAX_SKEW      ?= 80
 CLOCK_MAX_FANOUT    ?= 200
@@ -140,7 +141,7 @@ clock_spefs = $(if $(CLOCK_PARASITICS),$(wildcard $(CLOCK_PARASITICS)/*.spef))
 corner_spef = $(firstword $(filter %$(1).spef %/$(2).spef %_$(2).spef,$(clock_spefs)) $(clock_spefs))
 
 # $(call clock_run,CORNER,TAG,DIR,LAYOUT,INSERTION,SKEW)
-clock_run = CLOCK_SPEF_LAYOUT=$$($(PYTHON) scripts/views/signed_layout.py build/signoff/full/report.json $(4) > /dev/null && echo same || echo other) \
+clock_run = CLOCK_SPEF_LAYOUT=$$($(PYTHON) scripts/views/signed_layout.py $(CLOCK_SIGNOFF)/report.json $(4) > /dev/null && echo same || echo other) \
   CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs,$(2))" CLOCK_LAYOUT=$(4) \
   CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF="$(call corner_spef,$(1),$(2))" CLOCK_REPORT=$(3)/latency.$(1).txt \
   CLOCK_MAX_INSERTION=$(5) CLOCK_MAX_SKEW=$(6) CLOCK_MAX_FANOUT=$(CLOCK_MAX_FANOUT) \
@@ -201,8 +202,8 @@ own-bad-xprop:
 	@rm -rf $(BAD_DIR)/xprop && mkdir -p $(BAD_DIR)/xprop/rtl
 	@cp $(RTL_FILES) $(BAD_DIR)/xprop/rtl/
 	@sed -i '0,/m_axis_tvalid <= 1.b0;/{//d}' $(BAD_DIR)/xprop/rtl/hdr_merge.sv
-	@if cmp -s rtl/hdr_merge.sv $(BAD_DIR)/xprop/rtl/hdr_merge.sv; then \
-	  echo "Bad input not made: no reset of m_axis_tvalid in rtl/hdr_merge.sv"; exit 1; fi
+	@if cmp -s $(filter %/hdr_merge.sv,$(RTL_FILES)) $(BAD_DIR)/xprop/rtl/hdr_merge.sv; then \
+	  echo "Bad input not made: no reset of m_axis_tvalid in $(filter %/hdr_merge.sv,$(RTL_FILES))"; exit 1; fi
 	@$(call xprop_run,$(addprefix $(BAD_DIR)/xprop/rtl/,$(notdir $(RTL_FILES))),$(BAD_DIR)/xprop)
 	@grep -E "^edge " $(BAD_DIR)/xprop/sim.log | head -2
 	@status=0; $(call expect_fail,$(BAD_DIR)/xprop/sim.log,Reset X check,[1-9][0-9]* unknown); exit $$status
