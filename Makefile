@@ -236,18 +236,21 @@ timing: $(FINAL_DIR)/timing.txt
 
 # Only one whole sign-off runs at a time on this machine. SIGNOFF_ARGS takes
 # further options, such as --record after a change that moves the figures.
+# Release 1.0 is signed off first, then ECO 1 (release 1.1), which starts
+# from its routed database.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only parasitics --out $(VIEWS_EXTRACT) || status=1; \
-	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(VIEWS_EXTRACT) VIEWS_SIGNED=$(FINAL_DIR)/$(DESIGN).def || status=1; \
+	$(MAKE) --no-print-directory views ECO1_VIEWS=no VIEWS_SIGNOFF=$(VIEWS_EXTRACT) VIEWS_SIGNED=$(FINAL_DIR)/$(DESIGN).def || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory long-run long-run-bad || status=1; \
 	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
-	$(MAKE) --no-print-directory views-signed || status=1; \
+	$(MAKE) --no-print-directory views-signed ECO1_VIEWS=no || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -313,6 +316,8 @@ early: $(PLACED_DB)
 .PHONY: ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
@@ -373,3 +378,6 @@ congestion:
 
 # Hand-off views
 include flow/views.mk
+
+# ECO 1 (black level) on the routed database of release 1.0
+include eco/eco1/eco1.mk
