@@ -13,10 +13,12 @@ Dowagiac-HDR Design Review
 The plan was reviewed before design work by reviewers who had the
 requirements and the plan only, and later by a second reading of the plan.
 Findings C1 to C7 come from a reading of the signed-off block (run 010) and
-its records. Each finding is a failing case worked through the plan or the
-block. The following table
+its records. Findings E1 to E3 are those of the review of the ECO 1 plan
+(black level, Dowagiac-HDR Specification, section 11). Each finding is a
+failing case worked through the plan or the block. The following table
 gives every finding, its fix and the test or run that covers it. Bench runs are
-named by their ``+test`` argument (tb/hdr_tb.sv).
+named by their ``+test`` argument (tb/hdr_tb.sv), and the ``levels`` run
+belongs to the bench of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,46 @@ named by their ``+test`` argument (tb/hdr_tb.sv).
        conditions that the three named survivors need, and no run reached
        them (runs/012). The draw and the RTL are unchanged.
      - ``pressure``; sign-off ``mutants`` check (26 of 30, 18 of 20)
+   * - E1
+     - The level queue is on the gated clock and loses its writes. After
+       reset a header with its black level arrives while the pixel path is
+       idle (pixel block 0 starts only at step W + 2), so ``pixel_clk`` has
+       no edge and the new level keeps its reset value of 0. Frame 0 is
+       merged with B = 0, and a dark block (L = S = 64, w = 256) gives
+       1,024 where the model gives 0. Any header after the pixel path
+       drains does the same.
+     - high
+     - The levels are header queue fields on ``clk`` with a synchronous
+       reset, and the first-stage registers hold L' and S', so no pipeline
+       register is added (specification 11.3, 11.4).
+     - ``levels``, whose first frame after reset and a frame after a
+       change of W and H have nonzero levels
+   * - E2
+     - One level serves two exposures. Long frames have a pedestal of 64
+       and short frames 72, with g = 2,048 and a dark scene. On a long
+       frame one level of 64 leaves S' = 8 from the interpolated short
+       exposure, so a block with w = 0 gives 1,024 and one with w = 256
+       gives 0, the step that the ECO is meant to remove. On the next,
+       short frame the level of 72 is taken from the long I, and the
+       offset alternates frame by frame.
+     - high
+     - Two levels, B_C for the current frame and B_N for P and N
+       (specification 11.1).
+     - ``levels``, with unequal levels and levels that change from frame
+       to frame
+   * - E3
+     - The hunt after reset can lock onto beat 1 of a three-beat header.
+       The plan put the level in a third header beat, so beat 1 of a legal
+       header had TLAST low. With table[0..5] = 70, 41, 17, 9, 36, 8 and
+       table[10] = 128, beat 1 holds the start code in bits 31:0, W = 64,
+       H = 2 and ``pending`` = 512. A reset after beat 0 makes the hunt take
+       beat 1 as a header, with the wrong size and ratio, and 512 current
+       blocks are discarded.
+     - low
+     - The levels move to a frame parameters tile of one beat (TDEST 6),
+       taken only as the first tile after an accepted header. The header,
+       its decode and the hunt stay as in release 1.0, and release 1.0
+       drops the tile, so either source works with either release
+       (interface 4.5, specification 11.2).
+     - ``reset_header``, ``reset_frame`` and ``reset_traffic``, unchanged;
+       the reset between a header and its parameters tile in ``levels``

@@ -31,10 +31,19 @@ source. In this layout the one cell on the net of each port, other than
 (section 3.3). Its figures come from the slack, electrical, clock tree,
 parasitics, power and IR drop checks of sign-off, from the own checks (clock
 tree, scan shift, scan enable, reset X check, Vt share, utilization) and from
-the view checks, all of which pass on this layout. DRC, LVS, antenna,
-routing, equivalence and the other checks of a full sign-off were not run on
-it and are left to the release run. The last full sign-off on record
-(runs/signoff.csv) is that of run 010, which passed them.
+the view checks, all of which pass on this layout.
+
+The same layout, rebuilt from clean clones with the same DEF digest
+(dd03c4d0), passed two full sign-off runs. Run 014 ran the full sign-off and
+wrote the sign-off record (runs/signoff.csv), with 29 checks passed. Run 015
+is release 1.0. ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit 754f9dd passed 30 checks under the release bars, together with the own
+checks, the long run and the view checks. DRC found no marker in the judged
+rules. The deck runs on 60 of the die's 300 windows and counts 82,104 markers
+in 15 rules that stock blocks also break, which are not judged. LVS is clean,
+and the report gives the antenna check as not applicable. The slack, clock
+tree, power, IR drop, model, hand-off constraint and abutment figures of run
+015 are those of run 013 (runs/015-release.rst).
 
 1.1 Views
 ---------
@@ -43,9 +52,9 @@ The views are listed in the following table. The text views are committed in
 views/. ``make views`` builds the GDS, the routed netlist and the parasitics
 into build/views, which is not committed. The three corners share one SPEF,
 because the kit has one set of extraction rules, so the corners differ in
-their libraries alone. The DEF behind the views has the digest that the
-sign-off report of run 013 holds. That sign-off recorded no digest of the GDS,
-so the GDS of run 013 is not tied to a sign-off run.
+their libraries alone. The DEF and the GDS behind the views carry the
+digests that the report of the release sign-off holds, and ``make
+views-signed`` checks both against it (run 015).
 
 +------------------------------+---------------+----------------------------------------------+
 | File                         | Folder        | Contents                                     |
@@ -69,8 +78,8 @@ so the GDS of run 013 is not tied to a sign-off run.
 | dowagiac_hdr.shift.sdc       | views/        | scan shift mode, 100 MHz, ``scan_en`` held   |
 |                              |               | at 1                                         |
 +------------------------------+---------------+----------------------------------------------+
-| dowagiac_hdr.gds             | build/views/  | layout, written from the DEF whose digest    |
-|                              |               | sign-off recorded                            |
+| dowagiac_hdr.gds             | build/views/  | layout, with the digest that sign-off        |
+|                              |               | recorded                                     |
 +------------------------------+---------------+----------------------------------------------+
 | dowagiac_hdr.v               | build/views/  | routed netlist                               |
 +------------------------------+---------------+----------------------------------------------+
@@ -639,3 +648,100 @@ The following figures rest on estimates or assumptions.
   be matched by the chip.
 * Abutment. The timing of section 3.3 rests on the models alone. Two abutted
   instances have not been checked as one layout for DRC or LVS.
+
+10 Release 1.1 (ECO 1)
+======================
+
+Release 1.1 subtracts a black level from each exposure before the merge
+(Dowagiac-HDR Specification, section 11). The levels of each frame come in a
+frame parameters tile (TDEST 6) of one beat, which the source sends directly
+after the frame's header (Dowagiac-HDR Interface, section 4.5). A frame
+without the tile gets levels of 0 and the output of release 1.0, beat for
+beat. Release 1.0 drops every TDEST 6 tile, so a source that sends it works
+with either release. The change adds 98 registers and no port, and it is made
+on the routed layout of release 1.0 with every release 1.0 cell locked.
+
+The LEF abstract is byte-identical to that of release 1.0, so the outline,
+the pins, the obstructions and the supply pins of sections 2, 7.1 and 8 hold.
+The Liberty models, the hand-off SDC, the routed netlist, the SPEF and the GDS
+are delivered again, the text views in views/eco1/ and the others in
+build/eco1/views/. The new registers join the scan chains behind
+their nearest scan flops, and the scan chain record that the ECO writes
+(scan_chains.txt) gives the new order. The changes at the chip are listed in
+the following table.
+
++------------------------+--------------------------------+--------------------------------+
+| Item                   | Release 1.1                    | Change at the chip             |
++========================+================================+================================+
+| stream source          | frame parameters tile (TDEST   | sends B_C and B_N of each      |
+|                        | 6) after each header           | frame                          |
++------------------------+--------------------------------+--------------------------------+
+| dowagiac_hdr.lef       | byte-identical to release 1.0  | none                           |
++------------------------+--------------------------------+--------------------------------+
+| Liberty models at SS,  | views/eco1/                    | replace those of release 1.0   |
+| TT and FF              |                                |                                |
++------------------------+--------------------------------+--------------------------------+
+| hand-off SDC of func   | views/eco1/                    | replace those of release 1.0   |
+| and shift              |                                |                                |
++------------------------+--------------------------------+--------------------------------+
+| GDS, routed netlist,   | build/eco1/views/              | replace those of release 1.0   |
+| SPEF                   |                                |                                |
++------------------------+--------------------------------+--------------------------------+
+| scan chains            | 98 more stages, chain record   | scan patterns built from the   |
+|                        | of the ECO                     | new record                     |
++------------------------+--------------------------------+--------------------------------+
+
+The figures of the ECO's layout are given in the following table beside those
+of release 1.0. They come from run 017, a partial sign-off (frozen, equiv,
+structure, crossings, parasitics, slack, clocks and electrical) and the own
+checks of that layout. The ECO's layout is not signed off yet, so it is not
+release 1.1, and the rows marked "not run yet" have no figure.
+
++------------------------------------+------------------------+--------------------------------------+
+| Figure                             | Release 1.0 (run 015)  | Release 1.1                          |
++====================================+========================+======================================+
+| placed cells                       | 61,607                 | 62,152 (run 017)                     |
++------------------------------------+------------------------+--------------------------------------+
+| cells added and removed by the ECO | none                   | 601 added, 56 removed,               |
+|                                    |                        | 0 resized, 0 moved                   |
++------------------------------------+------------------------+--------------------------------------+
+| registers                          | 12,386                 | 12,484                               |
++------------------------------------+------------------------+--------------------------------------+
+| utilization of the core            | 59.9%                  | 60.2%                                |
++------------------------------------+------------------------+--------------------------------------+
+| setup slack at SS, func            | +43.8 ps               | +43.9 ps                             |
++------------------------------------+------------------------+--------------------------------------+
+| setup slack at SS, shift           | +6,550 ps              | +6,550 ps                            |
++------------------------------------+------------------------+--------------------------------------+
+| hold slack at SS, TT and FF        | +34.5, +20.1, +10.2 ps | +29.4, +18.9, +10.2 ps               |
++------------------------------------+------------------------+--------------------------------------+
+| clock insertion delay and skew at  | 262.6 ps, 28.6 ps      | 262.9 ps, 28.3 ps                    |
+| SS                                 |                        |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| power at TT, workload              | 79.1 mW                | not run yet                          |
++------------------------------------+------------------------+--------------------------------------+
+| static IR drop, VDD and VSS        | 1.17%, 1.34%           | not run yet                          |
++------------------------------------+------------------------+--------------------------------------+
+| models against flat timing, no     | 1.06, 0.51, 0.49 ps    | not run yet                          |
+| driver                             |                        |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| models against flat timing, BUFx4  | 2.35, 1.48, 1.52 ps    | not run yet                          |
+| driver                             |                        |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| hand-off SDC against the source    | 0.517, 0.420, 0.332 ps | not run yet                          |
+| constraints                        |                        |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| two abutted instances, setup at SS | +310.2 ps, +147.5 ps   | not run yet                          |
+| and hold at FF                     |                        |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| DRC, judged rules and stock        | 0, 82,104 in 15 rules  | not run yet                          |
+| markers                            |                        |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| LVS                                | clean                  | not run yet                          |
++------------------------------------+------------------------+--------------------------------------+
+| scan chain stages                  | 774 or 775 a chain,    | 12,484 in all                        |
+|                                    | 12,386 in all          |                                      |
++------------------------------------+------------------------+--------------------------------------+
+| sign-off verdict                   | SIGNOFF PASS, 30       | partial, not signed off              |
+|                                    | passed                 |                                      |
++------------------------------------+------------------------+--------------------------------------+

@@ -74,6 +74,9 @@ in this order:
    c_j + 1, each first for P (TDEST 3) and then for N (TDEST 4), followed by
    the current block j (TDEST 5).
 
+In release 1.1 the source sends the frame parameters tile (section 4.5)
+directly after each header, ahead of step 0.
+
 A frame has N + W + 2 steps. When the next frame has the same W and H, its
 header and its step 0 follow the whole of step N - 1, and its step i
 carries the pixel tiles of the earlier frame's step N + i for i < W + 2. A
@@ -99,7 +102,9 @@ TDEST  Content                                       Beats
 3      raw strip of P, 16 columns by 28 rows          56
 4      raw strip of N                                56
 5      current block, 16 by 16 raw pixels            32
-6, 7   reserved, consumed up to TLAST and dropped     any
+6      frame parameters (release 1.1), reserved in   1
+       release 1.0
+7      reserved, consumed up to TLAST and dropped     any
 =====  ============================================  =====
 
 4.1 Frame header
@@ -156,6 +161,28 @@ The current block j holds raw pixels of C. Beat j (0 to 31) carries row j / 2
 and columns 8(j mod 2) to 8(j mod 2) + 7 of the block, in lanes as for a raw
 strip.
 
+4.5 Frame parameters (release 1.1)
+----------------------------------
+
+The frame parameters tile carries the black levels of one frame in a single
+beat, whose fields are given in the following table. Reserved bits must be
+zero and are ignored.
+
+==========  ===================  ==================================================
+Bits        Field                Meaning
+==========  ===================  ==================================================
+11:0        ``black_current``    B_C, black level of the current frame C, U12
+15:12       reserved
+27:16       ``black_neighbour``  B_N, black level of the neighbours P and N, U12
+127:28      reserved
+==========  ===================  ==================================================
+
+The tile is taken only as the first tile after an accepted header, and its
+levels belong to that header's frame. A frame without it gets levels of 0.
+The block subtracts the levels from the current and interpolated pixels
+before the merge (Dowagiac-HDR Specification, section 11). Release 1.0 drops
+every TDEST 6 tile, so a source that sends the tile works with either release.
+
 5 Output
 ========
 
@@ -165,6 +192,10 @@ is raw pixel (16c + n mod 16, 16r + n / 16) of the frame. The last beat carries
 pixel 255 alone. Unused lanes and bits 63:60 are zero. TLAST marks the last
 beat of a block and TUSER the first beat of a frame. Blocks leave in frame and
 block order. TDATA, TLAST and TUSER hold while TVALID is high and TREADY low.
+
+In release 1.1 the pixels of a frame are merged after its black levels are
+subtracted (section 4.5). Wherever no TDEST 6 tile follows a header, the
+output is that of release 1.0, beat for beat.
 
 6 Ordering and contention
 =========================
@@ -225,7 +256,7 @@ The block handles tiles that break section 4 as the following table shows.
 ===============================================  ===============================================
 Input                                            Outcome
 ===============================================  ===============================================
-TDEST 6 or 7                                     consumed up to TLAST and dropped
+TDEST 7, and TDEST 6 in release 1.0              consumed up to TLAST and dropped
 tile of TDEST 1 to 5 that ends early (short)     dropped; the next tile of that TDEST is
                                                  written to the same place
 tile of TDEST 1 to 5 that does not end on its    its first beats are used; the rest are
@@ -238,3 +269,20 @@ header longer than two beats                     used; the rest are dropped up t
 
 A dropped header or a short tile changes no state other than words of a free
 slot, so the source must send it again before the next tile of the frame.
+
+In release 1.1 a TDEST 6 tile is handled as the following table shows. Every
+other row of the table above stands.
+
+========================================================  ==========================================
+Input                                                     Outcome
+========================================================  ==========================================
+TDEST 6, one beat, first tile after an accepted header    B_C and B_N of that header's frame taken
+TDEST 6, more beats, first tile after an accepted header  beat 0 taken, the rest dropped up to TLAST
+TDEST 6 anywhere else, in the hunt after reset included   consumed up to TLAST and dropped, as in
+                                                          release 1.0
+frame with no TDEST 6 tile after its header               B_C = B_N = 0
+========================================================  ==========================================
+
+Any tile start after the header closes the window of the parameters tile, a
+dropped header and a short tile included, so the parameters tile must follow
+the accepted header directly.

@@ -124,6 +124,8 @@ when it is short. Every narrowing rounds half up and saturates. Note that the
 largest output of either path is 1,048,064, so the saturation never acts with
 legal inputs, and it is kept to hold the rule.
 
+Release 1.1 subtracts a black level from C and I before this merge (section 11).
+
 3 Sequencing
 ============
 
@@ -279,6 +281,8 @@ Signal                Width  Meaning
 
 A beat of a short tile may already have been passed on. Its tile is never
 completed, so its slot stays free and the next tile of the kind overwrites it.
+
+Release 1.1 adds the outputs of the frame parameters tile (section 11.2).
 
 5.2 Motion search to vector filter
 ----------------------------------
@@ -551,3 +555,143 @@ enable's own change. The tester must therefore change ``scan_en`` at least
 state as a rule of use. ``scan_enable_check`` (tb/scan_enable_check.sv)
 asserts the rule in the testbench, the scan shift simulation and the reset X
 check.
+
+11 ECO 1: black level
+=====================
+
+Release 1.0 merges sensor codes that still hold the sensor's black level
+(pedestal). The short exposure is multiplied by g, so its pedestal is scaled
+with it and the offset of the output moves with the blend weight. With a
+pedestal of 64 codes, g = 8.0 (2,048) and a dark scene (L = S = 64), a block
+whose weight is 256 gives 1,024 (64.0 in U16.4) and a block whose weight is 0
+gives 8,192 (512.0). Release 1.1 (ECO 1) subtracts a black level from each
+exposure before the merge. The levels come with each frame in a tile of their
+own, the frame parameters tile (Dowagiac-HDR Interface, section 4.5). A source
+that sends no such tile gets levels of 0 and exactly the output of release
+1.0.
+
+The change adds 98 registers and no port. The header keeps its two beats and
+its decode, the hunt after reset is unchanged, and no unit other than the
+merge uses the levels.
+
+11.1 Function
+-------------
+
+B_C is the black level of the current frame C and B_N that of the
+neighbouring frames P and N, both U12. P and N share one level, since I is
+their average. Each input is reduced by its level and clipped at zero::
+
+   C' = max(C - B_C, 0)
+   I' = max(I - B_N, 0)
+
+L and S are taken from C and I by ``current_long`` as in section 2.4, and L'
+and S' likewise from C' and I'. The weight is still read from the code before
+the subtraction, because the blend table is written against the sensor's
+code, where the long exposure clips::
+
+   w   = table[L >> 8]
+   sum = 256 w L' + (256 - w) S' g
+   out = min( (sum + 2048) >> 12, 2^20 - 1 )            U16.4
+
+In an occluded block ``out = 16 C'`` when the current frame is long, and
+``out = min((C' g + 8) >> 4, 2^20 - 1)`` when it is short. The largest output
+is unchanged, so the saturation still never acts with legal inputs.
+
+The subtraction sits in the first stage of the merge, beside the weight
+lookup (section 11.4). The motion search and the interpolator work on the
+codes as sent.
+
+11.2 Parameters tile
+--------------------
+
+The frame parameters tile is a TDEST 6 tile of one beat, with B_C in bits 11:0
+and B_N in bits 27:16. In release 1.0 TDEST 6 is reserved and dropped. The
+demultiplexer takes the tile only as the first tile after an accepted header,
+and its levels belong to that header's frame.
+
+A window opens with ``header_valid``, in the cycle after beat 1 of the header
+is accepted, and the next tile start closes it. A tile start is the first beat
+of a new tile. The tail of a long tile or header, which is dropped up to
+TLAST, holds no tile start and leaves the window open. A dropped header, a
+short tile and a pixel tile discarded against ``pending`` each close it. When
+the tile start inside the window has TDEST 6, ``params_valid`` is raised for
+one cycle, one cycle later, with ``params_black_current`` and
+``params_black_neighbour`` registered from bits 11:0 and 27:16. The tile is
+then consumed up to TLAST as in release 1.0, so any beat after beat 0 is
+dropped. A TDEST 6 tile outside the window, in the hunt after reset included,
+raises no pulse.
+
+The outputs added to the demultiplexer (section 5.1) are given in the
+following table.
+
+==========================  =====  ==========================================================
+Signal                      Width  Meaning
+==========================  =====  ==========================================================
+``params_valid``            1      one-cycle pulse, levels for the newest accepted header
+``params_black_current``    12     B_C
+``params_black_neighbour``  12     B_N
+==========================  =====  ==========================================================
+
+11.3 Level queue
+----------------
+
+The merge holds the levels as two more fields of its header queue,
+``queue_black_current[3]`` and ``queue_black_neighbour[3]``. They are on the
+ungated clock ``clk`` and have a synchronous reset to 0. An entry is set to 0
+when its header is written (``header_valid``, at ``queue_tail``) and takes the
+levels on ``params_valid`` at the newest entry, the one before
+``queue_tail``. The tile follows its header by at least one cycle, so the
+entry is already counted when the pulse arrives, and the two writes never
+fall in the same cycle. Like the other fields, the entry at ``queue_head`` is
+read while the pixels of its frame pass and is popped with the last of them.
+
+A queue register on the gated clock ``pixel_clk`` would miss a header or tile
+that arrives while the pixel path is idle, which is the usual case, and the
+level would keep its reset value (Dowagiac-HDR Design Review, finding E1).
+
+The registers added are listed in the following table.
+
+==================================  ====  =====  ============
+Register                            Bits  Clock  Reset
+==================================  ====  =====  ============
+``params_expected``                 1     clk    synchronous
+``params_valid``                    1     clk    synchronous
+``params_black_current``            12    clk    none
+``params_black_neighbour``          12    clk    none
+``queue_black_current[0..2]``       36    clk    synchronous
+``queue_black_neighbour[0..2]``     36    clk    synchronous
+total                               98
+==================================  ====  =====  ============
+
+11.4 Merge first stage
+----------------------
+
+``queue_head`` selects the levels of the head entry, one 12-bit three-way
+select for each level. ``pixel_current`` then passes a 12-bit subtraction of
+B_C and a clip at zero, ``pixel_interp`` the same with B_N, and the
+``current_long`` select steers the results into ``long_1`` and ``short_1``.
+This path runs in parallel with the weight lookup, which still starts from
+``queue_head`` and the uncorrected pixels. The first-stage registers hold L'
+and S' in place of L and S, so no pipeline register is added, the pipeline
+keeps its six stages and the output keeps its latency.
+
+The path starts at the output registers of the interpolator and at the queue
+registers, and it is held to the logic budget of 700 ps (section 7). At
+synthesis, with ideal clocks, the worst path into ``short_1`` has +124.0 ps
+at SS, through twelve full-adder carries. In run 017 the block's worst setup
+path at SS is still release 1.0's merge path (+43.9 ps), so the paths into
+``long_1`` and ``short_1`` have at least that much. Their own slack after
+routing was not reported.
+
+11.5 ECO method
+---------------
+
+ECO 1 is made on the routed database of release 1.0 (eco/eco1/eco.tcl, run by
+``make eco1``). The patched RTL is synthesized, and the fan-in cones of the 98
+new registers and of the 24 changed ones (``long_1``, ``short_1``) are copied
+into the database. Gates left without a load are removed. The new cells are
+placed near their logic with every release 1.0 cell locked. The new registers
+are stitched into the scan chains behind the nearest scan flop and hung on the
+nearest leaf of the ungated clock tree. Only the change is repaired, and only
+the changed nets are routed. In run 017 the ECO added 601 cells and removed
+56, and no release 1.0 cell was resized or moved.

@@ -14,3 +14,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 013,2026-12-24,f0a354a,layout,43.8,0,10.2,3,,,61607,single cell of every port net beside its pin (sync_in 13 and 15 drive an inverter); sign-off --only slack electrical clocks parasitics and --only power ir pass; abutted sync slew 38.9 of 319.7 ps at SS; driven models 2.35 1.48 1.52 ps
 014,2026-12-24,97c7e8f,sign-off,43.8,0,10.2,,0,9516.8,61607,full sign-off of the run 013 layout rebuilt from a clean clone (same DEF digest) with --record: SIGNOFF PASS 29 passed; stock DRC markers 82104 in 15 rules; make signoff with --release --record stopped at SIGNOFF ERROR (a release compares with the record)
 015,2026-12-24,754f9dd,release,43.8,0,10.2,,0,9516.8,61607,release 1.0: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS 30 passed; own checks long run model and SDC and abutment checks pass; 49 min 15 s; make views 5.5 s with views equal to those committed
+016,2026-12-24,ea42781,eco layout,,,,,,,62152,ECO 1 first layout from an uncommitted first version of eco/eco1/eco.tcl; frozen placement failed with 4 release 1.0 cells moved by 1 to 5 sites during setup repair (cells_moved 4); locks then kept through repair
+017,2026-12-24,9418a5e,eco layout,43.9,0,10.2,,,,62152,ECO 1 layout with release 1.0 cells locked through repair (router violations 0): 601 cells added 56 removed 0 resized 0 moved 997 nets rerouted; partial sign-off frozen equiv structure crossings parasitics slack clocks electrical pass; own checks pass; bench lock design pass; full sign-off DRC LVS power IR and views not run

@@ -95,6 +95,48 @@ closed in doc/design_review.rst (C1 to C7). Items that stay open:
   functional one.
 - The long run takes the output at full speed only.
 
+## ECO 1 (black level), toward release 1.1
+
+ECO 1 subtracts each exposure's black level before the merge, so that the
+output offset no longer moves with the blend weight (specification, section
+11; doc/interface.rst, section 4.5). The levels come in a one-beat TDEST 6
+tile after each header, and a source that sends none gets release 1.0's
+output. The RTL, model, bench and case changes are the patch
+eco/eco1/black_level.patch, which `make eco1-src` applies to a copy in
+build/eco1/src. `make eco1` makes the change on the routed database of
+release 1.0 (eco/eco1/eco.tcl), and signoff/dowagiac_hdr_eco1.toml signs it
+off with the block's limits unchanged. rtl/ and the layout scripts are
+release 1.0's, and `make final` still rebuilds its database with the DEF
+digest of runs 013 to 015.
+
+**The ECO's layout is not signed off, and release 1.1 is not made.** The
+ECO's targets against the figures measured so far are given in the
+following table.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Ports, pins, pin order, outline | unchanged | unchanged | frozen check, 017, 9418a5e | met |
+| Placement | no release 1.0 cell moved | 0 moved, 0 resized, 56 removed (listed in the configuration) | frozen check, 017 | met |
+| Clock tree | unchanged but for the added registers | 98 registers added | frozen check, 017 | met |
+| Equivalence, final netlist to synthesized patched RTL | proved | proved (scan_en at 0) | equiv, 017 | met |
+| Function with levels, release 1.0 cases | bit-exact with the model | 12 bench runs pass, case `levels` included | bench, 9418a5e | met |
+| Throughput, cycles per block | at most 448 | 439 | bench, 9418a5e | met |
+| Scan | every added register on a chain | 12,484 stages shifted through 16 chains | own scan check, 017 | met |
+| Setup at SS, func | slack at least 0 | +43.9 ps | 017 | met |
+| Hold at SS, TT, FF | slack at least 0 | +29.4, +18.9, +10.2 ps | 017 | met |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 262.9 and 28.3 ps | own clock check, 017 | met |
+| Mutants and coverage of the patched RTL | 26 of 30, 14 of 20, 90% | 26 of 30, 18 of 20; passed | worktree run before the patch was cut | met |
+| LEF abstract | byte-identical to release 1.0's | not run | | open |
+| Liberty against flat timing | within 10 ps | not run | | open |
+| DRC, LVS, power, IR, gate simulation | as release 1.0 | not run | | open |
+| Long run with levels | every beat equal to the model | not run in the project | | open |
+
+Runs 016 and 017 are recorded in runs/017-eco1-layout.rst. Open: the full
+sign-off of the ECO's layout and its record, the views of release 1.1 in
+views/eco1/ with their checks, the LEF comparison (`make eco1-checks`),
+`make eco1-long-run`, the release run and the release 1.1 figures in
+doc/integration.rst, section 10.
+
 ## Use
 
 The test command, which CI runs through .ci/run, is:
