@@ -679,9 +679,10 @@ The path starts at the output registers of the interpolator and at the queue
 registers, and it is held to the logic budget of 700 ps (section 7). At
 synthesis, with ideal clocks, the worst path into ``short_1`` has +124.0 ps
 at SS, through twelve full-adder carries. In run 017 the block's worst setup
-path at SS is still release 1.0's merge path (+43.9 ps), so the paths into
-``long_1`` and ``short_1`` have at least that much. Their own slack after
-routing was not reported.
+path at SS is still release 1.0's merge path (+43.9 ps). Timed in OpenROAD
+on the routed DEF with sign-off's SS extraction and a 5% derate, the worst
+path into ``short_1`` has +70.0 ps, from ``queue_head[1]`` through the level
+select and twelve carries, and the worst into the level queue has +153.3 ps.
 
 11.5 ECO method
 ---------------
