@@ -722,10 +722,10 @@ release 1.1, and the rows marked "not run yet" have no figure.
 +------------------------------------+------------------------+--------------------------------------+
 | static IR drop, VDD and VSS        | 1.17%, 1.34%           | not run yet                          |
 +------------------------------------+------------------------+--------------------------------------+
-| models against flat timing, no     | 1.06, 0.51, 0.49 ps    | not run yet                          |
+| models against flat timing, no     | 1.06, 0.51, 0.49 ps    | 1.05, 0.50, 0.49 ps                  |
 | driver                             |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| models against flat timing, BUFx4  | 2.35, 1.48, 1.52 ps    | not run yet                          |
+| models against flat timing, BUFx4  | 2.35, 1.48, 1.52 ps    | 2.35, 1.48, 1.52 ps                  |
 | driver                             |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
 | hand-off SDC against the source    | 0.517, 0.420, 0.332 ps | not run yet                          |

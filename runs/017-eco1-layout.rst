@@ -114,7 +114,20 @@ patched RTL passed (``--only coverage,mutants`` on the sources from which
 the patch was cut, equal to the patched copy), with the six survivors of
 release 1.0 and no new one.
 
+The views were built from this layout with the partial run's extraction
+(``make eco1-views`` with that run as the signed and extracting report,
+the DEF digest checked). The built LEF is byte-identical to the committed
+release 1.0 LEF, and the pin order differs only in its first line, which
+names the DEF. The model comparisons gave::
+
+  Model SS: PASS, worst difference 1.05 ps within 10 ps
+  Model TT: PASS, worst difference 0.50 ps within 10 ps
+  Model FF: PASS, worst difference 0.49 ps within 10 ps
+
+and, with the BUFx4 driver, 2.35, 1.48 and 1.52 ps (PASS). These are the
+figures of release 1.0 within 0.01 ps.
+
 Not run on this layout: the full sign-off (DRC, LVS, power, IR, gate
-simulation on the layout's netlists, rebuilt views, record), the views and their model, SDC and abutment checks, the long run
-with levels and the LEF comparison with release 1.0. The ECO's layout is
+simulation on the layout's netlists, rebuilt views, record), the hand-off SDC and abutment checks on these views, the long run with
+levels in the project and ``make eco1-checks``. The ECO's layout is
 therefore not signed off and is not release 1.1.

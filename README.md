@@ -126,16 +126,17 @@ following table.
 | Hold at SS, TT, FF | slack at least 0 | +29.4, +18.9, +10.2 ps | 017 | met |
 | Clock insertion and skew at SS | at most 350 and 80 ps | 262.9 and 28.3 ps | own clock check, 017 | met |
 | Mutants and coverage of the patched RTL | 26 of 30, 14 of 20, 90% | 26 of 30, 18 of 20; passed | worktree run before the patch was cut | met |
-| LEF abstract | byte-identical to release 1.0's | not run | | open |
-| Liberty against flat timing | within 10 ps | not run | | open |
+| LEF abstract | byte-identical to release 1.0's | byte-identical to views/dowagiac_hdr.lef (cmp); `make eco1-checks` not run | views of 017 | met, check open |
+| Liberty against flat timing | within 10 ps | 1.05, 0.50, 0.49 ps without a driver, 2.35, 1.48, 1.52 ps with BUFx4, at SS, TT, FF | views of 017 | met |
 | DRC, LVS, power, IR, gate simulation | as release 1.0 | not run | | open |
 | Long run with levels | every beat equal to the model | not run in the project | | open |
 
-Runs 016 and 017 are recorded in runs/017-eco1-layout.rst. Open: the full
-sign-off of the ECO's layout and its record, the views of release 1.1 in
-views/eco1/ with their checks, the LEF comparison (`make eco1-checks`),
-`make eco1-long-run`, the release run and the release 1.1 figures in
-doc/integration.rst, section 10.
+Runs 016 and 017 are recorded in runs/017-eco1-layout.rst. The views of
+017 were built from that run's partial extraction, not from a full
+sign-off. Open: the full sign-off of the ECO's layout and its record, the
+views of release 1.1 committed in views/eco1/, the hand-off SDC and
+abutment checks, `make eco1-checks`, `make eco1-long-run`, the release run
+and the release 1.1 figures in doc/integration.rst, section 10.
 
 ## Use
 
