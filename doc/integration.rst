@@ -728,10 +728,10 @@ release 1.1, and the rows marked "not run yet" have no figure.
 | models against flat timing, BUFx4  | 2.35, 1.48, 1.52 ps    | 2.35, 1.48, 1.52 ps                  |
 | driver                             |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| hand-off SDC against the source    | 0.517, 0.420, 0.332 ps | not run yet                          |
+| hand-off SDC against the source    | 0.517, 0.420, 0.332 ps | 0.093, 0.260, 0.148 ps               |
 | constraints                        |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| two abutted instances, setup at SS | +310.2 ps, +147.5 ps   | not run yet                          |
+| two abutted instances, setup at SS | +310.2 ps, +147.5 ps   | +310.2 ps, +147.5 ps                 |
 | and hold at FF                     |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
 | DRC, judged rules and stock        | 0, 82,104 in 15 rules  | not run yet                          |

@@ -125,9 +125,12 @@ names the DEF. The model comparisons gave::
   Model FF: PASS, worst difference 0.49 ps within 10 ps
 
 and, with the BUFx4 driver, 2.35, 1.48 and 1.52 ps (PASS). These are the
-figures of release 1.0 within 0.01 ps.
+figures of release 1.0 within 0.01 ps. The hand-off SDC is within 0.093,
+0.260 and 0.148 ps of the source constraints, and two abutted instances
+have setup +310.2 ps at SS, hold +147.5 ps at FF and a slew of 38.9 of
+319.7 ps at SS (PASS). ``views-signed`` failed, because the partial run
+records no digest of the GDS, so the views are not tied to a sign-off.
 
 Not run on this layout: the full sign-off (DRC, LVS, power, IR, gate
-simulation on the layout's netlists, rebuilt views, record), the hand-off SDC and abutment checks on these views, the long run with
-levels in the project and ``make eco1-checks``. The ECO's layout is
+simulation on the layout's netlists, rebuilt views, record), the long run with levels in the project and ``make eco1-checks``. The ECO's layout is
 therefore not signed off and is not release 1.1.

@@ -128,14 +128,15 @@ following table.
 | Mutants and coverage of the patched RTL | 26 of 30, 14 of 20, 90% | 26 of 30, 18 of 20; passed | worktree run before the patch was cut | met |
 | LEF abstract | byte-identical to release 1.0's | byte-identical to views/dowagiac_hdr.lef (cmp); `make eco1-checks` not run | views of 017 | met, check open |
 | Liberty against flat timing | within 10 ps | 1.05, 0.50, 0.49 ps without a driver, 2.35, 1.48, 1.52 ps with BUFx4, at SS, TT, FF | views of 017 | met |
+| Hand-off SDC against the source constraints | within 2 ps | 0.09, 0.26, 0.15 ps at SS, TT, FF | views of 017 | met |
+| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +310.2 ps at SS, hold +147.5 ps at FF, slew 38.9 of 319.7 ps | views of 017 | met |
 | DRC, LVS, power, IR, gate simulation | as release 1.0 | not run | | open |
 | Long run with levels | every beat equal to the model | not run in the project | | open |
 
 Runs 016 and 017 are recorded in runs/017-eco1-layout.rst. The views of
 017 were built from that run's partial extraction, not from a full
 sign-off. Open: the full sign-off of the ECO's layout and its record, the
-views of release 1.1 committed in views/eco1/, the hand-off SDC and
-abutment checks, `make eco1-checks`, `make eco1-long-run`, the release run
+views of release 1.1 committed in views/eco1/, `make eco1-checks`, `make eco1-long-run`, the release run
 and the release 1.1 figures in doc/integration.rst, section 10.
 
 ## Use
