@@ -327,19 +327,26 @@ proc clock_root {net} {
   }
 }
 
-# Registers of release 1.0 on the ungated clock, with their leaf nets
+# Scan flops of release 1.0 with their places, and those of them on the
+# ungated clock
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops [list $inst {*}[center $inst]]
+  }
+}
+
 set root [[$block findBTerm clk] getNet]
 set leaf_roots [dict create]
 set ungated {}
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen [$inst getName]]} continue
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+foreach entry $scan_flops {
+  set inst [lindex $entry 0]
   set net [[$inst findITerm CLK] getNet]
   if {![dict exists $leaf_roots [$net getName]]} {
     dict set leaf_roots [$net getName] [clock_root $net]
   }
   if {[dict get $leaf_roots [$net getName]] eq [$root getName]} {
-    lappend ungated [list $inst {*}[center $inst]]
+    lappend ungated $entry
   }
 }
 
@@ -398,12 +405,6 @@ proc chain_load {net} {
 
 # Each added register is stitched in behind the nearest scan flop of
 # release 1.0, which keeps chain lengths within a few stages of each other.
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_flops [list $inst {*}[center $inst]]
-  }
-}
 set followers [dict create]
 set report [eco_log scan.txt]
 puts $report "# added_register after_register"
