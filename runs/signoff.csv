@@ -12,3 +12,16 @@ dowagiac_hdr,setup_slack_ns,0.043762
 dowagiac_hdr,synth_cells,50583
 dowagiac_hdr,timed_endpoints,51226
 dowagiac_hdr,wire_length_um,440076
+dowagiac_hdr_eco1,bench_block_cycles,439
+dowagiac_hdr_eco1,cell_area_um2,9591.72
+dowagiac_hdr_eco1,core_area_um2,27820.7
+dowagiac_hdr_eco1,die_area_um2,29296.2
+dowagiac_hdr_eco1,excepted_endpoints,0
+dowagiac_hdr_eco1,exceptions,2
+dowagiac_hdr_eco1,hold_slack_ns,0.010203
+dowagiac_hdr_eco1,period_ns,1
+dowagiac_hdr_eco1,power_mw,79.2872
+dowagiac_hdr_eco1,setup_slack_ns,0.043889
+dowagiac_hdr_eco1,synth_cells,50980
+dowagiac_hdr_eco1,timed_endpoints,51618
+dowagiac_hdr_eco1,wire_length_um,447129
