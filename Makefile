@@ -318,6 +318,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
+	$(MAKE) --no-print-directory eco1-probe
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
@@ -381,3 +382,4 @@ include flow/views.mk
 
 # ECO 1 (black level) on the routed database of release 1.0
 include eco/eco1/eco1.mk
+include eco/eco1/probe/probe.mk
