@@ -199,7 +199,9 @@ belongs to the bench of release 1.1.
        reset, and the first-stage registers hold L' and S', so no pipeline
        register is added (specification 11.3, 11.4).
      - ``levels``, whose first frame after reset and a frame after a
-       change of W and H have nonzero levels
+       change of W and H have nonzero levels; the long run with levels in
+       all three frames; bench and gate simulation of the ECO
+       configuration, runs 018 and 019
    * - E2
      - One level serves two exposures. Long frames have a pedestal of 64
        and short frames 72, with g = 2,048 and a dark scene. On a long
@@ -212,7 +214,8 @@ belongs to the bench of release 1.1.
      - Two levels, B_C for the current frame and B_N for P and N
        (specification 11.1).
      - ``levels``, with unequal levels and levels that change from frame
-       to frame
+       to frame; the long run with levels (163, 601), (600, 288) and
+       (260, 646); runs 018 and 019
    * - E3
      - The hunt after reset can lock onto beat 1 of a three-beat header.
        The plan put the level in a third header beat, so beat 1 of a legal
@@ -228,4 +231,5 @@ belongs to the bench of release 1.1.
        drops the tile, so either source works with either release
        (interface 4.5, specification 11.2).
      - ``reset_header``, ``reset_frame`` and ``reset_traffic``, unchanged;
-       the reset between a header and its parameters tile in ``levels``
+       the reset between a header and its parameters tile in ``levels``;
+       runs 018 and 019

@@ -691,16 +691,19 @@ the following table.
 |                        | of the ECO                     | new record                     |
 +------------------------+--------------------------------+--------------------------------+
 
-The figures of the ECO's layout are given in the following table beside those
-of release 1.0. They come from run 017, a partial sign-off (frozen, equiv,
-structure, crossings, parasitics, slack, clocks and electrical) and the own
-checks of that layout. The ECO's layout is not signed off yet, so it is not
-release 1.1, and the rows marked "not run yet" have no figure.
+Release 1.1 is commit 8c09d45. The figures of its layout are given in the
+following table beside those of release 1.0. They come from the full
+sign-off of the ECO's layout (run 018, which wrote the record), its release
+run (run 019, SIGNOFF PASS, 31 passed) and the own checks and view checks
+against run 018's report (runs/018-eco1-signoff.rst). From a clean clone of
+8c09d45, ``make signoff SIGNOFF_ARGS=--release`` signed off both releases
+with the same figures and ``make views`` gave views equal to those committed
+(run 020).
 
 +------------------------------------+------------------------+--------------------------------------+
 | Figure                             | Release 1.0 (run 015)  | Release 1.1                          |
 +====================================+========================+======================================+
-| placed cells                       | 61,607                 | 62,152 (run 017)                     |
+| placed cells                       | 61,607                 | 62,152                               |
 +------------------------------------+------------------------+--------------------------------------+
 | cells added and removed by the ECO | none                   | 601 added, 56 removed,               |
 |                                    |                        | 0 resized, 0 moved                   |
@@ -718,9 +721,9 @@ release 1.1, and the rows marked "not run yet" have no figure.
 | clock insertion delay and skew at  | 262.6 ps, 28.6 ps      | 262.9 ps, 28.3 ps                    |
 | SS                                 |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| power at TT, workload              | 79.1 mW                | not run yet                          |
+| power at TT, workload              | 79.1 mW                | 79.3 mW                              |
 +------------------------------------+------------------------+--------------------------------------+
-| static IR drop, VDD and VSS        | 1.17%, 1.34%           | not run yet                          |
+| static IR drop, VDD and VSS        | 1.17%, 1.34%           | 1.17%, 1.34%                         |
 +------------------------------------+------------------------+--------------------------------------+
 | models against flat timing, no     | 1.06, 0.51, 0.49 ps    | 1.05, 0.50, 0.49 ps                  |
 | driver                             |                        |                                      |
@@ -734,14 +737,14 @@ release 1.1, and the rows marked "not run yet" have no figure.
 | two abutted instances, setup at SS | +310.2 ps, +147.5 ps   | +310.2 ps, +147.5 ps                 |
 | and hold at FF                     |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| DRC, judged rules and stock        | 0, 82,104 in 15 rules  | not run yet                          |
+| DRC, judged rules and stock        | 0, 82,104 in 15 rules  | 0, 82,478 in 15 rules                |
 | markers                            |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| LVS                                | clean                  | not run yet                          |
+| LVS                                | clean                  | clean                                |
 +------------------------------------+------------------------+--------------------------------------+
 | scan chain stages                  | 774 or 775 a chain,    | 12,484 in all                        |
 |                                    | 12,386 in all          |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| sign-off verdict                   | SIGNOFF PASS, 30       | partial, not signed off              |
+| sign-off verdict                   | SIGNOFF PASS, 30       | SIGNOFF PASS, 31 passed (run 019)    |
 |                                    | passed                 |                                      |
 +------------------------------------+------------------------+--------------------------------------+

@@ -16,3 +16,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 015,2026-12-24,754f9dd,release,43.8,0,10.2,,0,9516.8,61607,release 1.0: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS 30 passed; own checks long run model and SDC and abutment checks pass; 49 min 15 s; make views 5.5 s with views equal to those committed
 016,2026-12-24,ea42781,eco layout,,,,,,,62152,ECO 1 first layout from an uncommitted first version of eco/eco1/eco.tcl; frozen placement failed with 4 release 1.0 cells moved by 1 to 5 sites during setup repair (cells_moved 4); locks then kept through repair
 017,2026-12-24,9418a5e,eco layout,43.9,0,10.2,,,,62152,ECO 1 layout with release 1.0 cells locked through repair (router violations 0): 601 cells added 56 removed 0 resized 0 moved 997 nets rerouted; partial sign-off frozen equiv structure crossings parasitics slack clocks electrical pass; own checks pass; bench lock design pass; full sign-off DRC LVS power IR and views not run
+018,2026-12-24,c24dd50,eco sign-off,43.9,0,10.2,,0,9591.7,62152,full sign-off of the ECO 1 layout of f09689f with --record after the views of c24dd50: SIGNOFF PASS dowagiac_hdr_eco1 30 passed; 601 cells added 56 removed 0 resized 0 moved 997 nets rerouted; hold SS TT FF +29.4 +18.9 +10.2 ps; own checks long run with levels model SDC abutment views-signed and eco1-checks pass; stock DRC markers 82478; runs/018-eco1-signoff.rst
+019,2026-12-24,8c09d45,eco release,43.9,0,10.2,,0,9591.7,62152,release run of signoff/dowagiac_hdr_eco1.toml on the ECO 1 layout after the record of 8c09d45: SIGNOFF PASS dowagiac_hdr_eco1 31 passed (record 15 of 15 and rebuilt 7 of 7 pass)
+020,2026-12-24,8c09d45,release,43.9,0,10.2,,0,9591.7,62152,release 1.1: make signoff SIGNOFF_ARGS=--release from a clean clone with an empty build: SIGNOFF PASS dowagiac_hdr 30 passed and SIGNOFF PASS dowagiac_hdr_eco1 31 passed; own checks long runs model SDC abutment views-signed and eco1-checks pass; DEF digests dd03c4d0 and 5fe08693 equal the main build; 104 min 10 s beside CI; make views 10.6 s with views/ and views/eco1/ equal to the build

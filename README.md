@@ -22,10 +22,12 @@ coloured by unit, and runs/013-congestion.png the usage of global routing.
 ## Status
 
 The block is **signed off** and released as 1.0 at commit 754f9dd (see
-Release). The RTL is frozen at commit 6c5bbd6 (rtl/ has not changed since),
-and the outline is fixed at 197.64 x 148.23 um (29,296 um2). From RTL freeze
-on, an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+Release). Release 1.1 adds the black level of ECO 1 on release 1.0's routed
+database and is commit 8c09d45 (see Release 1.1). The RTL is frozen at
+commit 6c5bbd6 (rtl/ has not changed since, and ECO 1's RTL changes are a
+patch in eco/eco1/), and the outline is fixed at 197.64 x 148.23 um
+(29,296 um2). From RTL freeze on, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit message.
 
 The targets against measured results are given in the following table. Each
 figure names the run in runs/ and its commit. Run 015 is the release run,
@@ -95,7 +97,7 @@ closed in doc/design_review.rst (C1 to C7). Items that stay open:
   functional one.
 - The long run takes the output at full speed only.
 
-## ECO 1 (black level), toward release 1.1
+## Release 1.1 (ECO 1, black level)
 
 ECO 1 subtracts each exposure's black level before the merge, so that the
 output offset no longer moves with the blend weight (specification, section
@@ -109,35 +111,74 @@ off with the block's limits unchanged. rtl/ and the layout scripts are
 release 1.0's, and `make final` still rebuilds its database with the DEF
 digest of runs 013 to 015.
 
-**The ECO's layout is not signed off, and release 1.1 is not made.** The
-ECO's targets against the figures measured so far are given in the
-following table.
+Release 1.1 is commit 8c09d45. The ECO's layout is **signed off**: the
+full sign-off wrote the record (run 018, `SIGNOFF PASS dowagiac_hdr_eco1:
+30 passed`), and the release run passed (run 019, `SIGNOFF PASS
+dowagiac_hdr_eco1: 31 passed`). From a clean clone of 8c09d45 with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` ended in `SIGNOFF PASS dowagiac_hdr: 30 passed` and
+`SIGNOFF PASS dowagiac_hdr_eco1: 31 passed`, with every own script, both
+long runs, the model, hand-off constraint and abutment checks, the signed
+views and the LEF comparison passing, in 104 minutes (run 020). Both DEF
+digests equal the main build's (release 1.0 dd03c4d0, ECO 5fe08693), and
+`make views` then took 10.6 seconds with the committed views of both
+releases byte-identical to the build. The runs are recorded in
+runs/017-eco1-layout.rst and runs/018-eco1-signoff.rst. The text views of
+release 1.1 are in views/eco1/; the LEF is byte-identical to release 1.0's.
+doc/integration.rst, section 10, lists what the chip changes.
+
+The ECO's targets against measured results are given in the following
+table. Release 1.0's figures are in the table of the Status section.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Ports, pins, pin order, outline | unchanged | unchanged | frozen check, 017, 9418a5e | met |
-| Placement | no release 1.0 cell moved | 0 moved, 0 resized, 56 removed (listed in the configuration) | frozen check, 017 | met |
-| Clock tree | unchanged but for the added registers | 98 registers added | frozen check, 017 | met |
-| Equivalence, final netlist to synthesized patched RTL | proved | proved (scan_en at 0) | equiv, 017 | met |
-| Function with levels, release 1.0 cases | bit-exact with the model | 12 bench runs pass, case `levels` included | bench, 9418a5e | met |
-| Throughput, cycles per block | at most 448 | 439 | bench, 9418a5e | met |
-| Scan | every added register on a chain | 12,484 stages shifted through 16 chains | own scan check, 017 | met |
-| Setup at SS, func | slack at least 0 | +43.9 ps | 017 | met |
-| Hold at SS, TT, FF | slack at least 0 | +29.4, +18.9, +10.2 ps | 017 | met |
-| Clock insertion and skew at SS | at most 350 and 80 ps | 262.9 and 28.3 ps | own clock check, 017 | met |
-| Mutants and coverage of the patched RTL | 26 of 30, 14 of 20, 90% | 26 of 30, 18 of 20; passed | worktree run before the patch was cut | met |
-| LEF abstract | byte-identical to release 1.0's | byte-identical to views/dowagiac_hdr.lef (cmp); `make eco1-checks` not run | views of 017 | met, check open |
-| Liberty against flat timing | within 10 ps | 1.05, 0.50, 0.49 ps without a driver, 2.35, 1.48, 1.52 ps with BUFx4, at SS, TT, FF | views of 017 | met |
-| Hand-off SDC against the source constraints | within 2 ps | 0.09, 0.26, 0.15 ps at SS, TT, FF | views of 017 | met |
-| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +310.2 ps at SS, hold +147.5 ps at FF, slew 38.9 of 319.7 ps | views of 017 | met |
-| DRC, LVS, power, IR, gate simulation | as release 1.0 | not run | | open |
-| Long run with levels | every beat equal to the model | not run in the project | | open |
+| Ports, pins, pin order, outline | unchanged | unchanged | frozen check, 019, 8c09d45 | met |
+| Placement | no release 1.0 cell moved | 0 moved, 0 resized, 56 removed (listed in the configuration) | frozen check and goal, 019 | met |
+| Clock tree | unchanged but for the added registers | 98 registers added | frozen check, 019 | met |
+| Cells and nets changed | recorded | 601 cells added, 56 removed, 997 nets rerouted | frozen check, 019 | recorded |
+| Equivalence, final netlist to synthesized patched RTL | proved | proved (scan_en at 0) | equiv, 019 | met |
+| Function with levels, release 1.0 cases | bit-exact with the model | 12 bench runs pass, case `levels` included; gate simulation 24 of 24 | bench and gatesim, 019 | met |
+| Throughput, cycles per block | at most 448 | 439 | 019, 8c09d45 | met |
+| Scan | every added register on a chain | 12,484 stages shifted through 16 chains | own scan check, 018 | met |
+| Setup at SS, TT, FF, func, extracted, 5% OCV | slack at least 0 | +43.9, +230.2, +295.6 ps (release 1.0: +43.8, +230.4, +296.0) | 019, 8c09d45 | met |
+| Setup at SS, shift | slack at least 0 | +6,550 ps | 019, 8c09d45 | met |
+| Hold at SS, TT, FF | slack at least 0 | +29.4, +18.9, +10.2 ps (release 1.0: +34.5, +20.1, +10.2) | 019, 8c09d45 | met |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 262.9 and 28.3 ps | own clock check, 018 | met |
+| SLVT share, utilization | at most 32%; none | 2.9%; 60.2% | own checks, 018 | met |
+| Static IR drop per rail | at most 3% | 1.17% VDD, 1.34% VSS | 019, 8c09d45 | met |
+| DRC, judged rules | no marker | 0 (82,478 stock markers in 15 rules, not judged) | 019, 8c09d45 | met |
+| LVS | clean | clean | 019, 8c09d45 | met |
+| Power at TT, workload | none | 79.3 mW | 019, 8c09d45 | recorded |
+| Mutants and coverage of the patched RTL | 26 of 30, 14 of 20, 90% | 26 of 30, 18 of 20; 98.6% lines, 97.4% branches | 019, 8c09d45 | met |
+| Long run with levels | every beat equal to the model | 16,328,607 cycles, 0 errors, levels in all three frames | own long run, 018 | met |
+| LEF abstract | byte-identical to release 1.0's | byte-identical (`make eco1-checks`, bad copy fails) | 018 | met |
+| Liberty against flat timing | within 10 ps | 1.05, 0.50, 0.49 ps without a driver, 2.35, 1.48, 1.52 ps with BUFx4, at SS, TT, FF | views of 018 | met |
+| Hand-off SDC against the source constraints | within 2 ps | 0.09, 0.26, 0.15 ps at SS, TT, FF | views of 018 | met |
+| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +310.2 ps at SS, hold +147.5 ps at FF, slew 38.9 of 319.7 ps | views of 018 | met |
+| Views equal to the build | byte-identical | rebuilt 7 of 7; clean clone's views equal to views/eco1/ | 019, 020, 8c09d45 | met |
+| Clean-clone `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS for both | both pass, 104 min | 020, 8c09d45 | met |
 
-Runs 016 and 017 are recorded in runs/017-eco1-layout.rst. The views of
-017 were built from that run's partial extraction, not from a full
-sign-off. Open: the full sign-off of the ECO's layout and its record, the
-views of release 1.1 committed in views/eco1/, `make eco1-checks`, `make eco1-long-run`, the release run
-and the release 1.1 figures in doc/integration.rst, section 10.
+The hold slack at SS fell by 5.1 ps because 30 of the new registers joined
+the clock leaf of the merge costs' registers, whose scan input path from
+the interpolator now sets the figure (runs/018-eco1-signoff.rst). Items
+that stay open for release 1.1, beside those of release 1.0:
+
+- The `levels` case checks the frames before its reset weakly: frame 2 is
+  lost to the reset.
+- The bench of the signed-off configuration never writes the level queue
+  in the cycle of a pop, and all twelve of its runs pass with either of two
+  one-line faults there. `make eco1-probe` (ffce294, after the release
+  commit, in `make ci`) reaches that corner and a parameters tile after a
+  header that waited, and catches both faults; the patched RTL passes it
+  (eco/eco1/probe/README.rst). Its cases are tuned to one latency and seed,
+  and the waiting header needs a source order outside interface section 3.
+- A second mutant draw (`--seed 2`) catches 22 of 30, below the bar; all
+  eight survivors are in release 1.0 logic (runs/017-eco1-layout.rst).
+- The `malformed` case keeps its stimulus, but its expected output changed,
+  because its garbage TDEST 6 tile now sets frame 0's levels.
+- eco/eco1/eco.tcl carries its own copy of the clock_root procedure of
+  flow/cts_repair.tcl, and signoff/dowagiac_hdr_eco1.toml repeats release
+  1.0's modes, macros, supply sources and scan entries, because release
+  1.0's signed-off files stay as they are.
 
 ## Use
 
@@ -149,8 +190,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement with its stage checks
 (unconstrained endpoints, constraints that match nothing, macro legality,
 supply connections), the floorplan and scan target check and its bad-input
-run, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off of the placed design.
+run, the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the placed design, and the lock, design and bench checks
+of the ECO 1 configuration on the patched copy (build/eco1/src).
 
 `make signoff` builds the block from synthesis to GDS (`synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `final`), extracts it with the sign-off
@@ -161,14 +203,20 @@ check, the SLVT share, clock insertion and skew at every corner, and
 utilization, each also on a bad input), the long run and its bad input, the
 model and hand-off constraint comparisons at SS, TT and FF, the check of two
 abutted instances, and the check that the views carry the signed-off digests.
+It then does the same for release 1.1 (`make eco1-signoff`): the ECO on the
+routed database (`make eco1`), its extraction, views, full sign-off under
+signoff/dowagiac_hdr_eco1.toml, own scripts, long run with levels, view
+checks and the LEF comparison with release 1.0 (`make eco1-checks`).
 Add `SIGNOFF_ARGS=--release` for the release bars. `make views` alone
-rebuilds the views and refuses a layout other than the signed-off one.
+rebuilds the views of both releases and refuses a layout other than the
+signed-off one.
 
 `make views` writes into build/views the GDS, the LEF abstract, the Liberty
 models at SS, TT and FF, the routed netlist, one SPEF for all three corners
 (the kit has one set of extraction rules), the hand-off SDC of each mode and
 the pin-order file. The text views are committed in views/, and sign-off
-holds them equal to the build. doc/integration.rst is the datasheet for chip
+holds them equal to the build. The views of release 1.1 go to
+build/eco1/views, and their text views are committed in views/eco1/. doc/integration.rst is the datasheet for chip
 integration. `make worst-paths` writes the tables of runs/013-worst-paths.rst,
 and `python3 model/make_cases.py` regenerates the bench cases from the model.
 
@@ -185,7 +233,8 @@ and `python3 model/make_cases.py` regenerates the bench cases from the model.
 | flow/ | flow settings, layout hooks and view writers |
 | scripts/ | own sign-off scripts, view checks, path reports, pictures, the floorplan target check |
 | signoff/ | sign-off configuration and the locked limits |
-| views/ | committed text views for integration |
+| views/ | committed text views for integration (release 1.1's in views/eco1/) |
+| eco/ | ECO 1: the patch of RTL, model, bench and cases, the cone and ECO scripts, their make include |
 | runs/ | run table and records |
 | tools/ | tool commands, synthesis script and tool versions |
 
