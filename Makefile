@@ -19,6 +19,11 @@ STAMP     := scripts/content_stamp.sh
 RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py)
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+MODE_SDCS  = func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+
+# Functional period (ps) that every constraint file a stage writes must carry
+CLOCK_PERIOD_PS ?= 1000
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN).toml
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
@@ -65,6 +70,11 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 FLOW_CONFIG  := flow/config.mk
 
+# $(call stage_sdc,FILES) fails the stage if a constraint file it wrote
+# carries another functional period.
+stage_sdc = $(PYTHON) scripts/flow_checks/sdc_period.py --period $(CLOCK_PERIOD_PS) \
+  $(foreach file,$(1),$(ORFS_RESULTS)/$(file))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
@@ -84,6 +94,7 @@ $(BUILD)/floorplan/inputs.stamp: $(SYNTH_NETLIST) FORCE
 $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.stamp $(SYNTH_NETLIST)
 	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_*
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(call stage_sdc,1_synth.sdc 2_floorplan.sdc)
 	mkdir -p $(BUILD)/floorplan
 	VIEW_DB=$@ VIEW_DEF=$(BUILD)/floorplan/$(DESIGN).def VIEW_NETLIST=$(BUILD)/floorplan/$(DESIGN).v \
 	  $(VIEWS) > $(BUILD)/floorplan/views.log 2>&1
@@ -111,8 +122,8 @@ $(PLACED_DB): $(PLACE_DIR)/inputs.stamp $(ORFS_RESULTS)/2_floorplan.odb
 # legal macros and a connected grid, or the stage fails.
 $(PLACE_DIR)/checks.pass: $(PLACED_DB) $(CHECK_FILES) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@
-	for mode in func shift; do \
-	  CHECK_DB=$(GLOBAL_DB) CHECK_SDC=constraints/$(DESIGN).$$mode.sdc CHECK_MODE=$$mode \
+	for pair in $(MODE_SDCS); do mode=$${pair%%=*}; \
+	  CHECK_DB=$(GLOBAL_DB) CHECK_SDC=$${pair#*=} CHECK_MODE=$$mode \
 	  CHECK_REPORT=$(PLACE_DIR)/setup.$$mode.txt \
 	  CHECK_LIBS="$(SLOW_LIBS)" \
 	    $(LAYOUT_SCRIPT) flow/place_checks.tcl > $(PLACE_DIR)/checks.$$mode.log 2>&1; \
@@ -150,6 +161,7 @@ $(CTS_DIR)/inputs.stamp: $(PLACED_DB) FORCE
 $(CTS_DB): $(CTS_DIR)/inputs.stamp $(PLACED_DB)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS) do-3_place do-3_place.sdc do-cts
+	$(call stage_sdc,3_place.sdc 4_cts.sdc)
 	mkdir -p $(CTS_DIR)
 	VIEW_DB=$@ VIEW_DEF=$(CTS_DIR)/$(DESIGN).def VIEW_NETLIST=$(CTS_DIR)/$(DESIGN).v \
 	  $(VIEWS) > $(CTS_DIR)/views.log 2>&1
@@ -173,6 +185,7 @@ $(ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
 $(GRT_DB): $(ROUTE_DIR)/inputs.stamp $(CTS_DB)
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS) do-5_1_grt
+	$(call stage_sdc,5_1_grt.sdc)
 
 .PHONY: grt
 grt: $(GRT_DB)
@@ -180,6 +193,7 @@ grt: $(GRT_DB)
 $(ROUTED_DB): $(GRT_DB)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_sdc,5_route.sdc)
 	mkdir -p $(ROUTE_DIR)
 	VIEW_DB=$@ VIEW_DEF=$(ROUTE_DIR)/$(DESIGN).def VIEW_NETLIST=$(ROUTE_DIR)/$(DESIGN).v \
 	  $(VIEWS) > $(ROUTE_DIR)/views.log 2>&1
@@ -200,6 +214,7 @@ $(FINAL_DIR)/inputs.stamp: $(ROUTED_DB) FORCE
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/inputs.stamp $(ROUTED_DB)
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) do-finish do-gds
+	$(call stage_sdc,6_1_fill.sdc 6_final.sdc)
 	mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
@@ -219,8 +234,8 @@ summary_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nl
 
 $(FINAL_DIR)/timing.txt: $(FINAL_DIR)/$(DESIGN).gds flow/timing_summary.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@ $@.partial
-	for mode in func shift; do for corner in SS FF; do \
-	  SUMMARY_DB=$(ORFS_RESULTS)/6_final.odb SUMMARY_SDC=constraints/$(DESIGN).$$mode.sdc \
+	for pair in $(MODE_SDCS); do mode=$${pair%%=*}; for corner in SS FF; do \
+	  SUMMARY_DB=$(ORFS_RESULTS)/6_final.odb SUMMARY_SDC=$${pair#*=} \
 	  SUMMARY_MODE=$$mode SUMMARY_CORNER=$$corner SUMMARY_OUT=$(FINAL_DIR)/timing.$$mode.$$corner.txt \
 	  SUMMARY_LIBS="$$(if [ $$corner = SS ]; then echo '$(call summary_libs,SS)'; else echo '$(call summary_libs,FF)'; fi)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -237,7 +252,7 @@ timing: $(FINAL_DIR)/timing.txt
 # Only one whole sign-off runs at a time on this machine. SIGNOFF_ARGS takes
 # further options, such as --record after a change that moves the figures.
 # Release 1.0 is signed off first, then ECO 1 (release 1.1), which starts
-# from its routed database.
+# from its routed database, then speed grade 1100 (release 1.2).
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -251,6 +266,7 @@ signoff: final
 	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(MAKE) --no-print-directory views-signed ECO1_VIEWS=no || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-1100-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -310,7 +326,7 @@ comma := ,
 
 .PHONY: early
 early: $(PLACED_DB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def
 
 # Sources and bench first, then the flow through placement and its checks
 .PHONY: ci
@@ -319,11 +335,16 @@ ci:
 	$(MAKE) --no-print-directory eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory eco1-probe
+	$(MAKE) --no-print-directory grade-1100-src
+	signoff run $(GRADE_1100_CONFIG) --only lock,design --out build/signoff/ci_1100
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory grade-1100-place grade-1100-sdc-bad
+	$(MAKE) --no-print-directory grade-1100-equiv
+	$(MAKE) --no-print-directory grade-1100-early
 
 FORCE:
 
@@ -383,3 +404,6 @@ include flow/views.mk
 # ECO 1 (black level) on the routed database of release 1.0
 include eco/eco1/eco1.mk
 include eco/eco1/probe/probe.mk
+
+# Speed grade 1100 (release 1.2), from the sources of release 1.1
+include flow/grade_1100.mk
