@@ -119,8 +119,10 @@ $(VIEWS_REFERENCE): $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(FUNC_SDC) scripts/views/refe
 	mv $@.partial $@
 	@grep -E "^Reference pin" $(VIEWS_DIR)/reference.log
 
-$(VIEWS_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(VIEWS_REFERENCE) scripts/views/handoff_sdc.py
-	$(PYTHON) scripts/views/handoff_sdc.py $< $(VIEWS_REFERENCE) $@.partial
+$(VIEWS_DIR)/$(DESIGN).func.sdc: $(FUNC_SDC)
+$(VIEWS_DIR)/$(DESIGN).shift.sdc: $(SHIFT_SDC)
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_REFERENCE) scripts/views/handoff_sdc.py
+	$(PYTHON) scripts/views/handoff_sdc.py $(filter %.sdc,$^) $(VIEWS_REFERENCE) $@.partial
 	mv $@.partial $@
 
 # ----------------------------------------------------------------------------
@@ -341,6 +343,7 @@ ABUTMENT_STA := sta -no_init -exit
 
 # $(call abutment_run,CORNER,MODEL,DIR)
 abutment_run = mkdir -p $(3) && ABUTMENT_CORNER=$(1) ABUTMENT_MODEL=$(2) ABUTMENT_CELL=$(DESIGN) \
+  ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) \
   ABUTMENT_DIR=$(3) $(ABUTMENT_STA) scripts/views/abutment.tcl > $(3)/$(1).log 2>&1
 
 .PHONY: views-abutment

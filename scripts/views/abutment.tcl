@@ -10,6 +10,7 @@ set corner $::env(ABUTMENT_CORNER)
 set model  $::env(ABUTMENT_MODEL)
 set cell   $::env(ABUTMENT_CELL)
 set folder $::env(ABUTMENT_DIR)
+set period $::env(ABUTMENT_PERIOD)
 set verdict "Abutment $corner"
 
 proc finish {verdict status text} {
@@ -45,7 +46,7 @@ link_design pair
 # Clock and derates of the block's own constraints
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 set_propagated_clock [all_clocks]

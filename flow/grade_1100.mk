@@ -1,0 +1,170 @@
+# ============================================================================
+# grade_1100.mk  Speed grade 1100: release 1.1 at 909 ps
+# ============================================================================
+
+# Included from the Makefile after ECO 1, whose patched sources the grade
+# synthesizes. Every target of the block's own flow, checks and views runs
+# again in a sub-make with the grade's settings, so the grade is a set of
+# overrides rather than a copy of the scripts.
+
+GRADE_1100_DIR     := build/1100
+GRADE_1100_DESIGN  := $(GRADE_1100_DIR)/design.json
+GRADE_1100_CONFIG  := signoff/$(DESIGN)_1100.toml
+GRADE_1100_FUNC    := constraints/$(DESIGN)_1100.func.sdc
+GRADE_1100_LAYOUT  := constraints/$(DESIGN)_1100.layout.sdc
+GRADE_1100_FLOW    := flow/config_1100.mk
+GRADE_1100_RESULTS := $(GRADE_1100_DIR)/orfs/results/asap7/$(DESIGN)/base
+GRADE_1100_FINAL   := $(GRADE_1100_DIR)/final
+GRADE_1100_SIGNOFF := build/signoff/1100
+GRADE_1100_EXTRACT := build/signoff/1100_extract
+
+# ----------------------------------------------------------------------------
+# Design description
+# ----------------------------------------------------------------------------
+
+$(GRADE_1100_DESIGN): $(ECO1_DESIGN) flow/grade_design_json.py
+	mkdir -p $(GRADE_1100_DIR)
+	$(PYTHON) flow/grade_design_json.py $(ECO1_DESIGN) $@.partial --period-ns 0.909 \
+	  --config $(GRADE_1100_FLOW) --sdc $(GRADE_1100_FUNC)
+	mv $@.partial $@
+
+.PHONY: grade-1100-src
+grade-1100-src: $(GRADE_1100_DESIGN) $(ECO1_BENCH_F)
+
+# ----------------------------------------------------------------------------
+# Overrides
+# ----------------------------------------------------------------------------
+
+GRADE_1100_OVERRIDES = BUILD=$(GRADE_1100_DIR) RTL_FILES="$(ECO1_RTL)" \
+  FUNC_SDC=$(GRADE_1100_FUNC) LAYOUT_SDC=$(abspath $(GRADE_1100_LAYOUT)) FLOW_CONFIG=$(GRADE_1100_FLOW) \
+  CLOCK_PERIOD_PS=909 SIGNOFF_CONFIG=$(GRADE_1100_CONFIG) ECO1_VIEWS=no \
+  PLACED_NETLIST=$(GRADE_1100_DIR)/place/$(DESIGN).v FINAL_NETLIST=$(GRADE_1100_FINAL)/$(DESIGN).v \
+  FINAL_DEF=$(GRADE_1100_FINAL)/$(DESIGN).def SCAN_RECORD=$(GRADE_1100_RESULTS)/scan_chains.txt \
+  OWN_DIR=$(GRADE_1100_DIR)/own_checks CLOCK_SDC=$(GRADE_1100_FUNC) CLOCK_SIGNOFF=$(GRADE_1100_SIGNOFF) \
+  VIEWS_DIR=$(GRADE_1100_DIR)/views VIEWS_SIGNOFF=$(GRADE_1100_SIGNOFF) VIEWS_EXTRACT=$(GRADE_1100_EXTRACT) \
+  LONG_DIR=$(GRADE_1100_DIR)/long LONG_BENCH=$(ECO1_BENCH_F) \
+  LONG_GENERATOR=$(ECO1_SRC)/model/make_long_case.py LONG_MODEL=$(ECO1_SRC)/model/hdr_model.py \
+  PATHS_DIR=$(GRADE_1100_DIR)/paths PATHS_SIGNOFF=$(GRADE_1100_SIGNOFF)
+
+GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
+
+# ----------------------------------------------------------------------------
+# Flow, checks and reports of the grade
+# ----------------------------------------------------------------------------
+
+GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final timing equiv early \
+                    own-checks long-run long-run-bad worst-paths worst-paths-db \
+                    views views-check views-check-driven views-check-sdc views-abutment views-signed \
+                    views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds
+
+.PHONY: $(addprefix grade-1100-,$(GRADE_1100_STEPS))
+$(addprefix grade-1100-,$(GRADE_1100_STEPS)): grade-1100-%: grade-1100-src
+	$(GRADE_1100_MAKE) $*
+
+.PHONY: grade-1100
+grade-1100: grade-1100-final
+
+# The text views of the grade are committed in views/1100/.
+.PHONY: grade-1100-views-update
+grade-1100-views-update: grade-1100-src
+	$(GRADE_1100_MAKE) views-update VIEWS_COMMITTED_DIR=views/1100
+
+# ----------------------------------------------------------------------------
+# Same slot as release 1.0
+# ----------------------------------------------------------------------------
+
+# The grade's abstract and pin order must equal release 1.0's committed
+# views, so that a chip can place either grade in the same slot.
+GRADE_1100_CHECK_DIR := $(GRADE_1100_DIR)/checks
+GRADE_1100_VIEWS     := $(GRADE_1100_DIR)/views
+
+# $(call slot_compare,SCRIPT,REFERENCE,CANDIDATE,LOG)
+slot_compare = mkdir -p $(dir $(4)); $(PYTHON) $(1) $(2) $(3) > $(4) 2>&1; cat $(4)
+
+.PHONY: grade-1100-checks grade-1100-checks-bad
+grade-1100-checks:
+	@status=0; \
+	$(call slot_compare,scripts/views/compare_abstract.py,views/$(DESIGN).lef,$(GRADE_1100_VIEWS)/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/abstract.log); \
+	$(call verdict,$(GRADE_1100_CHECK_DIR)/abstract.log,Abstract); \
+	$(call slot_compare,scripts/views/compare_pin_order.py,views/$(DESIGN).pin_order.txt,$(GRADE_1100_VIEWS)/$(DESIGN).pin_order.txt,$(GRADE_1100_CHECK_DIR)/pin_order.log); \
+	$(call verdict,$(GRADE_1100_CHECK_DIR)/pin_order.log,Pin order); \
+	$(MAKE) --no-print-directory grade-1100-checks-bad || status=1; \
+	exit $$status
+
+# A copy of the grade's abstract with one pin moved by 1 nm, and a copy of
+# its pin order with one offset changed, must each fail.
+grade-1100-checks-bad:
+	@mkdir -p $(GRADE_1100_CHECK_DIR)/bad
+	@awk '/^ *RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(GRADE_1100_VIEWS)/$(DESIGN).lef \
+	  > $(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).lef
+	@awk '!/^#/ && NF > 2 && !done { $$NF = $$NF + 0.001; done = 1 } { print }' \
+	  $(GRADE_1100_VIEWS)/$(DESIGN).pin_order.txt > $(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).pin_order.txt
+	@status=0; \
+	$(call slot_compare,scripts/views/compare_abstract.py,views/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/bad/abstract.log); \
+	$(call expect_fail,$(GRADE_1100_CHECK_DIR)/bad/abstract.log,Abstract,); \
+	$(call slot_compare,scripts/views/compare_pin_order.py,views/$(DESIGN).pin_order.txt,$(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).pin_order.txt,$(GRADE_1100_CHECK_DIR)/bad/pin_order.log); \
+	$(call expect_fail,$(GRADE_1100_CHECK_DIR)/bad/pin_order.log,Pin order,); \
+	exit $$status
+
+# The stage check must refuse release 1.0's functional constraints.
+.PHONY: grade-1100-sdc-bad
+grade-1100-sdc-bad:
+	@mkdir -p $(GRADE_1100_CHECK_DIR)/bad
+	@if $(PYTHON) scripts/flow_checks/sdc_period.py --period 909 $(FUNC_SDC) $(GRADE_1100_FUNC) \
+	  > $(GRADE_1100_CHECK_DIR)/bad/sdc_period.log 2>&1; then \
+	  cat $(GRADE_1100_CHECK_DIR)/bad/sdc_period.log; echo "Stage SDC: the 1.0 GHz file passed"; exit 1; fi
+	@cat $(GRADE_1100_CHECK_DIR)/bad/sdc_period.log
+
+# ----------------------------------------------------------------------------
+# Supply share
+# ----------------------------------------------------------------------------
+
+# Release 1.0's datasheet gives the block 8.20 mV of static drop on VDD and
+# 9.38 mV on VSS. The configuration's goal holds the worse rail, and this
+# check holds VDD from the same sign-off run's report.
+GRADE_1100_VDD_BUDGET := 8.20
+
+.PHONY: grade-1100-ir grade-1100-ir-bad
+grade-1100-ir:
+	@status=0; mkdir -p $(GRADE_1100_CHECK_DIR); \
+	$(PYTHON) scripts/signoff_checks/ir_rail.py VDD $(GRADE_1100_SIGNOFF)/ir/VDD.log $(GRADE_1100_VDD_BUDGET) \
+	  > $(GRADE_1100_CHECK_DIR)/ir_vdd.log 2>&1; \
+	$(call verdict,$(GRADE_1100_CHECK_DIR)/ir_vdd.log,IR drop VDD); \
+	$(MAKE) --no-print-directory grade-1100-ir-bad || status=1; \
+	exit $$status
+
+# The same report against a budget 0.01 mV under its own figure must fail.
+grade-1100-ir-bad:
+	@mkdir -p $(GRADE_1100_CHECK_DIR)/bad
+	@drop=$$(sed -n 's/^Worstcase IR drop *: *\([0-9.eE+-]*\) *V *$$/\1/p' $(GRADE_1100_SIGNOFF)/ir/VDD.log); \
+	budget=$$($(PYTHON) -c "print(f'{1000 * float(\"$$drop\") - 0.01:.2f}')"); \
+	$(PYTHON) scripts/signoff_checks/ir_rail.py VDD $(GRADE_1100_SIGNOFF)/ir/VDD.log $$budget \
+	  > $(GRADE_1100_CHECK_DIR)/bad/ir_vdd.log 2>&1; \
+	status=0; $(call expect_fail,$(GRADE_1100_CHECK_DIR)/bad/ir_vdd.log,IR drop VDD,.* over the budget); exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The same order as release 1.0's: extraction, views, the whole sign-off,
+# then the own checks and the view checks against its report.
+.PHONY: grade-1100-signoff
+grade-1100-signoff: grade-1100-final
+	@status=0; \
+	signoff run $(GRADE_1100_CONFIG) --only parasitics --out $(GRADE_1100_EXTRACT) || status=1; \
+	$(GRADE_1100_MAKE) views VIEWS_SIGNOFF=$(GRADE_1100_EXTRACT) \
+	  VIEWS_SIGNED=$(GRADE_1100_FINAL)/$(DESIGN).def || status=1; \
+	signoff run $(GRADE_1100_CONFIG) --out $(GRADE_1100_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(GRADE_1100_MAKE) own-checks || status=1; \
+	$(GRADE_1100_MAKE) long-run long-run-bad || status=1; \
+	$(GRADE_1100_MAKE) views-check views-check-driven views-check-sdc views-abutment || status=1; \
+	$(GRADE_1100_MAKE) views-signed || status=1; \
+	$(MAKE) --no-print-directory grade-1100-ir grade-1100-checks grade-1100-sdc-bad || status=1; \
+	exit $$status
+
+# make views builds the grade's views beside those of both releases. Every
+# sub-make that builds one layout's views sets ECO1_VIEWS=no, which leaves
+# this out too.
+ifeq ($(ECO1_VIEWS),yes)
+views: grade-1100-views
+endif

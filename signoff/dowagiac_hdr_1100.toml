@@ -1,0 +1,146 @@
+# ============================================================================
+# dowagiac_hdr_1100.toml  Sign-off configuration of speed grade 1100
+# ============================================================================
+
+# The block's limits at 909 ps. The design is release 1.1's patched copy,
+# synthesized and laid out again for the grade. Modes, macros, power
+# sources and scan follow release 1.0's configuration.
+include = "signoff/dowagiac_hdr_1100.limits.toml"
+name    = "dowagiac_hdr_1100"
+design  = "build/1100/design.json"
+
+[files]
+synth = "build/1100/synth/dowagiac_hdr.synth.v"
+def   = "build/1100/final/dowagiac_hdr.def"
+gds   = "build/1100/final/dowagiac_hdr.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dowagiac_hdr_1100.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dowagiac_hdr.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Power sources
+# ----------------------------------------------------------------------------
+
+# The supply comes in through bumps of 16 um over the M9 straps. There are
+# four rows of bumps, 34 um apart, with the outer rows over the SRAM rows.
+# Along a row a bump stands on every pair of straps (21.6 um apart), the
+# bumps take VDD and VSS in turn, and the next row starts with the other
+# rail, so each rail has a bump every 43.2 um along a row. Each bump feeds
+# its strap at five points across its width.
+[power]
+sources.VDD = [
+    ["M9",   8.06,  15.70], ["M9",   8.06,  19.30], ["M9",   8.06,  22.90], ["M9",   8.06,  26.50], ["M9",   8.06,  30.10],
+    ["M9",  51.26,  15.70], ["M9",  51.26,  19.30], ["M9",  51.26,  22.90], ["M9",  51.26,  26.50], ["M9",  51.26,  30.10],
+    ["M9",  94.46,  15.70], ["M9",  94.46,  19.30], ["M9",  94.46,  22.90], ["M9",  94.46,  26.50], ["M9",  94.46,  30.10],
+    ["M9", 137.66,  15.70], ["M9", 137.66,  19.30], ["M9", 137.66,  22.90], ["M9", 137.66,  26.50], ["M9", 137.66,  30.10],
+    ["M9", 180.86,  15.70], ["M9", 180.86,  19.30], ["M9", 180.86,  22.90], ["M9", 180.86,  26.50], ["M9", 180.86,  30.10],
+    ["M9",  29.66,  49.80], ["M9",  29.66,  53.40], ["M9",  29.66,  57.00], ["M9",  29.66,  60.60], ["M9",  29.66,  64.20],
+    ["M9",  72.86,  49.80], ["M9",  72.86,  53.40], ["M9",  72.86,  57.00], ["M9",  72.86,  60.60], ["M9",  72.86,  64.20],
+    ["M9", 116.06,  49.80], ["M9", 116.06,  53.40], ["M9", 116.06,  57.00], ["M9", 116.06,  60.60], ["M9", 116.06,  64.20],
+    ["M9", 159.26,  49.80], ["M9", 159.26,  53.40], ["M9", 159.26,  57.00], ["M9", 159.26,  60.60], ["M9", 159.26,  64.20],
+    ["M9",   8.06,  83.80], ["M9",   8.06,  87.40], ["M9",   8.06,  91.00], ["M9",   8.06,  94.60], ["M9",   8.06,  98.20],
+    ["M9",  51.26,  83.80], ["M9",  51.26,  87.40], ["M9",  51.26,  91.00], ["M9",  51.26,  94.60], ["M9",  51.26,  98.20],
+    ["M9",  94.46,  83.80], ["M9",  94.46,  87.40], ["M9",  94.46,  91.00], ["M9",  94.46,  94.60], ["M9",  94.46,  98.20],
+    ["M9", 137.66,  83.80], ["M9", 137.66,  87.40], ["M9", 137.66,  91.00], ["M9", 137.66,  94.60], ["M9", 137.66,  98.20],
+    ["M9", 180.86,  83.80], ["M9", 180.86,  87.40], ["M9", 180.86,  91.00], ["M9", 180.86,  94.60], ["M9", 180.86,  98.20],
+    ["M9",  29.66, 117.80], ["M9",  29.66, 121.40], ["M9",  29.66, 125.00], ["M9",  29.66, 128.60], ["M9",  29.66, 132.20],
+    ["M9",  72.86, 117.80], ["M9",  72.86, 121.40], ["M9",  72.86, 125.00], ["M9",  72.86, 128.60], ["M9",  72.86, 132.20],
+    ["M9", 116.06, 117.80], ["M9", 116.06, 121.40], ["M9", 116.06, 125.00], ["M9", 116.06, 128.60], ["M9", 116.06, 132.20],
+    ["M9", 159.26, 117.80], ["M9", 159.26, 121.40], ["M9", 159.26, 125.00], ["M9", 159.26, 128.60], ["M9", 159.26, 132.20],
+]
+sources.VSS = [
+    ["M9",  26.46,  15.70], ["M9",  26.46,  19.30], ["M9",  26.46,  22.90], ["M9",  26.46,  26.50], ["M9",  26.46,  30.10],
+    ["M9",  69.66,  15.70], ["M9",  69.66,  19.30], ["M9",  69.66,  22.90], ["M9",  69.66,  26.50], ["M9",  69.66,  30.10],
+    ["M9", 112.86,  15.70], ["M9", 112.86,  19.30], ["M9", 112.86,  22.90], ["M9", 112.86,  26.50], ["M9", 112.86,  30.10],
+    ["M9", 156.06,  15.70], ["M9", 156.06,  19.30], ["M9", 156.06,  22.90], ["M9", 156.06,  26.50], ["M9", 156.06,  30.10],
+    ["M9",   4.86,  49.80], ["M9",   4.86,  53.40], ["M9",   4.86,  57.00], ["M9",   4.86,  60.60], ["M9",   4.86,  64.20],
+    ["M9",  48.06,  49.80], ["M9",  48.06,  53.40], ["M9",  48.06,  57.00], ["M9",  48.06,  60.60], ["M9",  48.06,  64.20],
+    ["M9",  91.26,  49.80], ["M9",  91.26,  53.40], ["M9",  91.26,  57.00], ["M9",  91.26,  60.60], ["M9",  91.26,  64.20],
+    ["M9", 134.46,  49.80], ["M9", 134.46,  53.40], ["M9", 134.46,  57.00], ["M9", 134.46,  60.60], ["M9", 134.46,  64.20],
+    ["M9", 177.66,  49.80], ["M9", 177.66,  53.40], ["M9", 177.66,  57.00], ["M9", 177.66,  60.60], ["M9", 177.66,  64.20],
+    ["M9",  26.46,  83.80], ["M9",  26.46,  87.40], ["M9",  26.46,  91.00], ["M9",  26.46,  94.60], ["M9",  26.46,  98.20],
+    ["M9",  69.66,  83.80], ["M9",  69.66,  87.40], ["M9",  69.66,  91.00], ["M9",  69.66,  94.60], ["M9",  69.66,  98.20],
+    ["M9", 112.86,  83.80], ["M9", 112.86,  87.40], ["M9", 112.86,  91.00], ["M9", 112.86,  94.60], ["M9", 112.86,  98.20],
+    ["M9", 156.06,  83.80], ["M9", 156.06,  87.40], ["M9", 156.06,  91.00], ["M9", 156.06,  94.60], ["M9", 156.06,  98.20],
+    ["M9",   4.86, 117.80], ["M9",   4.86, 121.40], ["M9",   4.86, 125.00], ["M9",   4.86, 128.60], ["M9",   4.86, 132.20],
+    ["M9",  48.06, 117.80], ["M9",  48.06, 121.40], ["M9",  48.06, 125.00], ["M9",  48.06, 128.60], ["M9",  48.06, 132.20],
+    ["M9",  91.26, 117.80], ["M9",  91.26, 121.40], ["M9",  91.26, 125.00], ["M9",  91.26, 128.60], ["M9",  91.26, 132.20],
+    ["M9", 134.46, 117.80], ["M9", 134.46, 121.40], ["M9", 134.46, 125.00], ["M9", 134.46, 128.60], ["M9", 134.46, 132.20],
+    ["M9", 177.66, 117.80], ["M9", 177.66, 121.40], ["M9", 177.66, 125.00], ["M9", 177.66, 128.60], ["M9", 177.66, 132.20],
+]
+
+# ----------------------------------------------------------------------------
+# Scan inserted in the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Supply share of the chip
+# ----------------------------------------------------------------------------
+
+# The grade keeps the static drop of release 1.0 (9.38 mV on VSS, the worse
+# rail), so that a chip built to release 1.0's share holds with either grade.
+# The VDD rail is held to its 8.20 mV by an own check of the same run's
+# report.
+[[goal]]
+figure = "ir_drop_mv"
+max = 9.38
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes the text views of release 1.1 into build/eco1/views,
+# and the copies that integration reads are committed in views/1100/.
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr.lef"
+built     = "build/1100/views/dowagiac_hdr.lef"
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr_SS.lib"
+built     = "build/1100/views/dowagiac_hdr_SS.lib"
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr_TT.lib"
+built     = "build/1100/views/dowagiac_hdr_TT.lib"
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr_FF.lib"
+built     = "build/1100/views/dowagiac_hdr_FF.lib"
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr.pin_order.txt"
+built     = "build/1100/views/dowagiac_hdr.pin_order.txt"
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr.func.sdc"
+built     = "build/1100/views/dowagiac_hdr.func.sdc"
+
+[[rebuilt]]
+committed = "views/1100/dowagiac_hdr.shift.sdc"
+built     = "build/1100/views/dowagiac_hdr.shift.sdc"
