@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.mk  Worst paths of the signed-off layout by class
+# reports.mk  Worst paths and near endpoints of the signed-off layouts
 # ============================================================================
 
 PYTHON    ?= python3
@@ -23,11 +23,11 @@ worst-paths-db: TOOL_THREADS = $(REPORT_THREADS)
 # (worst-paths-db) serves as a quick look only.
 PATHS_OPENROAD = openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
 
-# $(call paths_run,CORNER,DIR,LAYOUT,TIMER) times the func mode at one
-# corner with the sign-off parasitics of that corner.
+# $(call paths_run,CORNER,DIR,LAYOUT,TIMER[,SIGNOFF]) times the func mode at
+# one corner with the parasitics of that corner from a sign-off folder.
 paths_run = PATHS_CORNER=$(1) PATHS_OUT=$(2)/paths.$(1).tsv \
   PATHS_LIBS="$(call summary_libs,$(1))" PATHS_LAYOUT=$(3) PLATFORM_DIR=$(PATHS_PLATFORM) \
-  PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(1).spef PATHS_SDC=$(FUNC_SDC) \
+  PATHS_SPEF=$(or $(5),$(PATHS_SIGNOFF))/parasitics/$(1).spef PATHS_SDC=$(FUNC_SDC) \
   $(4) $(PATHS_SCRIPTS)/worst_paths.tcl > $(2)/paths.$(1).log 2>&1
 
 # $(call paths_report,DIR,LAYOUT,TIMER) runs every corner, then the classes.
@@ -54,3 +54,52 @@ worst-paths:
 .PHONY: worst-paths-db
 worst-paths-db:
 	$(call paths_report,$(PATHS_DIR)/db,$(PATHS_DB),$(LAYOUT_SCRIPT))
+
+# ----------------------------------------------------------------------------
+# Endpoints near the limit, release 1.1 layout
+# ----------------------------------------------------------------------------
+
+NEAR_DIR       ?= build/g2
+NEAR_SIGNOFF   ?= build/signoff/eco1
+NEAR_LAYOUT    ?= build/eco1/final/$(DESIGN).def
+NEAR_THRESHOLD ?= 101
+NEAR_PATHS      = $(NEAR_DIR)/paths.SS.tsv
+NEAR_BAD_DIR    = $(NEAR_DIR)/bad
+
+# $(call near_run,PATHS,OUT) lists the setup endpoints under the threshold.
+near_run = $(PYTHON) $(PATHS_SCRIPTS)/near_endpoints.py --paths $(1) --def $(NEAR_LAYOUT) \
+  --report $(NEAR_SIGNOFF)/report.json --threshold $(NEAR_THRESHOLD) --out $(2).rst > $(2).log 2>&1
+
+# SS only, with the parasitics that sign-off extracted from this DEF
+$(NEAR_PATHS): $(NEAR_LAYOUT) $(NEAR_SIGNOFF)/parasitics/SS.spef $(FUNC_SDC) $(PATHS_SCRIPTS)/worst_paths.tcl
+	@mkdir -p $(NEAR_DIR)
+	@$(PYTHON) scripts/views/signed_layout.py $(NEAR_SIGNOFF)/report.json $(NEAR_LAYOUT) > $(NEAR_DIR)/layout.log 2>&1 \
+	  || { cat $(NEAR_DIR)/layout.log; exit 1; }
+	@$(call paths_run,SS,$(NEAR_DIR),$(NEAR_LAYOUT),$(PATHS_OPENROAD),$(NEAR_SIGNOFF)) \
+	  || { tail -5 $(NEAR_DIR)/paths.SS.log; exit 1; }
+	@grep "^Worst paths" $(NEAR_DIR)/paths.SS.log
+
+.PHONY: grade-endpoints
+grade-endpoints: $(NEAR_PATHS)
+	@$(call near_run,$(NEAR_PATHS),$(NEAR_DIR)/near_endpoints); status=$$?; \
+	  cat $(NEAR_DIR)/near_endpoints.log; exit $$status
+
+# Copies of the path rows with the points of the worst row cut off, with no
+# rows, and no file at all must each be refused with a non-zero exit.
+.PHONY: grade-endpoints-bad
+grade-endpoints-bad: $(NEAR_PATHS)
+	@mkdir -p $(NEAR_BAD_DIR)
+	@awk -F'\t' -v OFS='\t' 'NR == 3 { NF = 7 } { print }' $(NEAR_PATHS) > $(NEAR_BAD_DIR)/cut.tsv
+	@awk -F'\t' '$$1 != "max" && $$1 != "min"' $(NEAR_PATHS) > $(NEAR_BAD_DIR)/empty.tsv
+	@rm -f $(NEAR_BAD_DIR)/missing.tsv
+	@for copy in cut empty; do if cmp -s $(NEAR_PATHS) $(NEAR_BAD_DIR)/$$copy.tsv; then \
+	  echo "Bad input not made: $(NEAR_BAD_DIR)/$$copy.tsv equals $(NEAR_PATHS)"; exit 1; fi; done
+	@status=0; \
+	for copy in cut empty missing; do \
+	  if $(call near_run,$(NEAR_BAD_DIR)/$$copy.tsv,$(NEAR_BAD_DIR)/$$copy); then \
+	    echo "Near endpoints: $$copy.tsv exited with 0"; status=1; fi; \
+	done; \
+	$(call expect_fail,$(NEAR_BAD_DIR)/cut.log,Near endpoints,.*cut.tsv:3: unparsed line); \
+	$(call expect_fail,$(NEAR_BAD_DIR)/empty.log,Near endpoints,.*empty.tsv: no setup rows); \
+	$(call expect_fail,$(NEAR_BAD_DIR)/missing.log,Near endpoints,cannot read .*missing.tsv); \
+	exit $$status
