@@ -80,7 +80,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
          $(LAYOUT_TOOL_ARGS)
 
-FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+# A grade adds the files that its settings load (FLOW_EXTRA_FILES).
+FLOW_EXTRA_FILES ?=
+FLOORPLAN_FILES  := $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                    $(FLOW_EXTRA_FILES)
 PLACE_FILES     := flow/scan_stitch.tcl flow/sync_place.tcl flow/port_place.tcl flow/scan_enable.tcl
 CHECK_FILES     := flow/place_checks.tcl flow/write_views.tcl
 

@@ -114,8 +114,8 @@ max = 9.38
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# make views writes the text views of release 1.1 into build/eco1/views,
-# and the copies that integration reads are committed in views/1100/.
+# make views writes the text views of the grade into build/1100/views, and
+# the copies that integration reads are committed in views/1100/.
 
 [[rebuilt]]
 committed = "views/1100/dowagiac_hdr.lef"
