@@ -80,7 +80,7 @@ GRADE_1100_CHECK_DIR := $(GRADE_1100_DIR)/checks
 GRADE_1100_VIEWS     := $(GRADE_1100_DIR)/views
 
 # $(call slot_compare,SCRIPT,REFERENCE,CANDIDATE,LOG)
-slot_compare = mkdir -p $(dir $(4)); $(PYTHON) $(1) $(2) $(3) > $(4) 2>&1; cat $(4)
+slot_compare = mkdir -p $(dir $(4)); $(PYTHON) $(1) $(2) $(3) > $(4) 2>&1
 
 .PHONY: grade-1100-checks grade-1100-checks-bad
 grade-1100-checks:
@@ -98,7 +98,7 @@ grade-1100-checks-bad:
 	@mkdir -p $(GRADE_1100_CHECK_DIR)/bad
 	@awk '/^ *RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(GRADE_1100_VIEWS)/$(DESIGN).lef \
 	  > $(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).lef
-	@awk '!/^#/ && NF > 2 && !done { $$NF = $$NF + 0.001; done = 1 } { print }' \
+	@awk '/^[0-9]+ / && !done { $$NF = sprintf("%.3f", $$NF + 0.001); done = 1 } { print }' \
 	  $(GRADE_1100_VIEWS)/$(DESIGN).pin_order.txt > $(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).pin_order.txt
 	@status=0; \
 	$(call slot_compare,scripts/views/compare_abstract.py,views/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/bad/abstract.log); \
