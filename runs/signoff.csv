@@ -12,6 +12,19 @@ dowagiac_hdr,setup_slack_ns,0.043762
 dowagiac_hdr,synth_cells,50583
 dowagiac_hdr,timed_endpoints,51226
 dowagiac_hdr,wire_length_um,440076
+dowagiac_hdr_1100,bench_block_cycles,439
+dowagiac_hdr_1100,cell_area_um2,9495.63
+dowagiac_hdr_1100,core_area_um2,27820.7
+dowagiac_hdr_1100,die_area_um2,29296.2
+dowagiac_hdr_1100,excepted_endpoints,0
+dowagiac_hdr_1100,exceptions,2
+dowagiac_hdr_1100,hold_slack_ns,0.011516
+dowagiac_hdr_1100,period_ns,0.909
+dowagiac_hdr_1100,power_mw,86.6713
+dowagiac_hdr_1100,setup_slack_ns,0.062435
+dowagiac_hdr_1100,synth_cells,50284
+dowagiac_hdr_1100,timed_endpoints,51618
+dowagiac_hdr_1100,wire_length_um,435553
 dowagiac_hdr_eco1,bench_block_cycles,439
 dowagiac_hdr_eco1,cell_area_um2,9591.72
 dowagiac_hdr_eco1,core_area_um2,27820.7
