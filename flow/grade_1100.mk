@@ -117,6 +117,23 @@ grade-1100-sdc-bad:
 	@cat $(GRADE_1100_CHECK_DIR)/bad/sdc_period.log
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The grade's routed layout and its placement by unit, for the documents
+GRADE_1100_RUN_ID ?= 025
+
+.PHONY: grade-1100-pictures
+grade-1100-pictures:
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/pictures/placed_units.py --def $(GRADE_1100_FINAL)/$(DESIGN).def \
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out doc/images/placed_1100.png \
+	  --title "Dowagiac-HDR speed grade 1100, run $(GRADE_1100_RUN_ID): routed placement, standard cells by unit" \
+	  > $(PICTURE_DIR)/placed_1100.log 2>&1 || { cat $(PICTURE_DIR)/placed_1100.log; exit 1; }
+	PICTURE_DEF=$(GRADE_1100_FINAL)/$(DESIGN).def PICTURE_FILE=doc/images/routed_1100.png \
+	  $(PICTURE_RUN) > $(PICTURE_DIR)/routed_1100.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed_1100.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Supply share
 # ----------------------------------------------------------------------------
 
