@@ -14,11 +14,12 @@ The plan was reviewed before design work by reviewers who had the
 requirements and the plan only, and later by a second reading of the plan.
 Findings C1 to C7 come from a reading of the signed-off block (run 010) and
 its records. Findings E1 to E3 are those of the review of the ECO 1 plan
-(black level, Dowagiac-HDR Specification, section 11). Each finding is a
-failing case worked through the plan or the block. The following table
-gives every finding, its fix and the test or run that covers it. Bench runs are
-named by their ``+test`` argument (tb/hdr_tb.sv), and the ``levels`` run
-belongs to the bench of release 1.1.
+(black level, Dowagiac-HDR Specification, section 11), and findings G1 to
+G3 those of the review of the plan of speed grade 1100 (specification,
+section 12). Each finding is a failing case worked through the plan or the
+block. The following table gives every finding, its fix and the test or
+run that covers it. Bench runs are named by their ``+test`` argument
+(tb/hdr_tb.sv), and the ``levels`` run belongs to the bench of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +234,53 @@ belongs to the bench of release 1.1.
      - ``reset_header``, ``reset_frame`` and ``reset_traffic``, unchanged;
        the reset between a header and its parameters tile in ``levels``;
        runs 018 and 019
+   * - G1
+     - Repair after the clock tree still times 1000 ps. The grade sets
+       909 ps in its functional constraints, but the layout constraints of
+       release 1.0 source ``dowagiac_hdr.func.sdc`` by name, so the clock
+       tree, the repair after it, routing and the final report of the
+       grade time the 1.0 GHz file. Repair then passes paths that fail at
+       909 ps, as 116 endpoints of the layout of release 1.1 would
+       (run 021).
+     - high
+     - The grade has its own layout constraints
+       (``dowagiac_hdr_1100.layout.sdc``), which source its 909 ps
+       functional file, and its build sets every constraint variable
+       (``SDC_FILE``, ``LAYOUT_SDC``, ``FUNC_SDC``, ``CLOCK_SDC``,
+       ``CLOCK_PERIOD_PS``) in flow/config_1100.mk and flow/grade_1100.mk
+       (specification 12).
+     - The stage check of the constraint files that each flow stage writes
+       (scripts/flow_checks/sdc_period.py) and its bad input ``make
+       grade-1100-sdc-bad``, which refuses the 1.0 GHz file of release 1.0;
+       the placed timing of the grade at 909 ps, run 022
+   * - G2
+     - The budget table of the plan leaves out failing paths. The layout of
+       release 1.1 has 117 endpoints under +101 ps at 1.0 GHz, and 116 of
+       them would fail at 909 ps with the same cells. The merge blend
+       product (8 endpoints, -11.4 ps at 909 ps) and the split of the SAD
+       engine into row sum, penalty product and cost sum stand in no
+       earlier class list.
+     - high
+     - A table of every endpoint under +101 ps in twelve classes, with the
+       lever of each class (run 021), and the worst path of each class at
+       909 ps (specification 12.2, 12.6).
+     - runs/021-grade-endpoints.rst and its bad inputs (``make
+       grade-endpoints-bad``); worst paths by class at 909 ps, run 022
+       (worst class +34.1 ps at SS) and the sign-off run of the grade, run
+       025 (+62.4 ps at SS)
+   * - G3
+     - The IR drop of the grade eats the chip's share. Release 1.0 takes
+       8.20 mV on VDD and 9.38 mV on VSS of the 21.0 mV of each rail, and a
+       chip is built to the rest. With about 10% more current the grade
+       takes about 9.0 and 10.3 mV, so a chip built to the share of release
+       1.0 exceeds 3%. The first trial on the grid of release 1.0 gave 8.96
+       and 10.57 mV (run 022).
+     - medium
+     - The static drop of the grade is held at or below that of release
+       1.0 on each rail, with denser M5 and M6 straps where needed. The M9
+       straps are the supply pins and are kept. Sign-off holds the worse
+       rail to 9.38 mV and ``make grade-1100-ir`` holds VDD to 8.20 mV
+       (specification 12.5).
+     - runs 022 and 023 (grid trials); the sign-off run of the grade, run
+       025 (7.92 mV on VDD, 9.26 mV on VSS), with ``make grade-1100-ir``
+       and its bad input

@@ -748,3 +748,171 @@ with the same figures and ``make views`` gave views equal to those committed
 | sign-off verdict                   | SIGNOFF PASS, 30       | SIGNOFF PASS, 31 passed (run 019)    |
 |                                    | passed                 |                                      |
 +------------------------------------+------------------------+--------------------------------------+
+
+11 Speed grade 1100 (release 1.2)
+=================================
+
+Speed grade 1100 is the block of release 1.1 implemented again from
+synthesis for a functional period of 909 ps (1.1 GHz) at SS (Dowagiac-HDR
+Specification, section 12). Its function is that of release 1.1, and its
+outline, pins, pin order, supply pins and port budgets are those of release
+1.0, so a chip can place either grade in the same slot and run the same
+software. The netlist, the placement, the clock tree, the scan chains and the
+timing views are new. The grade's layout is signed off (run 025).
+
+11.1 Clock
+----------
+
+``clk`` runs at 909 ps in functional mode and at 100 MHz in shift mode, with
+30 ps of setup and 8 ps of hold uncertainty and the 5% derate as before. The
+port budgets of section 3.1 stay in ps, so each port keeps its budget outside
+the macro and the part of the period inside the macro is 91 ps shorter. The
+rule of section 6 that ``scan_en`` changes at least 10 ns before the next
+rising edge of ``clk`` holds unchanged.
+
+The clock tree is built again for the grade. The mean arrival at the
+registers against which the top balances its port registers (section 4) is
+therefore new, and the figures of section 4 must be taken from the grade.
+They are given in the following table.
+
++-----------------------------------------+-----------------------------+---------------------------------------------+
+| Figure                                  | Earlier release             | Speed grade 1100                            |
++=========================================+=============================+=============================================+
+| clock insertion delay and skew at SS    | 262.9 ps, 28.3 ps           | 266.6 ps, 24.5 ps (run 025)                 |
+|                                         | (release 1.1)               |                                             |
++-----------------------------------------+-----------------------------+---------------------------------------------+
+| mean arrival at sign-off, SS, TT, FF    | 238.4, 174.3, 138.0 ps      | 245.0, 178.6, 141.6 ps (run 025)            |
+|                                         | (release 1.0, section 4)    |                                             |
++-----------------------------------------+-----------------------------+---------------------------------------------+
+| minimum period of the models at SS      | 956.2 ps (release 1.0,      | 846.6 ps (views of run 025)                 |
+|                                         | section 3.2)                |                                             |
++-----------------------------------------+-----------------------------+---------------------------------------------+
+| two abutted instances, setup margin at  | +310.2 ps, +147.5 ps        | +265.9 ps, +127.5 ps (views of run 025)     |
+| SS and hold margin at FF                | (releases 1.0 and 1.1)      |                                             |
++-----------------------------------------+-----------------------------+---------------------------------------------+
+
+11.2 Views
+----------
+
+The views of the grade are made as for release 1.0 (section 1.1), from the
+extraction of the grade's signed-off layout. The text views (the Liberty
+models at SS, TT and FF, the hand-off SDC of both modes, the LEF and the
+pin-order file) are committed in views/1100/ by ``make
+grade-1100-views-update``, and the GDS, the routed netlist and the SPEF stay
+in build/1100/views/. The functional hand-off SDC gives 909 ps. ``make
+grade-1100-checks`` holds the outline and pins of the grade's LEF and its
+pin-order file equal to the committed views of release 1.0, and a copy with
+one pin moved by 1 nm and a pin order with one offset changed must each
+fail. The limits of the model and hand-off constraint comparisons
+are those of release 1.0 (10 ps and 2 ps). The grade's models differ
+from flat timing by at most 0.70, 0.41 and 0.47 ps at SS, TT and FF without
+a driver and 1.69, 1.56 and 1.44 ps with the BUFx4 driver, and its hand-off
+SDC differs from the source constraints by at most 1.16, 0.29 and 0.51 ps
+(views of run 025). The grade's LEF is byte-identical to release 1.0's.
+
+The layout flow stitches the scan chains of the grade again by location, so
+the order of the registers in each chain is new. The scan chain record of the
+grade (scan_chains.txt) gives it.
+
+11.3 Power and Vt mix
+---------------------
+
+The power of the grade at TT in the workload run is 86.7 mW, against
+79.3 mW of release 1.1 (run 019), and its current on each rail at 0.7 V is
+123.8 mA (run 025). The sign-off configuration sets the SRAM power at full load
+to 3.3 mW for a fakeram_256x64 and 5.5 mW for a fakeram_256x128, scaled with
+the clock from the 3.0 and 5.0 mW of section 9, so the eight macros add
+30.8 mW against 28.0 mW.
+
+The static IR drop of the grade is held at or below that of release 1.0 on
+each rail (8.20 mV on VDD and 9.38 mV on VSS), so the share that section 7.4
+leaves for the chip (12.8 and 11.6 mV) holds with either grade. The M9
+straps, the supply pins and the feed of section 7.3 are unchanged. The drop
+of the grade is 7.92 mV on VDD and 9.26 mV on VSS (run 025), with denser M5
+and M6 straps over the SRAMs and in the core M6 (specification, section
+12.5).
+
+Of the 60,604 standard cells of the grade, 67.0% are RVT, 27.5% LVT and
+5.5% SLVT (run 025), against 71.4%, 25.8% and 2.8% in release 1.0. The
+SLVT share is held to at most 32%.
+
+11.4 Changes at the chip
+------------------------
+
+What the chip changes for the grade is given in the following table.
+
++------------------------+--------------------------------+--------------------------------+
+| Item                   | Speed grade 1100               | Change at the chip             |
++========================+================================+================================+
+| clock period of the    | 909 ps at SS in functional     | the slot's clock runs at       |
+| slot                   | mode, shift at 100 MHz         | 909 ps                         |
++------------------------+--------------------------------+--------------------------------+
+| SRAM power budget      | 3.3 and 5.5 mW per macro at    | power budget of the slot       |
+|                        | full load                      | raised to the grade's figure   |
++------------------------+--------------------------------+--------------------------------+
+| Liberty models at SS,  | views/1100/                    | replace those of release 1.1   |
+| TT and FF              |                                |                                |
++------------------------+--------------------------------+--------------------------------+
+| hand-off SDC of func   | views/1100/                    | replace those of release 1.1   |
+| and shift              |                                |                                |
++------------------------+--------------------------------+--------------------------------+
+| GDS, routed netlist,   | build/1100/views/              | replace those of release 1.1   |
+| SPEF                   |                                |                                |
++------------------------+--------------------------------+--------------------------------+
+| clock balancing        | new mean arrival (section      | port registers of the top      |
+|                        | 11.1)                          | balanced to the grade          |
++------------------------+--------------------------------+--------------------------------+
+| scan chains            | new order, chain record of the | scan patterns built from the   |
+|                        | grade                          | new record                     |
++------------------------+--------------------------------+--------------------------------+
+
+What stays as in release 1.1 is given in the following table.
+
++------------------------+------------------------------------------------------------------+
+| Item                   | Speed grade 1100                                                 |
++========================+==================================================================+
+| outline                | 197.64 x 148.23 um, the slot of release 1.0                      |
++------------------------+------------------------------------------------------------------+
+| pins and pin order     | layer, shape, place and order of every pin as in section 2       |
++------------------------+------------------------------------------------------------------+
+| supply straps and feed | M9 straps of section 7.1, bump plan of section 7.3               |
++------------------------+------------------------------------------------------------------+
+| IR share               | block drop at or below 8.20 mV on VDD and 9.38 mV on VSS         |
++------------------------+------------------------------------------------------------------+
+| port budgets           | 500, 450 and 350 ps in functional mode, 3,000 ps in shift mode   |
++------------------------+------------------------------------------------------------------+
+| software               | function, frame header and parameters tile of release 1.1        |
++------------------------+------------------------------------------------------------------+
+
+The figures of the grade's layout are given in the following table beside
+those of release 1.1. They come from the grade's sign-off run, run 025.
+
++------------------------------------+------------------------+--------------------------------------------+
+| Figure                             | Release 1.1 (run 019)  | Speed grade 1100                           |
++====================================+========================+============================================+
+| functional period at SS            | 1000 ps                | 909 ps                                     |
++------------------------------------+------------------------+--------------------------------------------+
+| placed cells                       | 62,152                 | 60,604                                     |
++------------------------------------+------------------------+--------------------------------------------+
+| registers                          | 12,484                 | 12,484                                     |
++------------------------------------+------------------------+--------------------------------------------+
+| utilization of the core            | 60.2%                  | 59.8%                                      |
++------------------------------------+------------------------+--------------------------------------------+
+| setup slack at SS, TT and FF, func | +43.9, +230.2,         | +62.4, +176.4, +228.1 ps                   |
+|                                    | +295.6 ps              |                                            |
++------------------------------------+------------------------+--------------------------------------------+
+| setup slack at SS, shift           | +6,550 ps              | +6,611 ps                                  |
++------------------------------------+------------------------+--------------------------------------------+
+| hold slack at SS, TT and FF        | +29.4, +18.9, +10.2 ps | +29.8, +19.8, +11.5 ps                     |
++------------------------------------+------------------------+--------------------------------------------+
+| power at TT, workload              | 79.3 mW                | 86.7 mW                                    |
++------------------------------------+------------------------+--------------------------------------------+
+| static IR drop, VDD and VSS        | 1.17%, 1.34%           | 1.13%, 1.32% (7.92 and 9.26 mV)            |
++------------------------------------+------------------------+--------------------------------------------+
+| DRC, judged rules                  | 0                      | 0                                          |
++------------------------------------+------------------------+--------------------------------------------+
+| LVS                                | clean                  | clean                                      |
++------------------------------------+------------------------+--------------------------------------------+
+| sign-off verdict                   | SIGNOFF PASS, 31       | SIGNOFF PASS, 29 passed (run 025)          |
+|                                    | passed (run 019)       |                                            |
++------------------------------------+------------------------+--------------------------------------------+

@@ -696,3 +696,228 @@ are stitched into the scan chains behind the nearest scan flop and hung on the
 nearest leaf of the ungated clock tree. Only the change is repaired, and only
 the changed nets are routed. In run 017 the ECO added 601 cells and removed
 56, and no release 1.0 cell was resized or moved.
+
+12 Speed grade 1100
+===================
+
+Speed grade 1100 (release 1.2) is the block of release 1.1 implemented again
+from synthesis for a functional period of 909 ps (1.1 GHz) at SS, 0.63 V and
+100 C. Its function, RTL, outline and pins are those of release 1.1, so a chip
+can place either grade in the same slot and run the same software. The RTL is
+the patched copy of release 1.1 (section 11, ``make eco1-src``), and the
+bench is the locked bench of release 1.1. Where sections 1, 3.2, 6.1 and 7
+give 1.0 GHz, the grade reads 909 ps.
+
+The grade is a set of overrides of the block's flow. flow/grade_1100.mk runs
+the flow, check and view targets of the block in build/1100 with the sources
+of release 1.1, the constraints constraints/dowagiac_hdr_1100.func.sdc and
+constraints/dowagiac_hdr_1100.layout.sdc and the settings of
+flow/config_1100.mk, and signoff/dowagiac_hdr_1100.toml signs it off. The
+constraint and flow settings files of release 1.0 are unchanged, so that the
+layouts of releases 1.0 and 1.1 keep their DEF digests.
+
+12.1 Scope
+----------
+
+What the grade keeps from release 1.1 and what it changes are given in the
+following table. A change is made only where the grade's paths or supply
+give a reason, and the reason stands beside the setting.
+
+==============================  ==================================================  ==================================================
+Item                            Speed grade 1100                                    Against release 1.1
+==============================  ==================================================  ==================================================
+function and RTL                release 1.1, patched copy (section 11)              kept
+bench                           locked bench of release 1.1                         kept
+outline                         197.64 x 148.23 um                                  kept
+pins                            layer, shape, place and order of every pin          kept
+macros                          the eight SRAMs of section 4                        kept
+layer plan                      signals up to M7, M8 and M9 for the supply alone    kept
+modes                           ``func``, and ``shift`` at 100 MHz                  kept
+scan and clock gates            full scan in 16 chains, gates of section 6.1        kept
+uncertainty and OCV             30 ps setup, 8 ps hold, 5% derate                   kept
+hold corner                     FF                                                  kept
+port budgets                    500, 450 and 350 ps (section 7)                     kept in ps
+SLVT share                      at most 32% of cells                                kept
+clock tree at SS                at most 350 ps insertion, 80 ps skew                kept
+static IR drop                  at most 3% per rail, and at most release 1.0's      tightened for the chip's share (section 12.5)
+                                drop per rail
+throughput                      at most 448 cycles per block                        kept
+functional period at SS         909 ps                                              1000 ps in release 1.1
+SRAM power at full load         3.3 mW per 256x64, 5.5 mW per 256x128               scaled with the clock (section 12.4)
+synthesis                       run at 909 ps                                       the arithmetic built for 1.0 GHz fails at 909 ps
+Vt plan, clock tree, repair     rebuilt for the grade's netlist at 909 ps           threshold swaps and sizing are the levers of the
+                                                                                    near-critical classes (section 12.2)
+macro placement                 that of section 8.2                                 may move where a path asks, with the path as
+                                                                                    reason
+M5 and M6 straps                denser where the drop needs them                    IR share (section 12.5)
+==============================  ==================================================  ==================================================
+
+12.2 Budgets
+------------
+
+The budget of a register-to-register path at SS is derived in the following
+table as in section 7. Every item but the period is kept, because the
+registers, the limits of the clock tree and the derates are unchanged.
+
+==================================================  ===========  ===========
+Item                                                1.0 GHz, ps  909 ps, ps
+==================================================  ===========  ===========
+period                                              1000         909
+setup uncertainty                                   -30          -30
+clock-to-output, derated 5%                         -95          -95
+setup time                                          -25          -25
+skew, at most                                       -80          -80
+clock derate on the launch and capture branches     -20          -20
+logic and wire                                      750          659
+after the 5% data derate                            714          628
+==================================================  ===========  ===========
+
+A path of a given delay therefore loses 91 ps of slack, and a path from or to
+a port loses the same 91 ps, because the port budgets stay in ps. The RTL
+stages its logic to the 700 ps of section 7, which is more than the 628 ps
+of the grade, and no pipeline stage is added. The grade closes these paths with synthesis
+at 909 ps, threshold swaps and sizing. Repair keeps a setup margin of 10 ps,
+so an endpoint under +101 ps at 1.0 GHz is at risk in the grade. The layout
+of release 1.1 has 117 such endpoints in twelve classes (run 021,
+runs/021-grade-endpoints.rst), and 116 of them would fail at 909 ps with the
+same cells.
+
+The hold margin of section 7.1 does not depend on the period and is kept,
+so the signed-off hold slack at FF must again be at least 6 ps.
+
+12.3 Throughput
+---------------
+
+The cycles per block are set by the RTL and do not change with the period.
+The throughput of one instance is given in the following table for the
+cycles measured on the bench of release 1.1 (run 019) and for the limit of
+section 3.2. One sensor needs 497.7 Mpix/s.
+
+===============================  ==============  ==============
+Cycles per 16 x 16 block         1.0 GHz         909 ps
+===============================  ==============  ==============
+439, measured (run 019)          583.1 Mpix/s    641.5 Mpix/s
+448, the limit                   571.4 Mpix/s    628.6 Mpix/s
+===============================  ==============  ==============
+
+12.4 SRAM power
+---------------
+
+The SRAM macros have typical Liberty views only, and sign-off adds a power
+at full load for each macro. The grade scales these figures with the clock,
+from 3.0 to 3.3 mW for a fakeram_256x64 and from 5.0 to 5.5 mW for a
+fakeram_256x128 (signoff/dowagiac_hdr_1100.limits.toml). The eight macros
+then add 30.8 mW, against 28.0 mW at 1.0 GHz.
+
+12.5 IR share
+-------------
+
+The supply budget is 3% of 0.7 V (21.0 mV) on each rail, shared between the
+chip and the block. Release 1.0 takes 8.20 mV on VDD and 9.38 mV on VSS
+(run 013, Dowagiac-HDR Integration Notes, section 7.4), and a chip is built
+to the rest. With about 10% more current on the grid of release 1.0, the
+grade would take about 9.0 and 10.3 mV, and a chip built to the share of
+release 1.0 would exceed 3%. The static drop of the grade must therefore be
+at or below that of release 1.0 on each rail, with the bump plan of section
+9. The M5 and M6 straps are made denser where the drop needs it. The M9
+straps are the supply pins and are kept.
+
+Sign-off holds the worse rail to 9.38 mV as a goal of the grade's
+configuration. ``make grade-1100-ir`` holds VDD to 8.20 mV from the report of
+the same run, and its bad input, a limit 0.01 mV under the reported drop,
+must fail.
+
+The drop of the grid trials is given in the following table. The worst
+points of run 022 are the two east SRAMs (VDD at
+``u_search.u_luma_next_bank0``, VSS at ``u_filter.u_vector_backward``), each
+far from a bump of its rail. Run 023 ran power and IR drop only.
+
+=======================================  =============  =============  =============
+Grid                                     VDD, mV        VSS, mV        Run
+=======================================  =============  =============  =============
+limit, the drop of release 1.0           8.20           9.38           013
+grid of release 1.0                      8.96           10.57          022
+core M6 straps doubled                   8.84           10.1           023
+core and SRAM M6 straps doubled          8.23           9.52           023
+core M6, SRAM M6 and M5 doubled (C)     7.92           9.26           023
+C and core M5 doubled                    7.81           9.12           023
+grid of the grade (C)                    7.92           9.26           025
+=======================================  =============  =============  =============
+
+The grade keeps the widths of section 9 and halves three pitches: the SRAM
+grid's M5 straps (0.120 um) from 1.08 to 0.54 um, its M6 straps (0.288 um)
+from 2.16 to 1.08 um, and the core M6 straps (0.288 um) from 4.32 to
+2.16 um, each rail counted once (flow/pdn_1100.tcl). The core M5 keeps its
+pitch, because added core M5 straps reach M2 through stacked vias over the
+whole core.
+
+12.6 What the layout gives
+--------------------------
+
+The layout of the grade is signed off. Its results come from the grade's
+sign-off run, run 025 (``SIGNOFF PASS dowagiac_hdr_1100: 29 passed``), and
+the own checks of the same layout, and are given in the
+following table against their limits. Timing is that of the extracted
+layout with the 5% derate, in ``func`` at 909 ps.
+
+=============================================  ==============================  ================================================
+Target                                         Limit                           Result
+=============================================  ==============================  ================================================
+setup slack at SS, TT, FF, func                at least 0                      +62.4, +176.4, +228.1 ps
+hold slack at SS, TT, FF                       at least 0, at FF at least      +29.8, +19.8, +11.5 ps
+                                               6 ps (section 7.1)
+setup slack at SS, shift, 100 MHz              at least 0                      +6,611 ps
+Vt mix of cells, RVT, LVT, SLVT                SLVT at most 32%                67.0%, 27.5%, 5.5%
+utilization of the core                        none                            59.8%
+clock insertion delay and skew at SS           at most 350 and 80 ps           266.6 ps, 24.5 ps
+power at TT, workload                          none                            86.7 mW
+static IR drop, VDD and VSS                    at most 8.20 and 9.38 mV        7.92, 9.26 mV
+DRC, judged rules                              no marker                       0 (87,497 stock markers, not judged)
+LVS                                            clean                           clean
+=============================================  ==============================  ================================================
+
+The first trial (run 022) took the grade from synthesis to GDS at 909 ps with
+the floorplan, grid, macro and pin placement and flow settings of release
+1.0. Synthesis met 909 ps by its own estimate within 0.1%. It builds each sum
+and product as one tree with a carry network that follows the timing, so the
+blend sum is no longer a ripple of 28 cells. The router ended with no
+violation, and the slack, electrical, clocks and parasitics groups of
+sign-off passed. The figures of the trial are given in the following table.
+
+=============================================  ===============================  ===============================
+Figure                                         Run 022, 909 ps                  Reference
+=============================================  ===============================  ===============================
+cells after synthesis                          50,292                           50,988, release 1.1 at 1.0 GHz
+registers                                      12,484                           12,484, release 1.1
+cells resized after the clock tree             12,273, 8,333 of them            none
+                                               threshold swaps
+buffers inserted and removed by repair         593 and 767                      none
+hold buffers inserted                          4,720                            6,771, run 013
+setup slack at SS                              +34.1 ps                         +43.9 ps, release 1.1 at 1.0 GHz
+hold slack at FF                               +8.2 ps, into an SRAM write      +10.2 ps, release 1.1
+                                               data input
+Vt mix of cells, RVT, LVT, SLVT                67.6%, 29.8%, 2.6%               71.4%, 25.8%, 2.8%, release 1.0
+power at TT, workload                          86.7 mW                          79.3 mW, release 1.1
+static IR drop, VDD and VSS                    8.96 and 10.57 mV                8.20 and 9.38 mV, release 1.0
+=============================================  ===============================  ===============================
+
+The worst setup path of each class at SS in run 022 is given in the
+following table, beside the worst slack of the same classes in the layout of
+release 1.1 less 91 ps (run 021). A class that run 021 does not list had no
+endpoint under +101 ps at 1.0 GHz.
+
+========================  ==================  ==========================
+Class                     Run 022, 909 ps     Run 021, less 91 ps
+========================  ==================  ==========================
+merge                     +34.1 ps            -47.1 ps (blend sum)
+vector filter             +35.7 ps            not listed
+port ``m_axis_tready``    +37.2 ps            +9.1 ps
+SAD engine                +38.5 ps            -39.9 ps (penalty product)
+window broadcast          +39.1 ps            -27.8 ps
+window SRAM address       +41.6 ps            -36.4 ps
+========================  ==================  ==========================
+
+The worst merge path of run 022 runs from ``short_1`` into
+``scaled_low_2``. The trial has positive setup slack at SS and keeps 2.2 ps
+over the 6 ps of hold at FF, but its IR drop is over the share of section
+12.5 on both rails, so it is not the layout of the grade.

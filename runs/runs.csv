@@ -19,3 +19,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 018,2026-12-24,c24dd50,eco sign-off,43.9,0,10.2,,0,9591.7,62152,full sign-off of the ECO 1 layout of f09689f with --record after the views of c24dd50: SIGNOFF PASS dowagiac_hdr_eco1 30 passed; 601 cells added 56 removed 0 resized 0 moved 997 nets rerouted; hold SS TT FF +29.4 +18.9 +10.2 ps; own checks long run with levels model SDC abutment views-signed and eco1-checks pass; stock DRC markers 82478; runs/018-eco1-signoff.rst
 019,2026-12-24,8c09d45,eco release,43.9,0,10.2,,0,9591.7,62152,release run of signoff/dowagiac_hdr_eco1.toml on the ECO 1 layout after the record of 8c09d45: SIGNOFF PASS dowagiac_hdr_eco1 31 passed (record 15 of 15 and rebuilt 7 of 7 pass)
 020,2026-12-24,8c09d45,release,43.9,0,10.2,,0,9591.7,62152,release 1.1: make signoff SIGNOFF_ARGS=--release from a clean clone with an empty build: SIGNOFF PASS dowagiac_hdr 30 passed and SIGNOFF PASS dowagiac_hdr_eco1 31 passed; own checks long runs model SDC abutment views-signed and eco1-checks pass; DEF digests dd03c4d0 and 5fe08693 equal the main build; 104 min 10 s beside CI; make views 10.6 s with views/ and views/eco1/ equal to the build
+021,2026-12-24,9032c81,endpoint table,43.9,0,,,,,,every endpoint under +101 ps at 1.0 GHz in the run 018 layout: 117 of 25809 in 12 classes; 116 would fail at 909 ps; worst slack equals sign-off; runs/021-grade-endpoints.rst
+022,2026-12-24,3c30b91,grade trial,34.1,0,8.2,8,,,60619,speed grade 1100 from synthesis at 909 ps with release 1.0's floorplan grid and settings: --only slack electrical clocks parasitics pass; every class of run 021 closed; power 86.7 mW; IR 8.96 mV VDD 10.57 mV VSS over release 1.0's 8.20 and 9.38; runs/022-grade-trial.rst
+023,2026-12-24,9032c81,grade grid trials,,,,,,,,five grids with denser M5 and M6 straps laid out in full and judged by --only power ir: SRAM M5 and M6 and core M6 at half pitch (grid C) gave 7.92 mV VDD 9.26 mV VSS
+024,2026-12-24,a06f30d,grade layout,,,,28,,,60604,grade layout with grid C: router 0 violations; extraction and views of the grade; model SDC and abutment checks pass; views committed in 9f6f776; runs/024-grade-signoff.rst
+025,2026-12-24,9f6f776,grade sign-off,62.4,0,11.5,,0,9495.6,60604,full sign-off of the grade with --record: SIGNOFF PASS dowagiac_hdr_1100 29 passed; hold SS TT FF +29.8 +19.8 +11.5 ps; power 86.7 mW; IR 7.92 mV VDD 9.26 mV VSS; own checks and LEF and pin-order comparisons pass; record in ef884c2
