@@ -144,3 +144,30 @@ repair, which started from a different grid.
 At FF the worst hold path is an SRAM write-data input
 (``u_luma_next_bank0.u_macro/wd_in[63]``, +11.5 ps), as in releases 1.0
 and 1.1, and the layout holds 6,085 hold buffers (release 1.0: 6,771).
+
+4. Release runs 026 and 027
+---------------------------
+
+``signoff run signoff/dowagiac_hdr_1100.toml --release --out
+build/signoff/1100_release`` at commit e681be0 compared the layout with the
+record of run 025 and passed in 21 min 17 s (run 026)::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS dowagiac_hdr_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A clean clone of commit 9ed2abc in /work/rel12, with its build folder empty,
+then ran ``make signoff SIGNOFF_ARGS=--release`` (run 027). It built and
+signed off release 1.0, ECO 1 and the grade in turn and exited 0 after
+130 min 46 s, partly beside a CI run. The lock was compared in all three
+runs. The verdicts were::
+
+  SIGNOFF PASS dowagiac_hdr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS dowagiac_hdr_eco1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS dowagiac_hdr_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own script, long run, view check, the grade's IR, LEF and pin-order
+checks and the stage period check passed, and all 25 bad inputs failed as
+expected. The DEF digests equal those of the main build (release 1.0
+dd03c4d0, ECO 1 5fe08693, grade a68abf38), and the grade's own figures
+equal run 025's. ``make views`` then took 13 s, and the committed views of
+views/, views/eco1/ and views/1100/ were byte-identical to the build.

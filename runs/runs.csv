@@ -24,3 +24,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 023,2026-12-24,9032c81,grade grid trials,,,,,,,,five grids with denser M5 and M6 straps laid out in full and judged by --only power ir: SRAM M5 and M6 and core M6 at half pitch (grid C) gave 7.92 mV VDD 9.26 mV VSS
 024,2026-12-24,a06f30d,grade layout,,,,28,,,60604,grade layout with grid C: router 0 violations; extraction and views of the grade; model SDC and abutment checks pass; views committed in 9f6f776; runs/024-grade-signoff.rst
 025,2026-12-24,9f6f776,grade sign-off,62.4,0,11.5,,0,9495.6,60604,full sign-off of the grade with --record: SIGNOFF PASS dowagiac_hdr_1100 29 passed; hold SS TT FF +29.8 +19.8 +11.5 ps; power 86.7 mW; IR 7.92 mV VDD 9.26 mV VSS; own checks and LEF and pin-order comparisons pass; record in ef884c2
+026,2026-12-24,e681be0,grade release,62.4,0,11.5,,0,9495.6,60604,release run of signoff/dowagiac_hdr_1100.toml after the record: SIGNOFF PASS dowagiac_hdr_1100 30 passed (record 15 of 15) in 21 min 17 s
+027,2026-12-25,9ed2abc,release,62.4,0,11.5,,0,9495.6,60604,release 1.2: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 and dowagiac_hdr_eco1 31 and dowagiac_hdr_1100 30 passed; own checks long runs views IR LEF pin-order and stage checks pass; 25 bad inputs fail; DEF digests dd03c4d0 5fe08693 a68abf38 equal the main build; 130 min 46 s beside CI; make views 13 s with all committed views equal
