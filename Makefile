@@ -378,15 +378,22 @@ PICTURE_LEFS   := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_RESOLUTION=0.3 \
               openroad -no_init -exit flow/picture.tcl
 
-.PHONY: pictures
-pictures: congestion
+# A grade draws its own layout under its own name and title.
+PICTURE_TITLE  ?= Dowagiac-HDR
+PICTURE_SUFFIX ?=
+
+.PHONY: pictures pictures-layout
+pictures: congestion pictures-layout
+
+pictures-layout:
+	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/pictures/placed_units.py --def $(FINAL_DIR)/$(DESIGN).def \
-	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out doc/images/placed.png \
-	  --title "Dowagiac-HDR, run $(PICTURE_RUN_ID): routed placement, standard cells by unit" \
-	  > $(PICTURE_DIR)/placed.log 2>&1 || { cat $(PICTURE_DIR)/placed.log; exit 1; }
-	cat $(PICTURE_DIR)/placed.log
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=doc/images/routed.png \
-	  $(PICTURE_RUN) > $(PICTURE_DIR)/routed.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out doc/images/placed$(PICTURE_SUFFIX).png \
+	  --title "$(PICTURE_TITLE), run $(PICTURE_RUN_ID): routed placement, standard cells by unit" \
+	  > $(PICTURE_DIR)/placed$(PICTURE_SUFFIX).log 2>&1 || { cat $(PICTURE_DIR)/placed$(PICTURE_SUFFIX).log; exit 1; }
+	cat $(PICTURE_DIR)/placed$(PICTURE_SUFFIX).log
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=doc/images/routed$(PICTURE_SUFFIX).png \
+	  $(PICTURE_RUN) > $(PICTURE_DIR)/routed$(PICTURE_SUFFIX).log 2>&1 || { tail -20 $(PICTURE_DIR)/routed$(PICTURE_SUFFIX).log; exit 1; }
 
 # Usage and capacity of every gcell as global routing left them
 .PHONY: congestion

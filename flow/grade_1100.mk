@@ -124,14 +124,9 @@ grade-1100-sdc-bad:
 GRADE_1100_RUN_ID ?= 025
 
 .PHONY: grade-1100-pictures
-grade-1100-pictures:
-	mkdir -p $(PICTURE_DIR)
-	$(PYTHON) scripts/pictures/placed_units.py --def $(GRADE_1100_FINAL)/$(DESIGN).def \
-	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out doc/images/placed_1100.png \
-	  --title "Dowagiac-HDR speed grade 1100, run $(GRADE_1100_RUN_ID): routed placement, standard cells by unit" \
-	  > $(PICTURE_DIR)/placed_1100.log 2>&1 || { cat $(PICTURE_DIR)/placed_1100.log; exit 1; }
-	PICTURE_DEF=$(GRADE_1100_FINAL)/$(DESIGN).def PICTURE_FILE=doc/images/routed_1100.png \
-	  $(PICTURE_RUN) > $(PICTURE_DIR)/routed_1100.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed_1100.log; exit 1; }
+grade-1100-pictures: grade-1100-src
+	$(GRADE_1100_MAKE) pictures-layout PICTURE_SUFFIX=_1100 PICTURE_RUN_ID=$(GRADE_1100_RUN_ID) \
+	  PICTURE_TITLE="Dowagiac-HDR speed grade 1100"
 
 # ----------------------------------------------------------------------------
 # Supply share
