@@ -254,21 +254,19 @@ timing: $(FINAL_DIR)/timing.txt
 
 # Only one whole sign-off runs at a time on this machine. SIGNOFF_ARGS takes
 # further options, such as --record after a change that moves the figures.
-# Release 1.0 is signed off first, then ECO 1 (release 1.1), which starts
-# from its routed database, then speed grade 1100 (release 1.2).
+# The 1.0 GHz level is signed off first, then speed grade 1100.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only parasitics --out $(VIEWS_EXTRACT) || status=1; \
-	$(MAKE) --no-print-directory views ECO1_VIEWS=no VIEWS_SIGNOFF=$(VIEWS_EXTRACT) VIEWS_SIGNED=$(FINAL_DIR)/$(DESIGN).def || status=1; \
+	$(MAKE) --no-print-directory views GRADE_VIEWS=no VIEWS_SIGNOFF=$(VIEWS_EXTRACT) VIEWS_SIGNED=$(FINAL_DIR)/$(DESIGN).def || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory long-run long-run-bad || status=1; \
 	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
-	$(MAKE) --no-print-directory views-signed ECO1_VIEWS=no || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory views-signed GRADE_VIEWS=no || status=1; \
 	$(MAKE) --no-print-directory grade-1100-signoff || status=1; \
 	exit $$status
 
@@ -335,9 +333,6 @@ early: $(PLACED_DB)
 .PHONY: ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
-	$(MAKE) --no-print-directory eco1-probe
 	$(MAKE) --no-print-directory grade-1100-src
 	signoff run $(GRADE_1100_CONFIG) --only lock,design --out build/signoff/ci_1100
 	$(MAKE) --no-print-directory place
@@ -411,9 +406,5 @@ congestion:
 # Hand-off views
 include flow/views.mk
 
-# ECO 1 (black level) on the routed database of release 1.0
-include eco/eco1/eco1.mk
-include eco/eco1/probe/probe.mk
-
-# Speed grade 1100 (release 1.2), from the sources of release 1.1
+# Speed grade 1100 from the same sources
 include flow/grade_1100.mk

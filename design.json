@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
+      "+test=levels +seed=2",
       "+test=reset_header",
       "+test=reset_frame",
       "+test=reset_traffic",

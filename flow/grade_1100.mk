@@ -1,9 +1,8 @@
 # ============================================================================
-# grade_1100.mk  Speed grade 1100: release 1.1 at 909 ps
+# grade_1100.mk  Speed grade 1100: the block at 909 ps
 # ============================================================================
 
-# Included from the Makefile after ECO 1, whose patched sources the grade
-# synthesizes. Every target of the block's own flow, checks and views runs
+# Every target of the block's own flow, checks and views runs
 # again in a sub-make with the grade's settings, so the grade is a set of
 # overrides rather than a copy of the scripts.
 
@@ -22,29 +21,28 @@ GRADE_1100_EXTRACT := build/signoff/1100_extract
 # Design description
 # ----------------------------------------------------------------------------
 
-$(GRADE_1100_DESIGN): $(ECO1_DESIGN) flow/grade_design_json.py
+$(GRADE_1100_DESIGN): design.json flow/grade_design_json.py
 	mkdir -p $(GRADE_1100_DIR)
-	$(PYTHON) flow/grade_design_json.py $(ECO1_DESIGN) $@.partial --period-ns 0.909 \
+	$(PYTHON) flow/grade_design_json.py design.json $@.partial --period-ns 0.909 \
 	  --config $(GRADE_1100_FLOW) --sdc $(GRADE_1100_FUNC)
 	mv $@.partial $@
 
 .PHONY: grade-1100-src
-grade-1100-src: $(GRADE_1100_DESIGN) $(ECO1_BENCH_F)
+grade-1100-src: $(GRADE_1100_DESIGN)
 
 # ----------------------------------------------------------------------------
 # Overrides
 # ----------------------------------------------------------------------------
 
-GRADE_1100_OVERRIDES = BUILD=$(GRADE_1100_DIR) RTL_FILES="$(ECO1_RTL)" \
+GRADE_1100_OVERRIDES = BUILD=$(GRADE_1100_DIR) \
   FUNC_SDC=$(GRADE_1100_FUNC) LAYOUT_SDC=$(abspath $(GRADE_1100_LAYOUT)) FLOW_CONFIG=$(GRADE_1100_FLOW) \
   FLOW_EXTRA_FILES="flow/config.mk flow/pdn_1100.tcl" \
-  CLOCK_PERIOD_PS=909 SIGNOFF_CONFIG=$(GRADE_1100_CONFIG) ECO1_VIEWS=no \
+  CLOCK_PERIOD_PS=909 SIGNOFF_CONFIG=$(GRADE_1100_CONFIG) GRADE_VIEWS=no \
   PLACED_NETLIST=$(GRADE_1100_DIR)/place/$(DESIGN).v FINAL_NETLIST=$(GRADE_1100_FINAL)/$(DESIGN).v \
   FINAL_DEF=$(GRADE_1100_FINAL)/$(DESIGN).def SCAN_RECORD=$(GRADE_1100_RESULTS)/scan_chains.txt \
   OWN_DIR=$(GRADE_1100_DIR)/own_checks CLOCK_SDC=$(GRADE_1100_FUNC) CLOCK_SIGNOFF=$(GRADE_1100_SIGNOFF) \
   VIEWS_DIR=$(GRADE_1100_DIR)/views VIEWS_SIGNOFF=$(GRADE_1100_SIGNOFF) VIEWS_EXTRACT=$(GRADE_1100_EXTRACT) \
-  LONG_DIR=$(GRADE_1100_DIR)/long LONG_BENCH=$(ECO1_BENCH_F) \
-  LONG_GENERATOR=$(ECO1_SRC)/model/make_long_case.py LONG_MODEL=$(ECO1_SRC)/model/hdr_model.py \
+  LONG_DIR=$(GRADE_1100_DIR)/long \
   PATHS_DIR=$(GRADE_1100_DIR)/paths PATHS_SIGNOFF=$(GRADE_1100_SIGNOFF)
 
 GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
@@ -175,9 +173,10 @@ grade-1100-signoff: grade-1100-final
 	$(MAKE) --no-print-directory grade-1100-ir grade-1100-checks grade-1100-sdc-bad || status=1; \
 	exit $$status
 
-# make views builds the grade's views beside those of both releases. Every
-# sub-make that builds one layout's views sets ECO1_VIEWS=no, which leaves
-# this out too.
-ifeq ($(ECO1_VIEWS),yes)
+# make views builds the grade's views beside the 1.0 GHz level's. Every
+# sub-make that builds one layout's views sets GRADE_VIEWS=no, which leaves
+# this out.
+GRADE_VIEWS ?= yes
+ifeq ($(GRADE_VIEWS),yes)
 views: grade-1100-views
 endif

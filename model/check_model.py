@@ -12,15 +12,19 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import hdr_model as model
-from hdr_model import Header, Scene, SourceFrame, Tile
+from hdr_model import DEST_HEADER, DEST_PARAMS, Header, Scene, SourceFrame, Tile, params_word
 
 failures = []
+checked = []
+verbose = True
 
 
 def expect(label, got, wanted):
+    checked.append(label)
     if got != wanted:
         failures.append(label)
-        print(f'FAIL {label}: got {got}, expected {wanted}')
+        if verbose:
+            print(f'FAIL {label}: got {got}, expected {wanted}')
 
 
 # =====================================================================
@@ -282,10 +286,326 @@ def check_direct():
     expect('beats against the scene', outputs, direct_outputs(frames[0]) + direct_outputs(frames[1]))
 
 
+# =====================================================================
+# Black levels: merge
+# =====================================================================
+
+DISTINCT_TABLE = [0, 256, 32, 224, 64, 192, 96, 160, 128, 16, 240, 48, 208, 80, 176, 112]
+
+
+def check_level_merge():
+    half = [128] * 16
+    table = DISTINCT_TABLE
+    merge = model.merge_pixel
+
+    expect('levels 0, blend as in release 1.0', merge(1000, 200, 1, 1024, half, False, 0, 0), 14400)
+    expect('level 64, weight from L before the subtraction',
+           merge(300, 500, 1, 1024, table, False, 64, 64), 3776)
+    expect('levels 72 and 64, short frame', merge(90, 100, 0, 2048, half, False, 72, 64), 1440)
+    expect('levels 64 and 256, each on its own input',
+           merge(1000, 1000, 1, 512, half, False, 64, 256), 19392)
+    expect('level 256, weight from L before the subtraction',
+           merge(200, 700, 0, 2048, table, False, 256, 256), 888)
+    expect('level 256, occluded long', merge(1000, 0, 1, 4095, table, True, 256, 0), 11904)
+    expect('level 256, occluded short', merge(1000, 0, 0, 7, table, True, 256, 0), 326)
+    expect('level 4095 on both inputs', merge(4095, 4095, 1, 4095, table, False, 4095, 4095), 0)
+    expect('levels 4095 and 256, weight from L before the subtraction',
+           merge(4095, 4000, 0, 4095, table, False, 4095, 256), 26208)
+    expect('level 4095, occluded short', merge(3000, 0, 0, 4095, table, True, 4095, 0), 0)
+    expect('pixels below the level clip at zero', merge(50, 30, 1, 2048, table, False, 64, 64), 0)
+
+    # Pedestal 64, g = 8.0, L = S = 64
+    expect('dark scene, release 1.0, weight 256', merge(64, 64, 1, 2048, [256] * 16, False), 1024)
+    expect('dark scene, release 1.0, weight 0', merge(64, 64, 1, 2048, [0] * 16, False), 8192)
+    expect('dark scene, levels 64, weight 256', merge(64, 64, 1, 2048, [256] * 16, False, 64, 64), 0)
+    expect('dark scene, levels 64, weight 0', merge(64, 64, 0, 2048, [0] * 16, False, 64, 64), 0)
+
+
+# =====================================================================
+# Black levels: parameters tile
+# =====================================================================
+
+def level_frames(levels, current=2000, side=800, ratio=1024, tables=None, long_flags=None):
+    """Flat 2 x 2 frames, one for each entry of `levels`."""
+    frames = []
+    for index, pair in enumerate(levels):
+        current_long = 1 if long_flags is None else long_flags[index]
+        table = tables[index] if tables else [128] * 16
+        header = Header(2, 2, current_long, ratio=ratio, lambda_=0, threshold=0, table=table)
+        frames.append(SourceFrame(header, flat_frame(2, 2, side), flat_frame(2, 2, current),
+                                  flat_frame(2, 2, side), pair))
+    return frames
+
+
+def frame_pixels(outputs):
+    """Set of the pixel values of every frame, which TUSER starts."""
+    frames = []
+    for first in range(0, len(outputs), model.BLOCK_BEATS):
+        block = outputs[first:first + model.BLOCK_BEATS]
+        values = [(beat[2] >> (20 * lane)) & 0xFFFFF for beat in block for lane in range(3)]
+        if block[0][0]:
+            frames.append(set())
+        frames[-1].update(values[:model.BLOCK_PIXELS])
+    return frames
+
+
+def stream_pixels(tiles, skip=0):
+    beats, _ = model.flatten(tiles)
+    outputs, _ = model.run_model(beats[skip:])
+    return frame_pixels(outputs)
+
+
+def edited(tiles, after=None, before=None, replace=None):
+    """Tiles with tiles put after or before the one of a note, or in its place."""
+    result = []
+    for tile in tiles:
+        if before and tile.note == before[0]:
+            result += before[1]
+        if replace and tile.note == replace[0]:
+            result += replace[1]
+        else:
+            result.append(tile)
+        if after and tile.note == after[0]:
+            result += after[1]
+    return result
+
+
+def check_level_tiles():
+    taken, other, release = {31200}, {20800}, {41600}
+    one = model.source_tiles(level_frames([(100, 300)]))
+    plain = model.source_tiles(level_frames([None]))
+    stray = [Tile(DEST_PARAMS, [params_word(100, 300)], ())]
+
+    expect('levels tile after a header found in the hunt', stream_pixels(one), [taken])
+    expect('no levels tile, release 1.0 output', stream_pixels(plain), [release])
+
+    longer = Tile(DEST_PARAMS, [params_word(100, 300), params_word(200, 600), params_word(7, 7)], ())
+    expect('long levels tile, beat 0 taken', stream_pixels(edited(one, replace=(('levels', 0), [longer]))),
+           [taken])
+    expect('second levels tile dropped',
+           stream_pixels(edited(one, after=(('levels', 0), [Tile(DEST_PARAMS, [params_word(200, 600)], ())]))),
+           [taken])
+    expect('levels tile after a luma strip dropped',
+           stream_pixels(edited(plain, after=(('luma', 0, 0, 0, -2), stray))), [release])
+    expect('levels tile after a pixel tile dropped',
+           stream_pixels(edited(plain, after=(('current', 0, 0), stray))), [release])
+    expect('levels tile in the hunt dropped', stream_pixels(stray + plain), [release])
+
+    wrong = Header(2, 2, 1, start=model.START_CODE ^ 1).beats()
+    expect('levels tile after a dropped header dropped',
+           stream_pixels(edited(one, before=(('levels', 0), [Tile(DEST_HEADER, wrong, ())]))), [release])
+    header = one[0]
+    long_header = Tile(DEST_HEADER, header.words + [params_word(200, 600)], (),
+                       dests=[DEST_HEADER, DEST_HEADER, DEST_PARAMS])
+    expect('levels tile after a long header taken',
+           stream_pixels(edited(one, replace=(('header', 0), [long_header]))), [taken])
+    reserved = Tile(DEST_PARAMS, [params_word(100, 300, model.MASK_128)], ())
+    expect('reserved bits of the levels tile ignored',
+           stream_pixels(edited(one, replace=(('levels', 0), [reserved]))), [taken])
+
+    two = model.source_tiles(level_frames([(100, 300), (200, 600)]))
+    expect('levels of each frame', stream_pixels(two), [taken, other])
+    expect('frame without a levels tile after one with',
+           stream_pixels(model.source_tiles(level_frames([(100, 300), None]))), [taken, release])
+
+    # Reset between header 1 and its levels tile: the tile passes in the
+    # hunt, and the next header found takes its own.
+    three = model.source_tiles(level_frames([(100, 300), (7, 7), (200, 600)]))
+    _, starts = model.flatten(three)
+    header = next(index for index, tile in enumerate(three) if tile.note == ('header', 1))
+    expect('reset between a header and its levels tile',
+           stream_pixels(three, starts[header] + 2), [other])
+
+    dark = level_frames([(64, 64), (64, 64)], current=64, side=64, ratio=2048,
+                        tables=[[256] * 16, [0] * 16], long_flags=[1, 0])
+    expect('dark scene with levels', stream_pixels(model.source_tiles(dark)), [{0}, {0}])
+    for frame in dark:
+        frame.levels = None
+    expect('dark scene without levels', stream_pixels(model.source_tiles(dark)), [{1024}, {8192}])
+
+
+# =====================================================================
+# Faults that the level checks must see
+# =====================================================================
+
+def wrong_merge(kind):
+    def merge(current, interpolated, current_long, ratio, table, occluded_block,
+              black_current=0, black_neighbour=0):
+        if kind == 'release':
+            black_current = black_neighbour = 0
+        elif kind == 'one level':
+            black_neighbour = black_current
+        elif kind == 'levels swapped':
+            black_current, black_neighbour = black_neighbour, black_current
+        if kind == 'no clip':
+            current_level = (current - black_current) & 0xFFF
+            interpolated_level = (interpolated - black_neighbour) & 0xFFF
+        else:
+            current_level = max(current - black_current, 0)
+            interpolated_level = max(interpolated - black_neighbour, 0)
+
+        if occluded_block:
+            value = current if kind == 'occluded without level' else current_level
+            if current_long:
+                return 16 * value
+            return min((value * ratio + 8) >> 4, model.OUT_MAX)
+
+        if current_long:
+            long_value, long_level, short_level = current, current_level, interpolated_level
+        else:
+            long_value, long_level, short_level = interpolated, interpolated_level, current_level
+        if kind == 'weight after subtraction':
+            long_value = long_level
+        weight = min(table[long_value >> 8], 256)
+        rest = 255 - weight if kind == 'short weight 255 - w' else 256 - weight
+        return min((256 * weight * long_level + rest * short_level * ratio + 2048) >> 12,
+                   model.OUT_MAX)
+    return merge
+
+
+def set_levels(frame, data, mask=0xFFF):
+    frame.black_current = data & mask
+    frame.black_neighbour = (data >> 16) & mask
+
+
+def wrong_tiles(kind, accept, commit):
+    """Replacements of BlockModel.accept and commit with one fault."""
+
+    def faulty_accept(self, dest, last, data):
+        starting = not self.in_tile
+        was_open = self.params_open
+        frame_count = len(self.frames)
+        tail_of_header = self.in_tile and self.tile_dest == DEST_HEADER and self.tile_done
+
+        if kind == 'levels tile anywhere' and starting and not self.hunting:
+            self.params_open = True
+        if kind == 'tail beats taken' and self.in_tile and getattr(self, 'taking', False):
+            set_levels(self.frames[-1], data)
+        if kind == 'hunt tile kept' and starting and self.hunting and dest == DEST_PARAMS:
+            self.kept = data
+
+        accept(self, dest, last, data)
+
+        if kind == 'tail beats taken':
+            if starting:
+                self.taking = was_open and dest == DEST_PARAMS
+            if last:
+                self.taking = False
+        if (kind == 'dropped header keeps the window' and starting and dest == DEST_HEADER
+                and len(self.frames) == frame_count):
+            self.params_open = was_open
+        if kind == 'long header closes the window' and tail_of_header:
+            self.params_open = False
+        if kind == '16-bit levels' and starting and was_open and dest == DEST_PARAMS:
+            set_levels(self.frames[-1], data, 0xFFFF)
+        if kind == 'levels to the first frame' and starting and was_open and dest == DEST_PARAMS:
+            set_levels(self.frames[-1], 0)
+            set_levels(self.frames[0], data)
+
+    def faulty_commit(self, dest, words):
+        was_hunting = self.hunting
+        frame_count = len(self.frames)
+        commit(self, dest, words)
+        if len(self.frames) == frame_count:
+            return
+        if kind == 'hunt header opens no window' and was_hunting:
+            self.params_open = False
+        if kind == 'hunt tile kept' and getattr(self, 'kept', None) is not None:
+            set_levels(self.frames[-1], self.kept)
+            self.kept = None
+        if kind == 'levels kept from the frame before' and frame_count:
+            self.frames[-1].black_current = self.frames[-2].black_current
+            self.frames[-1].black_neighbour = self.frames[-2].black_neighbour
+
+    return faulty_accept, faulty_commit
+
+
+# Each fault with the checks that must fail under it
+MERGE_FAULTS = {
+    'release': ['level 4095 on both inputs', 'level 4095, occluded short',
+                'dark scene, levels 64, weight 256', 'dark scene, levels 64, weight 0',
+                'dark scene with levels'],
+    'weight after subtraction': ['level 64, weight from L before the subtraction',
+                                 'level 256, weight from L before the subtraction',
+                                 'levels 4095 and 256, weight from L before the subtraction'],
+    'one level': ['levels 72 and 64, short frame', 'levels 64 and 256, each on its own input'],
+    'levels swapped': ['levels 72 and 64, short frame', 'levels 64 and 256, each on its own input'],
+    'no clip': ['pixels below the level clip at zero'],
+    'occluded without level': ['level 256, occluded long', 'level 256, occluded short',
+                               'level 4095, occluded short'],
+    'short weight 255 - w': ['levels 0, blend as in release 1.0', 'dark scene, release 1.0, weight 256',
+                             'dark scene, release 1.0, weight 0', 'no levels tile, release 1.0 output',
+                             'dark scene without levels'],
+}
+TILE_FAULTS = {
+    'levels tile anywhere': ['second levels tile dropped', 'levels tile after a luma strip dropped',
+                             'levels tile after a pixel tile dropped'],
+    'tail beats taken': ['long levels tile, beat 0 taken'],
+    'hunt tile kept': ['levels tile in the hunt dropped'],
+    'hunt header opens no window': ['levels tile after a header found in the hunt',
+                                    'reset between a header and its levels tile'],
+    'dropped header keeps the window': ['levels tile after a dropped header dropped'],
+    'long header closes the window': ['levels tile after a long header taken'],
+    '16-bit levels': ['reserved bits of the levels tile ignored'],
+    'levels to the first frame': ['levels of each frame'],
+    'levels kept from the frame before': ['frame without a levels tile after one with'],
+}
+
+
+def run_level_checks():
+    check_level_merge()
+    check_level_tiles()
+
+
+def check_faults():
+    """Every level check must fail under a fault named for it."""
+    global verbose
+    checked.clear()
+    failures.clear()
+    run_level_checks()
+    labels = list(checked)
+    if failures:
+        print('the level checks fail without a fault')
+        return 1
+
+    verbose = False
+    merge, accept, commit = model.merge_pixel, model.BlockModel.accept, model.BlockModel.commit
+    missed = []
+    for kind, targets in list(MERGE_FAULTS.items()) + list(TILE_FAULTS.items()):
+        failures.clear()
+        if kind in MERGE_FAULTS:
+            model.merge_pixel = wrong_merge(kind)
+        else:
+            model.BlockModel.accept, model.BlockModel.commit = wrong_tiles(kind, accept, commit)
+        try:
+            run_level_checks()
+        finally:
+            model.merge_pixel, model.BlockModel.accept, model.BlockModel.commit = merge, accept, commit
+        print(f'{kind:34s} {len(failures):2d} of {len(labels)} level checks fail')
+        missed += [(kind, label) for label in targets if label not in failures]
+
+    named = {label for targets in list(MERGE_FAULTS.values()) + list(TILE_FAULTS.values())
+             for label in targets}
+    for kind, label in missed:
+        print(f'passes under {kind}: {label}')
+    for label in labels:
+        if label not in named:
+            print(f'no fault named for: {label}')
+    if missed or any(label not in named for label in labels):
+        return 1
+    print(f'each of the {len(labels)} level checks failed under its fault')
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description='Self-check of the reference model.')
     parser.add_argument('--bad', action='store_true', help='expect two wrong values')
+    parser.add_argument('--faults', action='store_true',
+                        help='run the level checks on models with one fault each')
     arguments = parser.parse_args()
+
+    if arguments.faults:
+        return check_faults()
 
     check_search(arguments.bad)
     check_filter()
@@ -293,6 +613,8 @@ def main():
     check_flat()
     check_stream()
     check_direct()
+    check_level_merge()
+    check_level_tiles()
 
     if failures:
         print(f'{len(failures)} checks failed')

@@ -19,6 +19,7 @@ HEIGHT_MIN, HEIGHT_MAX = 2, 135
 TILE_BEATS = {0: 2, 1: 12, 2: 12, 3: 56, 4: 56, 5: 32}
 DEST_HEADER, DEST_LUMA_PREV, DEST_LUMA_NEXT = 0, 1, 2
 DEST_RAW_PREV, DEST_RAW_NEXT, DEST_CURRENT = 3, 4, 5
+DEST_PARAMS = 6
 
 SEARCH_X = 16
 SEARCH_Y = 6
@@ -32,6 +33,7 @@ OUT_MAX = (1 << 20) - 1
 VECTOR_RING = 720
 VECTOR_ENTRY_BITS = 21
 
+MASK_12 = (1 << 12) - 1
 MASK_32 = (1 << 32) - 1
 MASK_128 = (1 << 128) - 1
 
@@ -243,11 +245,18 @@ class Tile:
 
 
 class SourceFrame:
-    def __init__(self, header, previous, current, next_):
+    """One frame as the source sends it.
+
+    `levels` is (B_C, B_N) for a parameters tile after the header, or None
+    for a frame sent without one.
+    """
+
+    def __init__(self, header, previous, current, next_, levels=None):
         self.header = header
         self.previous = previous
         self.current = current
         self.next = next_
+        self.levels = levels
         self.luma = (luma_of(previous), luma_of(next_))
 
     @property
@@ -261,6 +270,12 @@ class SourceFrame:
     @property
     def blocks(self):
         return self.header.width * self.header.height
+
+
+def params_word(black_current, black_neighbour, reserved=0):
+    """Beat of a parameters tile, reserved bits as given."""
+    reserved &= MASK_128 & ~(MASK_12 | MASK_12 << 16)
+    return (black_current & MASK_12) | (black_neighbour & MASK_12) << 16 | reserved
 
 
 def luma_strip_words(luma, row, strip):
@@ -357,6 +372,8 @@ def source_tiles(frames):
 
         frame.header.pending = len(pending)
         tiles.append(Tile(DEST_HEADER, frame.header.beats(), ('header', index)))
+        if frame.levels is not None:
+            tiles.append(Tile(DEST_PARAMS, [params_word(*frame.levels)], ('levels', index)))
 
         for step in range(blocks):
             tiles += luma_tiles(frame, index, step)
@@ -474,17 +491,24 @@ def interpolate(previous, next_):
     return (previous + next_ + 1) >> 1
 
 
-def merge_pixel(current, interpolated, current_long, ratio, table, occluded_block):
+def merge_pixel(current, interpolated, current_long, ratio, table, occluded_block,
+                black_current=0, black_neighbour=0):
+    current_level = max(current - black_current, 0)
+    interpolated_level = max(interpolated - black_neighbour, 0)
     if occluded_block:
         if current_long:
-            return 16 * current
-        return min((current * ratio + 8) >> 4, OUT_MAX)
+            return 16 * current_level
+        return min((current_level * ratio + 8) >> 4, OUT_MAX)
+
+    # The weight is looked up on L before the black level comes off.
     if current_long:
-        long_value, short_value = current, interpolated
+        long_value = current
+        long_level, short_level = current_level, interpolated_level
     else:
-        long_value, short_value = interpolated, current
+        long_value = interpolated
+        long_level, short_level = interpolated_level, current_level
     weight = min(table[long_value >> 8], 256)
-    total = 256 * weight * long_value + (256 - weight) * short_value * ratio
+    total = 256 * weight * long_level + (256 - weight) * short_level * ratio
     return min((total + 2048) >> 12, OUT_MAX)
 
 
@@ -519,6 +543,8 @@ class FrameState:
         self.vectors = []
         self.motion = []
         self.base = None
+        self.black_current = 0
+        self.black_neighbour = 0
 
     def luma_needed(self):
         return (self.width + 4) * self.height
@@ -555,6 +581,7 @@ class BlockModel:
         self.tile_dest = None
         self.tile_words = []
         self.tile_done = False
+        self.params_open = False
         self.frames = []
         self.dropped = []
 
@@ -575,6 +602,14 @@ class BlockModel:
             self.tile_dest = dest
             self.tile_words = []
             self.tile_done = False
+
+            # Only the first tile after an accepted header can carry levels.
+            if self.params_open and dest == DEST_PARAMS:
+                frame = self.frames[-1]
+                frame.black_current = data & MASK_12
+                frame.black_neighbour = (data >> 16) & MASK_12
+                self.tile_done = True
+            self.params_open = False
 
         if not self.tile_done:
             self.tile_words.append(data & MASK_128)
@@ -602,6 +637,7 @@ class BlockModel:
                 self.hunting = False
                 self.pending_drop = header.pending
             self.frames.append(FrameState(header))
+            self.params_open = True
             return
 
         if self.pending_drop and dest in (DEST_RAW_PREV, DEST_RAW_NEXT, DEST_CURRENT):
@@ -706,7 +742,8 @@ class BlockModel:
                 next_ = windows[1][v + 6 + 2 * half_y][u + 16 + 2 * half_x]
                 pixels.append(merge_pixel(current[v][u], interpolate(previous, next_),
                                           header.current_long, header.ratio,
-                                          header.table, motion['occluded']))
+                                          header.table, motion['occluded'],
+                                          frame.black_current, frame.black_neighbour))
         return pixels
 
     def outputs(self):
@@ -778,7 +815,7 @@ def check_case(directory, trace=False):
             header = frame.header
             print(f'frame {index}: {header.width} x {header.height} long {header.current_long} '
                   f'ratio {header.ratio} lambda {header.lambda_} threshold {header.threshold} '
-                  f'pending {header.pending}')
+                  f'pending {header.pending} levels {frame.black_current} {frame.black_neighbour}')
             for block, motion in enumerate(frame.motion):
                 print(f'  block {block:3d}  vf {motion["forward"]!s:10}  '
                       f'vb {motion["backward"]!s:10}  m {motion["median"]!s:10}  '

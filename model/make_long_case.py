@@ -36,13 +36,23 @@ def long_scene():
                           MovingObject(594, 100, 1480, 200, 80, (3, -5))])
 
 
+# Black levels (B_C, B_N) of frames 0, 1 and 2, repeated, where frames 0 and
+# 2 are short. The levels sit among the darkest pixels of each exposure, so
+# that in every frame of the 128 x 96 case both subtractions clip and each
+# changes some output pixels. The short neighbours of frame 1 get a high
+# level because their clip shows only where the long pixel is bright. Bits 0
+# to 9 of each field are set in one frame and clear in another, so a stuck
+# level bit shows too.
+FRAME_LEVELS = [(163, 601), (600, 288), (260, 646)]
+
+
 def frame_plan(width, height, count):
-    """Sensor times and headers, current frame at times 1, 2, ..."""
+    """Sensor times, headers and levels, current frame at times 1, 2, ..."""
     plan = []
     for index in range(count):
         current_time = 1 + index
         header = Header(width, height, current_long=int(current_time % 2 == 0))
-        plan.append((current_time, header))
+        plan.append((current_time, header, FRAME_LEVELS[index % len(FRAME_LEVELS)]))
     return plan
 
 
@@ -50,7 +60,9 @@ def ring_layout(width, height, count):
     lines = []
     number = 0
     blocks = width * height
+    plan = frame_plan(width, height, count)
     for index in range(count):
+        black_current, black_neighbour = plan[index][2]
         first_wrap = -number % model.VECTOR_RING
         wraps = list(range(first_wrap, blocks, model.VECTOR_RING))
         if wraps and wraps[0] == 0:
@@ -60,7 +72,8 @@ def ring_layout(width, height, count):
             shown += f', ... {wraps[-1]}'
         lines.append(f'frame {index}: search numbers {number} to {number + blocks - 1}, '
                      f'first entry {number % model.VECTOR_RING}, '
-                     f'{len(wraps)} wraps inside the frame at blocks {shown or "none"}')
+                     f'{len(wraps)} wraps inside the frame at blocks {shown or "none"}, '
+                     f'levels {black_current} and {black_neighbour}')
         number += blocks
     lines.append(f'pixel path lag {width + 2} blocks, '
                  f'{number} blocks, {number % model.VECTOR_RING} past the last full turn of the ring')
@@ -236,6 +249,7 @@ def stimulus_beats(frames, order):
             header = frame['header']
             header.pending = entry[2]
             add(model.DEST_HEADER, np.stack([word_bytes(word) for word in header.beats()]))
+            add(model.DEST_PARAMS, word_bytes(frame['params'])[None, :])
             continue
         row, column = divmod(entry[2], width)
         if kind == 'luma':
@@ -321,18 +335,24 @@ def block_pixels(frame):
                     + padded_next[y + 6 + shift_y, x + 16 + shift_x] + 1) >> 1
 
     # Merge
+    black_current, black_neighbour = frame['levels']
+    current_level = np.maximum(current - black_current, 0)
+    interpolated_level = np.maximum(interpolated - black_neighbour, 0)
     if header.current_long:
-        long_value, short_value = current, interpolated
+        long_value = current
+        long_level, short_level = current_level, interpolated_level
     else:
-        long_value, short_value = interpolated, current
+        long_value = interpolated
+        long_level, short_level = interpolated_level, current_level
+    # The weight comes from L before its level is taken off.
     table = np.minimum(np.array(header.table, dtype=np.int64), 256)
     weight = table[long_value >> 8]
-    total = 256 * weight * long_value + (256 - weight) * short_value * header.ratio
+    total = 256 * weight * long_level + (256 - weight) * short_level * header.ratio
     merged = np.minimum((total + 2048) >> 12, model.OUT_MAX)
     if header.current_long:
-        alone = 16 * current
+        alone = 16 * current_level
     else:
-        alone = np.minimum((current * header.ratio + 8) >> 4, model.OUT_MAX)
+        alone = np.minimum((current_level * header.ratio + 8) >> 4, model.OUT_MAX)
     occluded_pixel = np.repeat(np.repeat(occluded, 16, axis=0), 16, axis=1)
     out = np.where(occluded_pixel, alone, merged)
 
@@ -392,13 +412,14 @@ def fast_case(path, width, height, count):
     plan = frame_plan(width, height, count)
     raws = {}
     frames = []
-    for current_time, header in plan:
+    for current_time, header, levels in plan:
         for moment in (current_time - 1, current_time, current_time + 1):
             if moment not in raws:
                 raws[moment] = raw_array(scene, moment, width, height)
         previous, current, next_ = (raws[current_time + step] for step in (-1, 0, 1))
         luma = (luma_array(previous), luma_array(next_))
         frames.append({'width': width, 'height': height, 'header': header,
+                       'params': model.params_word(*levels),
                        'raw': (previous, current, next_), 'luma': luma})
     timings['scene'] = time.monotonic() - start
 
@@ -411,6 +432,8 @@ def fast_case(path, width, height, count):
     words, flags = stimulus_beats(frames, tile_order([(width, height)] * count))
     for frame in frames:
         frame['decoded'] = Header.decode(*frame['header'].beats())
+        frame['levels'] = (frame['params'] & model.MASK_12,
+                           (frame['params'] >> 16) & model.MASK_12)
     timings['stream'] = time.monotonic() - start
 
     start = time.monotonic()
@@ -433,12 +456,12 @@ def reference_case(path, width, height, count):
     scene = long_scene()
     raws = {}
     frames = []
-    for current_time, header in frame_plan(width, height, count):
+    for current_time, header, levels in frame_plan(width, height, count):
         for moment in (current_time - 1, current_time, current_time + 1):
             if moment not in raws:
                 raws[moment] = scene.raw(moment, width, height)
         frames.append(SourceFrame(header, raws[current_time - 1], raws[current_time],
-                                  raws[current_time + 1]))
+                                  raws[current_time + 1], levels))
     timings['scene'] = time.monotonic() - start
 
     start = time.monotonic()

@@ -76,6 +76,9 @@ module dowagiac_hdr #(
   logic [7:0]   header_lambda;
   logic [6:0]   header_threshold;
   logic [143:0] header_table;
+  logic         params_valid;
+  logic [11:0]  params_black_current;
+  logic [11:0]  params_black_neighbour;
   logic         frame_sent;
 
   logic         vector_valid;
@@ -107,33 +110,36 @@ module dowagiac_hdr #(
   // --------------------------------------------------------------------------
 
   hdr_stream_demux u_demux (
-    .clk              (clk),
-    .reset            (reset),
-    .rst_n            (rst_n),
-    .s_axis_tdata     (s_axis_tdata),
-    .s_axis_tdest     (s_axis_tdest),
-    .s_axis_tlast     (s_axis_tlast),
-    .s_axis_tvalid    (s_axis_tvalid),
-    .s_axis_tready    (s_axis_tready),
-    .luma_valid       (luma_valid),
-    .luma_ready       (luma_ready),
-    .luma_next        (luma_next),
-    .luma_beat        (luma_beat),
-    .luma_data        (luma_data),
-    .raw_valid        (raw_valid),
-    .raw_ready        (raw_ready),
-    .raw_kind         (raw_kind),
-    .raw_beat         (raw_beat),
-    .raw_data         (raw_data),
-    .header_valid     (header_valid),
-    .header_width     (header_width),
-    .header_height    (header_height),
-    .header_long      (header_long),
-    .header_ratio     (header_ratio),
-    .header_lambda    (header_lambda),
-    .header_threshold (header_threshold),
-    .header_table     (header_table),
-    .frame_sent       (frame_sent)
+    .clk                    (clk),
+    .reset                  (reset),
+    .rst_n                  (rst_n),
+    .s_axis_tdata           (s_axis_tdata),
+    .s_axis_tdest           (s_axis_tdest),
+    .s_axis_tlast           (s_axis_tlast),
+    .s_axis_tvalid          (s_axis_tvalid),
+    .s_axis_tready          (s_axis_tready),
+    .luma_valid             (luma_valid),
+    .luma_ready             (luma_ready),
+    .luma_next              (luma_next),
+    .luma_beat              (luma_beat),
+    .luma_data              (luma_data),
+    .raw_valid              (raw_valid),
+    .raw_ready              (raw_ready),
+    .raw_kind               (raw_kind),
+    .raw_beat               (raw_beat),
+    .raw_data               (raw_data),
+    .header_valid           (header_valid),
+    .header_width           (header_width),
+    .header_height          (header_height),
+    .header_long            (header_long),
+    .header_ratio           (header_ratio),
+    .header_lambda          (header_lambda),
+    .header_threshold       (header_threshold),
+    .header_table           (header_table),
+    .params_valid           (params_valid),
+    .params_black_current   (params_black_current),
+    .params_black_neighbour (params_black_neighbour),
+    .frame_sent             (frame_sent)
   );
 
   // --------------------------------------------------------------------------
@@ -221,27 +227,30 @@ module dowagiac_hdr #(
   );
 
   hdr_merge u_merge (
-    .clk              (clk),
-    .pixel_clk        (pixel_clk),
-    .reset            (reset),
-    .pixel_valid      (pixel_valid),
-    .pixel_current    (pixel_current),
-    .pixel_interp     (pixel_interp),
-    .pixel_occluded   (pixel_occluded),
-    .pixel_block_last (pixel_block_last),
-    .pixel_frame_last (pixel_frame_last),
-    .pixel_space      (pixel_space),
-    .merge_busy       (merge_busy),
-    .header_valid     (header_valid),
-    .header_long      (header_long),
-    .header_ratio     (header_ratio),
-    .header_table     (header_table),
-    .m_axis_tdata     (m_axis_tdata),
-    .m_axis_tlast     (m_axis_tlast),
-    .m_axis_tuser     (m_axis_tuser),
-    .m_axis_tvalid    (m_axis_tvalid),
-    .m_axis_tready    (m_axis_tready),
-    .frame_sent       (frame_sent)
+    .clk                    (clk),
+    .pixel_clk              (pixel_clk),
+    .reset                  (reset),
+    .pixel_valid            (pixel_valid),
+    .pixel_current          (pixel_current),
+    .pixel_interp           (pixel_interp),
+    .pixel_occluded         (pixel_occluded),
+    .pixel_block_last       (pixel_block_last),
+    .pixel_frame_last       (pixel_frame_last),
+    .pixel_space            (pixel_space),
+    .merge_busy             (merge_busy),
+    .header_valid           (header_valid),
+    .header_long            (header_long),
+    .header_ratio           (header_ratio),
+    .header_table           (header_table),
+    .params_valid           (params_valid),
+    .params_black_current   (params_black_current),
+    .params_black_neighbour (params_black_neighbour),
+    .m_axis_tdata           (m_axis_tdata),
+    .m_axis_tlast           (m_axis_tlast),
+    .m_axis_tuser           (m_axis_tuser),
+    .m_axis_tvalid          (m_axis_tvalid),
+    .m_axis_tready          (m_axis_tready),
+    .frame_sent             (frame_sent)
   );
 
 endmodule

@@ -20,6 +20,10 @@ module hdr_merge (
   input  logic [11:0]  header_ratio,
   input  logic [143:0] header_table,
 
+  input  logic         params_valid,
+  input  logic [11:0]  params_black_current,
+  input  logic [11:0]  params_black_neighbour,
+
   output logic [63:0]  m_axis_tdata,
   output logic         m_axis_tlast,
   output logic         m_axis_tuser,
@@ -44,9 +48,12 @@ module hdr_merge (
   logic         queue_long [3];
   logic [11:0]  queue_ratio [3];
   logic [143:0] queue_table [3];
+  logic [11:0]  queue_black_current [3];
+  logic [11:0]  queue_black_neighbour [3];
   logic [1:0]   queue_head;
   logic [1:0]   queue_count;
   logic [1:0]   queue_tail;
+  logic [1:0]   queue_newest;
   logic         queue_pop;
 
   always_comb begin
@@ -54,6 +61,8 @@ module hdr_merge (
     position = {1'b0, queue_head} + {1'b0, queue_count};
     queue_tail = (position >= 3'd3) ? 2'(position - 3'd3) : position[1:0];
   end
+
+  assign queue_newest = (queue_tail == 2'd0) ? 2'd2 : queue_tail - 2'd1;
 
   assign queue_pop = pixel_valid & pixel_frame_last;
 
@@ -76,6 +85,25 @@ module hdr_merge (
         queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
       end
       queue_count <= queue_count + {1'b0, header_valid} - {1'b0, queue_pop};
+    end
+  end
+
+  // The levels are queue fields on clk as well. The pixel clock has no edge
+  // while the pixel path is idle, which is when a header and its parameters
+  // tile usually arrive. The parameters tile follows its header by at least
+  // one cycle, so the newest entry is already counted.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 3; i++) begin
+        queue_black_current[i] <= 12'd0;
+        queue_black_neighbour[i] <= 12'd0;
+      end
+    end else if (header_valid) begin
+      queue_black_current[queue_tail] <= 12'd0;
+      queue_black_neighbour[queue_tail] <= 12'd0;
+    end else if (params_valid) begin
+      queue_black_current[queue_newest] <= params_black_current;
+      queue_black_neighbour[queue_newest] <= params_black_neighbour;
     end
   end
 
@@ -115,6 +143,10 @@ module hdr_merge (
   logic [11:0] short_pixel;
   logic [143:0] table_row;
   logic [8:0]  weight;
+  logic [11:0] black_current;
+  logic [11:0] black_neighbour;
+  logic [11:0] current_level;
+  logic [11:0] interp_level;
 
   assign current_long = (queue_head == 2'd2) ? queue_long[2] : (queue_head == 2'd1) ? queue_long[1] : queue_long[0];
   assign ratio = (queue_head == 2'd2) ? queue_ratio[2] : (queue_head == 2'd1) ? queue_ratio[1] : queue_ratio[0];
@@ -122,6 +154,12 @@ module hdr_merge (
   assign short_pixel = current_long ? pixel_interp : pixel_current;
   assign table_row = (queue_head == 2'd2) ? queue_table[2] : (queue_head == 2'd1) ? queue_table[1] : queue_table[0];
   assign weight = table_row[9 * long_pixel[11:8] +: 9];
+
+  // Black level, clipped at zero
+  assign black_current = (queue_head == 2'd2) ? queue_black_current[2] : (queue_head == 2'd1) ? queue_black_current[1] : queue_black_current[0];
+  assign black_neighbour = (queue_head == 2'd2) ? queue_black_neighbour[2] : (queue_head == 2'd1) ? queue_black_neighbour[1] : queue_black_neighbour[0];
+  assign current_level = (pixel_current > black_current) ? pixel_current - black_current : 12'd0;
+  assign interp_level = (pixel_interp > black_neighbour) ? pixel_interp - black_neighbour : 12'd0;
 
   logic [11:0] long_1;
   logic [11:0] short_1;
@@ -133,8 +171,8 @@ module hdr_merge (
 
   always_ff @(posedge pixel_clk) begin
     if (pixel_valid) begin
-      long_1 <= long_pixel;
-      short_1 <= short_pixel;
+      long_1 <= current_long ? current_level : interp_level;
+      short_1 <= current_long ? interp_level : current_level;
       ratio_1 <= ratio;
       weight_1 <= weight;
       complement_1 <= 9'd256 - weight;

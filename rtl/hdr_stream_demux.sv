@@ -33,6 +33,9 @@ module hdr_stream_demux (
   output logic [7:0]   header_lambda,
   output logic [6:0]   header_threshold,
   output logic [143:0] header_table,
+  output logic         params_valid,
+  output logic [11:0]  params_black_current,
+  output logic [11:0]  params_black_neighbour,
   input  logic         frame_sent
 );
 
@@ -43,6 +46,7 @@ module hdr_stream_demux (
   localparam logic [2:0]  DEST_RAW_P    = 3'd3;
   localparam logic [2:0]  DEST_RAW_N    = 3'd4;
   localparam logic [2:0]  DEST_BLOCK    = 3'd5;
+  localparam logic [2:0]  DEST_PARAMS   = 3'd6;
   localparam logic [1:0]  FRAMES_MAX    = 2'd3;
   localparam logic [5:0]  LAST_HEADER   = 6'd1;
   localparam logic [5:0]  LAST_LUMA     = 6'd11;
@@ -289,6 +293,46 @@ module hdr_stream_demux (
       for (int i = 0; i < 14; i++) begin
         header_table[9*i +: 9] <= clamp_weight(head_data[9*i +: 9]);
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame parameters tile
+  // --------------------------------------------------------------------------
+
+  // Only the first tile after an accepted header may carry the frame's
+  // levels. The window opens with header_valid, in the cycle after the
+  // header's last beat, and any other tile start closes it. A beat that is
+  // being dropped starts no tile.
+  logic tile_first;
+  logic params_window;
+  logic params_expected;
+  logic params_take;
+
+  assign tile_first = head_valid & ~in_tile & ~dropping;
+  assign params_window = params_expected | header_valid;
+  assign params_take = tile_first & params_window & (head_dest == DEST_PARAMS);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      params_expected <= 1'b0;
+    end else begin
+      params_expected <= params_window & ~tile_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      params_valid <= 1'b0;
+    end else begin
+      params_valid <= params_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (params_take) begin
+      params_black_current <= head_data[11:0];
+      params_black_neighbour <= head_data[27:16];
     end
   end
 

@@ -2,9 +2,9 @@
 # dowagiac_hdr_1100.toml  Sign-off configuration of speed grade 1100
 # ============================================================================
 
-# The block's limits at 909 ps. The design is release 1.1's patched copy,
-# synthesized and laid out again for the grade. Modes, macros, power
-# sources and scan follow release 1.0's configuration.
+# The block's limits at 909 ps. The design is the block's own RTL,
+# synthesized and laid out for the grade. Modes, macros, power sources and
+# scan follow the 1.0 GHz level's configuration.
 include = "signoff/dowagiac_hdr_1100.limits.toml"
 name    = "dowagiac_hdr_1100"
 design  = "build/1100/design.json"

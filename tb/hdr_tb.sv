@@ -579,7 +579,7 @@ module hdr_tb;
     end
 
     case (test_name)
-      "gaps":              traffic = TRAFFIC_HEAVY;
+      "gaps", "levels":    traffic = TRAFFIC_HEAVY;
       "pressure":          traffic = TRAFFIC_PRESSURE;
       "edges", "malformed",
       "reset_traffic":     traffic = TRAFFIC_LIGHT;

@@ -56,12 +56,12 @@ worst-paths-db:
 	$(call paths_report,$(PATHS_DIR)/db,$(PATHS_DB),$(LAYOUT_SCRIPT))
 
 # ----------------------------------------------------------------------------
-# Endpoints near the limit, release 1.1 layout
+# Endpoints near the limit
 # ----------------------------------------------------------------------------
 
-NEAR_DIR       ?= build/g2
-NEAR_SIGNOFF   ?= build/signoff/eco1
-NEAR_LAYOUT    ?= build/eco1/final/$(DESIGN).def
+NEAR_DIR       ?= build/near
+NEAR_SIGNOFF   ?= build/signoff/full
+NEAR_LAYOUT    ?= $(FINAL_DIR)/$(DESIGN).def
 NEAR_THRESHOLD ?= 101
 NEAR_PATHS      = $(NEAR_DIR)/paths.SS.tsv
 NEAR_BAD_DIR    = $(NEAR_DIR)/bad
