@@ -286,9 +286,8 @@ module hdr_stream_demux (
       header_table[134:126] <= clamp_weight(head_data[112:104]);
       header_table[143:135] <= clamp_weight(head_data[121:113]);
     end
-  end
-
-  always_ff @(posedge clk) begin
+    // The second header beat fills the other 14 weights. One process writes
+    // every bit of header_table (IEEE 1800-2017, section 9.2.2.4).
     if (pop & header_second) begin
       for (int i = 0; i < 14; i++) begin
         header_table[9*i +: 9] <= clamp_weight(head_data[9*i +: 9]);
