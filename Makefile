@@ -84,7 +84,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_EXTRA_FILES ?=
 FLOORPLAN_FILES  := $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     $(FLOW_EXTRA_FILES)
-PLACE_FILES     := flow/scan_stitch.tcl flow/sync_place.tcl flow/port_place.tcl flow/scan_enable.tcl
+PLACE_FILES     := flow/scan_stitch.tcl flow/sync_place.tcl flow/port_place.tcl flow/spare_cells.tcl \
+                   flow/scan_enable.tcl
 CHECK_FILES     := flow/place_checks.tcl flow/write_views.tcl
 
 # Every stage also writes a DEF and a netlist beside its database.

@@ -80,6 +80,13 @@ export SCAN_CHAINS           = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/scan_enable.tcl
 
+# Spare clusters, created in the stitch hook before the chains. Every script
+# that walks the scan flops leaves out the names that match the rule.
+export SPARE_NAME_PATTERN = spare_c*
+export SPARE_COLUMNS      = 7
+export SPARE_ROWS         = 4
+export SPARE_REACH        = 26
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

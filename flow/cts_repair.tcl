@@ -98,6 +98,22 @@ foreach entry $::sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# The tree has connected the spare flops' clock pins, so they can now be held
+# out of repair by the spare name rule.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_NAME_PATTERN) [$inst getName]]
+      && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Clock tree: $spare_flops spare flops held out of repair"
+
+# ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 

@@ -6,6 +6,7 @@
 # stitched where they will stay.
 source [file join [file dirname [info script]] sync_place.tcl]
 source [file join [file dirname [info script]] port_place.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -15,9 +16,18 @@ set chains $::env(SCAN_CHAINS)
 # Scan flops and ports
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains. A flop that the spare name rule matches
+# but that drives a net is a functional register, and would be left out.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_NAME_PATTERN) [$inst getName]]} {
+    if {[[$inst findITerm QN] getNet] ne "NULL"} {
+      utl::error FLW 21 "[$inst getName] matches the spare name rule but drives a net."
+    }
+    incr spares
+  } else {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
@@ -139,4 +149,4 @@ close $report
 # The port buffers are new cells, so their supply pins join the grid here.
 global_connect
 
-puts "Scan stitch: [llength $flops] flops in $chains chains"
+puts "Scan stitch: [llength $flops] flops in $chains chains, $spares spare flops left out"
