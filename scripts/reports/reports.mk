@@ -24,10 +24,11 @@ worst-paths-db: TOOL_THREADS = $(REPORT_THREADS)
 PATHS_OPENROAD = openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
 
 # $(call paths_run,CORNER,DIR,LAYOUT,TIMER[,SIGNOFF]) times the func mode at
-# one corner with the parasitics of that corner from a sign-off folder.
+# one corner with the parasitics of that corner from a sign-off folder, or
+# with estimated wires where SIGNOFF is placement.
 paths_run = PATHS_CORNER=$(1) PATHS_OUT=$(2)/paths.$(1).tsv \
   PATHS_LIBS="$(call summary_libs,$(1))" PATHS_LAYOUT=$(3) PLATFORM_DIR=$(PATHS_PLATFORM) \
-  PATHS_SPEF=$(or $(5),$(PATHS_SIGNOFF))/parasitics/$(1).spef PATHS_SDC=$(FUNC_SDC) \
+  PATHS_SPEF=$(if $(filter placement,$(5)),placement,$(or $(5),$(PATHS_SIGNOFF))/parasitics/$(1).spef) PATHS_SDC=$(FUNC_SDC) \
   $(4) $(PATHS_SCRIPTS)/worst_paths.tcl > $(2)/paths.$(1).log 2>&1
 
 # $(call paths_report,DIR,LAYOUT,TIMER) runs every corner, then the classes.
@@ -50,6 +51,20 @@ endef
 .PHONY: worst-paths
 worst-paths:
 	$(call paths_report,$(PATHS_DIR),$(PATHS_DEF),$(PATHS_OPENROAD))
+
+# The same classes on the legalized placement, with estimated wires and
+# ideal clocks, to judge a trial before the tree and routing.
+PLACED_PATHS_DIR = $(PATHS_DIR)/placed
+
+.PHONY: placed-paths
+placed-paths:
+	@mkdir -p $(PLACED_PATHS_DIR)
+	@$(foreach corner,$(PATHS_CORNERS),$(call paths_run,$(corner),$(PLACED_PATHS_DIR),$(PLACE_DIR)/$(DESIGN).def,$(PATHS_OPENROAD),placement) \
+	  || { tail -5 $(PLACED_PATHS_DIR)/paths.$(corner).log; exit 1; }; grep "^Worst paths" $(PLACED_PATHS_DIR)/paths.$(corner).log;)
+	@$(PYTHON) $(PATHS_SCRIPTS)/classify_paths.py --setup $(PLACED_PATHS_DIR)/paths.SS.tsv \
+	  --hold $(PLACED_PATHS_DIR)/paths.FF.tsv --typical $(PLACED_PATHS_DIR)/paths.TT.tsv \
+	  --out $(PLACED_PATHS_DIR)/worst_paths.rst --sram $(PLACED_PATHS_DIR)/sram_hold.txt \
+	  > $(PLACED_PATHS_DIR)/classify.log 2>&1; status=$$?; tail -1 $(PLACED_PATHS_DIR)/classify.log; exit $$status
 
 .PHONY: worst-paths-db
 worst-paths-db:

@@ -20,7 +20,10 @@ foreach library $::env(PATHS_LIBS) {
   }
   read_liberty $library
 }
-foreach input [list $::env(PATHS_SPEF) $::env(PATHS_SDC)] {
+# PATHS_SPEF = placement times a placed layout with estimated wires and
+# ideal clocks, before the tree is built.
+set placed [expr {$::env(PATHS_SPEF) eq "placement"}]
+foreach input [list {*}[expr {$placed ? {} : $::env(PATHS_SPEF)}] $::env(PATHS_SDC)] {
   if {![file readable $input]} {
     fail "missing $input"
   }
@@ -30,17 +33,26 @@ if {[catch {read_layout $::env(PATHS_LAYOUT)} message]} {
   fail $message
 }
 
-# The port budgets ask for clock arrivals while the SDC is read, and a net
-# keeps the model it had then. The SPEF is therefore read before the SDC and
-# again after it, as sign-off does.
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
+if {$placed} {
+  read_sdc $::env(PATHS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  # The port budgets ask for clock arrivals while the SDC is read, and a net
+  # keeps the model it had then. The SPEF is therefore read before the SDC
+  # and again after it, as sign-off does.
+  read_spef $::env(PATHS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PATHS_SPEF)
+}
 
 # A loaded net without parasitics would be timed without its wire.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation ""
+if {!$placed} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+}
 set unannotated 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
