@@ -268,6 +268,7 @@ signoff: final
 	$(MAKE) --no-print-directory long-run long-run-bad || status=1; \
 	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(MAKE) --no-print-directory views-signed GRADE_VIEWS=no || status=1; \
+	$(MAKE) --no-print-directory ir-check slot-checks || status=1; \
 	$(MAKE) --no-print-directory grade-1100-signoff || status=1; \
 	exit $$status
 
@@ -406,6 +407,9 @@ congestion:
 
 # Hand-off views
 include flow/views.mk
+
+# Same slot and supply share as release 1.0
+include flow/slot.mk
 
 # Speed grade 1100 from the same sources
 include flow/grade_1100.mk

@@ -52,7 +52,7 @@ GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
 # ----------------------------------------------------------------------------
 
 GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final timing equiv early \
-                    own-checks long-run long-run-bad worst-paths worst-paths-db \
+                    own-checks long-run long-run-bad worst-paths worst-paths-db placed-paths ir-check slot-checks \
                     views views-check views-check-driven views-check-sdc views-abutment views-signed \
                     views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds
 
@@ -69,41 +69,10 @@ grade-1100-views-update: grade-1100-src
 	$(GRADE_1100_MAKE) views-update VIEWS_COMMITTED_DIR=views/1100
 
 # ----------------------------------------------------------------------------
-# Same slot as release 1.0
+# Stage period
 # ----------------------------------------------------------------------------
 
-# The grade's abstract and pin order must equal release 1.0's committed
-# views, so that a chip can place either grade in the same slot.
 GRADE_1100_CHECK_DIR := $(GRADE_1100_DIR)/checks
-GRADE_1100_VIEWS     := $(GRADE_1100_DIR)/views
-
-# $(call slot_compare,SCRIPT,REFERENCE,CANDIDATE,LOG)
-slot_compare = mkdir -p $(dir $(4)); $(PYTHON) $(1) $(2) $(3) > $(4) 2>&1
-
-.PHONY: grade-1100-checks grade-1100-checks-bad
-grade-1100-checks:
-	@status=0; \
-	$(call slot_compare,scripts/views/compare_abstract.py,views/$(DESIGN).lef,$(GRADE_1100_VIEWS)/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/abstract.log); \
-	$(call verdict,$(GRADE_1100_CHECK_DIR)/abstract.log,Abstract); \
-	$(call slot_compare,scripts/views/compare_pin_order.py,views/$(DESIGN).pin_order.txt,$(GRADE_1100_VIEWS)/$(DESIGN).pin_order.txt,$(GRADE_1100_CHECK_DIR)/pin_order.log); \
-	$(call verdict,$(GRADE_1100_CHECK_DIR)/pin_order.log,Pin order); \
-	$(MAKE) --no-print-directory grade-1100-checks-bad || status=1; \
-	exit $$status
-
-# A copy of the grade's abstract with one pin moved by 1 nm, and a copy of
-# its pin order with one offset changed, must each fail.
-grade-1100-checks-bad:
-	@mkdir -p $(GRADE_1100_CHECK_DIR)/bad
-	@awk '/^ *RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(GRADE_1100_VIEWS)/$(DESIGN).lef \
-	  > $(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).lef
-	@awk '/^[0-9]+ / && !done { $$NF = sprintf("%.3f", $$NF + 0.001); done = 1 } { print }' \
-	  $(GRADE_1100_VIEWS)/$(DESIGN).pin_order.txt > $(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).pin_order.txt
-	@status=0; \
-	$(call slot_compare,scripts/views/compare_abstract.py,views/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).lef,$(GRADE_1100_CHECK_DIR)/bad/abstract.log); \
-	$(call expect_fail,$(GRADE_1100_CHECK_DIR)/bad/abstract.log,Abstract,); \
-	$(call slot_compare,scripts/views/compare_pin_order.py,views/$(DESIGN).pin_order.txt,$(GRADE_1100_CHECK_DIR)/bad/$(DESIGN).pin_order.txt,$(GRADE_1100_CHECK_DIR)/bad/pin_order.log); \
-	$(call expect_fail,$(GRADE_1100_CHECK_DIR)/bad/pin_order.log,Pin order,); \
-	exit $$status
 
 # The stage check must refuse release 1.0's functional constraints.
 .PHONY: grade-1100-sdc-bad
@@ -127,33 +96,6 @@ grade-1100-pictures: grade-1100-src
 	  PICTURE_TITLE="Dowagiac-HDR speed grade 1100"
 
 # ----------------------------------------------------------------------------
-# Supply share
-# ----------------------------------------------------------------------------
-
-# Release 1.0's datasheet gives the block 8.20 mV of static drop on VDD and
-# 9.38 mV on VSS. The configuration's goal holds the worse rail, and this
-# check holds VDD from the same sign-off run's report.
-GRADE_1100_VDD_BUDGET := 8.20
-
-.PHONY: grade-1100-ir grade-1100-ir-bad
-grade-1100-ir:
-	@status=0; mkdir -p $(GRADE_1100_CHECK_DIR); \
-	$(PYTHON) scripts/signoff_checks/ir_rail.py VDD $(GRADE_1100_SIGNOFF)/ir/VDD.log $(GRADE_1100_VDD_BUDGET) \
-	  > $(GRADE_1100_CHECK_DIR)/ir_vdd.log 2>&1; \
-	$(call verdict,$(GRADE_1100_CHECK_DIR)/ir_vdd.log,IR drop VDD); \
-	$(MAKE) --no-print-directory grade-1100-ir-bad || status=1; \
-	exit $$status
-
-# The same report against a budget 0.01 mV under its own figure must fail.
-grade-1100-ir-bad:
-	@mkdir -p $(GRADE_1100_CHECK_DIR)/bad
-	@drop=$$(sed -n 's/^Worstcase IR drop *: *\([0-9.eE+-]*\) *V *$$/\1/p' $(GRADE_1100_SIGNOFF)/ir/VDD.log); \
-	budget=$$($(PYTHON) -c "print(f'{1000 * float(\"$$drop\") - 0.01:.2f}')"); \
-	$(PYTHON) scripts/signoff_checks/ir_rail.py VDD $(GRADE_1100_SIGNOFF)/ir/VDD.log $$budget \
-	  > $(GRADE_1100_CHECK_DIR)/bad/ir_vdd.log 2>&1; \
-	status=0; $(call expect_fail,$(GRADE_1100_CHECK_DIR)/bad/ir_vdd.log,IR drop VDD,.* over the budget); exit $$status
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -170,7 +112,8 @@ grade-1100-signoff: grade-1100-final
 	$(GRADE_1100_MAKE) long-run long-run-bad || status=1; \
 	$(GRADE_1100_MAKE) views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(GRADE_1100_MAKE) views-signed || status=1; \
-	$(MAKE) --no-print-directory grade-1100-ir grade-1100-checks grade-1100-sdc-bad || status=1; \
+	$(GRADE_1100_MAKE) ir-check slot-checks || status=1; \
+	$(MAKE) --no-print-directory grade-1100-sdc-bad || status=1; \
 	exit $$status
 
 # make views builds the grade's views beside the 1.0 GHz level's. Every

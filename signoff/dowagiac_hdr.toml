@@ -95,6 +95,17 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Supply share of the chip
+# ----------------------------------------------------------------------------
+
+# Release 1.0's static drop (9.38 mV on VSS, the worse rail) is the block's
+# share of the chip's supply. The VDD rail is held to its 8.20 mV by an own
+# check of the same run's report.
+[[goal]]
+figure = "ir_drop_mv"
+max = 9.38
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
