@@ -8,27 +8,7 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Net that a clock net hangs from, through the tree's buffers
-proc clock_root {net} {
-  while {1} {
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-        break
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$net getName]
-    }
-    set input [$inst findITerm A]
-    set net [$input getNet]
-  }
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 proc pin_center {pin} {
   set box [$pin getBBox]

@@ -1,6 +1,9 @@
 # ============================================================================
-# eco.tcl  Black level ECO on the routed release 1.0 database
+# eco.tcl  Functional ECO on a routed database
 # ============================================================================
+
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir procs.tcl]
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,15 +17,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set prefix $::env(ECO_PREFIX)
 
 # The database escapes the brackets of flattened names.
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
-}
-
-proc eco_log {name} {
-  return [open [file join $::env(ECO_REPORTS) $name] w]
 }
 
 proc is_physical {inst} {
@@ -32,11 +30,6 @@ proc is_physical {inst} {
 
 proc is_sequential {inst} {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC_DFF|fakeram)} [[$inst getMaster] getName]]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc loads {net} {
@@ -72,7 +65,7 @@ proc unloaded_cells {block} {
 }
 
 # ----------------------------------------------------------------------------
-# Release 1.0 cells
+# Start database
 # ----------------------------------------------------------------------------
 
 remove_fillers
@@ -87,6 +80,15 @@ foreach inst [$block getInsts] {
     dict set kept [$inst getName] 1
   }
 }
+
+# The spare tie nets are dont_touch from the flow on, and stay so.
+set kept_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set kept_nets [$net getName] 1
+  }
+}
+
 set idle [dict create]
 foreach inst [unloaded_cells $block] {
   dict set idle [$inst getName] 1
@@ -111,7 +113,7 @@ proc scan_master {name} {
 proc frozen_pin {block inst_name pin_name} {
   set inst [$block findInst [db_name $inst_name]]
   if {$inst eq "NULL"} {
-    utl::error ECO 2 "$inst_name is not in the release 1.0 database."
+    utl::error ECO 2 "$inst_name is not in the start database."
   }
   set pin [$inst findITerm $pin_name]
   set net [$pin getNet]
@@ -185,9 +187,10 @@ puts "ECO edits: [llength $added] registers added, [llength $changed] changed, [
 # ----------------------------------------------------------------------------
 
 # Gates that fed only the old next state of the changed registers drive
-# nothing now. Cells that had no load in release 1.0 stay.
+# nothing now. Cells that had no load at the start stay, spare cells among
+# them.
 set report [eco_log removed.txt]
-puts $report "# Cells of release 1.0 removed because the ECO left them without a load"
+puts $report "# Cells of the start database removed because the ECO left them without a load"
 set removed 0
 while {1} {
   set dead {}
@@ -273,7 +276,7 @@ proc check_frozen {block places step} {
       lappend moved "$name [dict get $places $name] -> [$inst getLocation]"
     }
   }
-  puts "ECO frozen after $step: [llength $moved] release 1.0 cells moved"
+  puts "ECO frozen after $step: [llength $moved] start cells moved"
   foreach line [lrange $moved 0 9] {
     puts "  $line"
   }
@@ -303,178 +306,16 @@ check_frozen $block $places "placement"
 global_connect
 
 # ----------------------------------------------------------------------------
-# Clock
+# Clock and scan
 # ----------------------------------------------------------------------------
 
-# Net that a clock net hangs from, through the tree's buffers
-proc clock_root {net} {
-  while {1} {
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-        break
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-# Scan flops of release 1.0 with their places, and those of them on the
-# ungated clock
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_flops [list $inst {*}[center $inst]]
-  }
-}
-
-set root [[$block findBTerm clk] getNet]
-set leaf_roots [dict create]
-set ungated {}
-foreach entry $scan_flops {
-  set inst [lindex $entry 0]
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaf_roots [$net getName]]} {
-    dict set leaf_roots [$net getName] [clock_root $net]
-  }
-  if {[dict get $leaf_roots [$net getName]] eq [$root getName]} {
-    lappend ungated $entry
-  }
-}
-
-proc nearest {entries x y} {
-  set best {}
-  set best_distance inf
-  foreach entry $entries {
-    lassign $entry inst entry_x entry_y
-    set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $entry
-      set best_distance $distance
-    }
-  }
-  return [list [lindex $best 0] $best_distance]
-}
-
-# Each added register joins the leaf of the nearest ungated register.
-set report [eco_log clock.txt]
-puts $report "# register leaf_net distance_um"
-foreach inst $added {
-  lassign [center $inst] x y
-  lassign [nearest $ungated $x $y] neighbour distance
-  set leaf [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $leaf
-  dict set touched [$leaf getName] 1
-  puts $report [format "%s %s %.1f" [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
-}
-close $report
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-# Load of a net that carries its chain on: an SI pin, the scan output
-# buffer, or a hold buffer in front of either.
-proc chain_load {net} {
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    if {[$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "SI"} {
-      return $pin
-    }
-  }
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    if {[llength [$output getBTerms]] || [chain_load $output] ne ""} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-# Each added register is stitched in behind the nearest scan flop of
-# release 1.0, which keeps chain lengths within a few stages of each other.
-set followers [dict create]
-set report [eco_log scan.txt]
-puts $report "# added_register after_register"
-foreach inst $added {
-  lassign [center $inst] x y
-  lassign [nearest $scan_flops $x $y] previous distance
-  set output [[$previous findITerm QN] getNet]
-  set next [chain_load $output]
-  if {$next eq ""} {
-    utl::error ECO 7 "No chain load on the output of [$previous getName]."
-  }
-  [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
-  $next disconnect
-  set qn [[$inst findITerm QN] getNet]
-  if {$qn eq "NULL"} {
-    set qn [odb::dbNet_create $block "${prefix}_scan_[$inst getName]"]
-    [$inst findITerm QN] connect $qn
-  }
-  $next connect $qn
-  [$inst findITerm SI] connect $output
-  foreach net [list $output $qn [[$inst findITerm SE] getNet]] {
-    dict set touched [$net getName] 1
-  }
-  puts $report "[$inst getName] [$previous getName]"
-  dict set followers [$previous getName] [linsert [expr {[dict exists $followers [$previous getName]] ? [dict get $followers [$previous getName]] : {}}] 0 [$inst getName]]
-  lappend scan_flops [list $inst $x $y]
-}
-close $report
-
-# The chain record of release 1.0 gains each added register behind the
-# flop that now drives it.
-proc chain_order {name followers} {
-  set order [list $name]
-  if {[dict exists $followers $name]} {
-    foreach follower [dict get $followers $name] {
-      lappend order {*}[chain_order $follower $followers]
-    }
-  }
-  return $order
-}
-
-set chains [dict create]
-set handle [open $::env(ECO_SCAN_RECORD)]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^chain (\d+)$} $line -> chain]} {
-    dict set chains $chain {}
-  } elseif {[regexp {^  (\S+)$} $line -> name]} {
-    dict lappend chains $chain {*}[chain_order $name $followers]
-  }
-}
-close $handle
-set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $handle "# chain length first_flop last_flop"
-puts $handle "# Every SDFH stage drives QN, so the shifted value inverts at each flop."
-dict for {chain flops} $chains {
-  puts $handle "$chain [llength $flops] [lindex $flops 0] [lindex $flops end]"
-}
-dict for {chain flops} $chains {
-  puts $handle "chain $chain"
-  foreach name $flops {
-    puts $handle "  $name"
-  }
-}
-close $handle
+source [file join $eco_dir hookup.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Release 1.0 cells keep their size and place, and nets that the change did
+# Start cells keep their size and place, and nets that the change did
 # not touch keep their drivers, so repair works on the change alone.
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]]} {
@@ -493,7 +334,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair places its buffers at once and may shift neighbours to make room,
-# so release 1.0 cells stay locked until the new cells are legal.
+# so the start cells stay locked until the new cells are legal.
 global_route -start_incremental
 lock_frozen $block $frozen
 repair_design_helper
@@ -532,7 +373,7 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch [dict exists $kept [$inst getName]]
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  $net setDoNotTouch [dict exists $kept_nets [$net getName]]
 }
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 

@@ -1,0 +1,191 @@
+..
+   =====================================================================
+   README.rst  Functional ECOs on a routed database
+   =====================================================================
+
+===============
+Functional ECOs
+===============
+
+A functional ECO changes the RTL of a signed-off release and makes the same
+change on that release's routed database, so that every cell of the
+release keeps its place and size. The changed RTL is synthesized, the
+fan-in cones of the added and changed registers are copied from the new
+netlist into the database, the new cells are placed around their logic
+with the start cells locked, and only the change is repaired and routed
+again. Release 1.1 (ECO 1, black level) was made in this way on release
+1.0.
+
+1 Running an ECO
+================
+
+The ECO is named by ``ECO_NAME``, which is also the prefix of every copied
+gate and new net and the flow variant of its layout. With the changed RTL in rtl/,
+or listed in ``ECO_RTL``, one command runs the whole ECO::
+
+   make eco ECO_NAME=eco2
+
+The targets run in the order of the following table, and each one makes
+those above it.
+
+=================  ==========================================================
+Target             Result
+=================  ==========================================================
+``eco-synth``      netlist of the changed RTL in build/eco/NAME/synth
+``eco-edits``      edit list build/eco/NAME/edits.txt (``cone_edits.py``)
+``eco-stage``      ``6_1_fill.odb`` of flow variant NAME (``eco.tcl``)
+``eco``            final report, GDS, DEF and netlist in build/eco/NAME/final
+=================  ==========================================================
+
+The inputs are taken from the following variables, whose defaults are the
+main build of the 1.0 GHz level.
+
+====================  =========================================  ==========================================
+Variable              Default                                    Meaning
+====================  =========================================  ==========================================
+``ECO_NAME``          ``eco2``                                   ECO name and prefix of new names
+``ECO_RTL``           the files of design.json                   changed RTL
+``ECO_BASE_RESULTS``  results of the main build                  folder of the start database
+``ECO_START_DB``      ``6_final.odb`` of that folder             routed start database
+``ECO_SCAN_RECORD``   ``scan_chains.txt`` of that folder         chain record of the start database
+``ECO_OLD_NETLIST``   build/flow/synth/dowagiac_hdr.synth.v      synthesized netlist of the start database
+``ECO_NEW_NETLIST``   build/eco/NAME/synth/dowagiac_hdr.synth.v  synthesized netlist of the changed RTL
+``ECO_EDITS``         build/eco/NAME/edits.txt                   edit list
+``ECO_REPORTS``       build/eco/NAME/layout                      ECO reports
+``ECO_DRY_SOURCE``    results of the main build                  database folder of the dry run (section 4)
+====================  =========================================  ==========================================
+
+The start database and the old netlist are read as they are and never
+remade. Their own rules would rebuild the layout or synthesize the changed
+RTL over the old netlist, so ``make synth`` and the layout targets must not
+run in the start build while an ECO is prepared.
+
+Register names must match between the two netlists, and no register of the
+start may disappear. Gate and net names may differ, because the copied
+gates and the nets they drive are renamed with the prefix. A cone that
+reads a port of the block stops the stage (ECO-0005), since the edit list
+cannot yet map ports.
+
+The stage writes ``removed.txt`` (start cells left without a load and
+removed), ``clock.txt`` (clock leaf of each added register) and
+``scan.txt`` (chain neighbour of each added register) into
+``ECO_REPORTS``, and a new chain record beside its database. The log lines
+that begin with ``ECO`` give the counts, and the frozen check after each
+placing step gives the number of start cells moved, which must be 0.
+
+2 Clock and scan hook-up
+========================
+
+Each added register becomes the scan twin of its synthesized flop. Its
+clock pin joins the leaf of the nearest functional register on the
+ungated clock, and it is stitched into the chains behind the nearest
+functional scan flop, taking over that flop's chain load and scan enable.
+``hookup.tcl`` holds this step, and ``eco.tcl`` and the dry run (section
+4) both source it. The procedure that walks a clock net up to its root is
+in flow/clock_root.tcl, which the clock tree stage also sources.
+
+The stage stops with one of the following messages when the chains are
+not as the hook-up needs them.
+
+============  ================================================================
+Message       Cause
+============  ================================================================
+ECO-0007      the chosen neighbour has no chain load, so it is off a chain
+ECO-0008      the chosen neighbour drives nothing from QN, as a spare flop
+              does, because the spare name rule does not match it
+ECO-0009      a flop matches the spare name rule but drives a net
+ECO-0010      a functional scan flop is on no chain of the new record
+ECO-0011      a spare flop is on a chain of the new record
+ECO-0012      a flop is on the new record more than once
+============  ================================================================
+
+3 Spare cells
+=============
+
+3.1 Naming rule
+---------------
+
+Every spare cell is named by the rule ``SPARE_NAME_PATTERN``, which is
+``spare_c*`` (flow/config.mk). A cluster NN holds the cells
+``spare_cNN_STEM`` and the tie nets ``spare_cNN_hi`` and ``spare_cNN_lo``.
+No functional instance may match the rule. The stitch after global
+placement leaves the matching flops off the chains, the clock tree stage
+holds them dont_touch, and the ECO's hook-up never takes one as the chain
+neighbour or the clock leaf of an added register.
+
+Each cluster contains the cells of the following table. Their inputs are
+tied, their outputs are open, and the flops' clock pins hang on the clock
+tree with D, SI and SE tied low.
+
+===========  ============================  ======  ==============
+Stem         Cell                          Count   Inputs tied to
+===========  ============================  ======  ==============
+inv          INVx2_ASAP7_75t_R             2       high
+buf          BUFx2_ASAP7_75t_R             1       high
+nand2        NAND2x1_ASAP7_75t_R           1       low
+nor2         NOR2x1_ASAP7_75t_R            1       low
+aoi22        AOI22x1_ASAP7_75t_R           1       low
+oai22        OAI22x1_ASAP7_75t_R           1       low
+xor2         XOR2x1_ASAP7_75t_R            1       low
+ao32         AO32x1_ASAP7_75t_R            1       low
+oa332        OA332x1_ASAP7_75t_R           1       low
+ao21         AO21x1_ASAP7_75t_R            1       low
+or2          OR2x2_ASAP7_75t_R             1       low
+sdfh         SDFHx1_ASAP7_75t_L            2       low
+tiehi        TIEHIx1_ASAP7_75t_R           1       none
+tielo        TIELOx1_ASAP7_75t_R           1       none
+===========  ============================  ======  ==============
+
+3.2 Metal-only ECO
+------------------
+
+A metal-only ECO keeps every base layer of the release. It may change
+metal and via shapes only, so no cell is placed, moved, resized or
+removed, and fill, taps and tie cells stay where they are. With spares it
+may:
+
+- move spare cell inputs from their tie nets to functional nets, and
+  connect spare cell outputs to functional loads;
+- disconnect functional pins from their old drivers and reroute the
+  changed nets;
+- take a spare flop into use with its clock pin on the leaf it already
+  has, its D from the new logic, and SI, SE and QN stitched into a chain
+  like every functional register.
+
+A spare cell taken into use is renamed out of the rule, with the ECO's
+name in place of ``spare`` (``spare_c07_nand2_0`` becomes
+``eco3_c07_nand2_0``). A cell that still matches the rule but drives a net
+stops the stitch (FLW-0021) and the ECO hook-up (ECO-0009), and a used
+spare flop left off a chain fails the scan checks as any functional
+register would. ``eco.tcl`` itself places new cells, so it makes a full
+ECO and not a metal-only one.
+
+4 Dry run
+=========
+
+``make eco-dry-run`` checks the hook-up on a routed database with spares
+without writing any layout. It copies ``6_final.odb`` and
+``scan_chains.txt`` from ``ECO_DRY_SOURCE`` (the main build's results by
+default) into build/eco/dry_run/start, adds one scan flop that abuts the
+first spare flop, by name, on a side nearer to that flop than to any
+other, and runs ``hookup.tcl``. The added flop is not legalized. It passes when the added flop follows the
+nearest functional flop on its chain, shares its scan enable, hangs on a
+leaf of the ungated clock and stands behind it in the new record. A
+database without spares gets one spare flop, ``spare_c99_sdfh_0``, on a
+clock leaf with QN open, so that the neighbour choice is tested either way.
+
+The bad inputs of the following table must each stop the hook-up with
+their message. ``make eco-dry-run-bad`` runs the first and
+``make eco-dry-run-bad-chains`` the others, and each passes only when
+every run stops as expected.
+
+==================  ================================================  ========
+Run                 Bad input                                         Message
+==================  ================================================  ========
+``rule_off``        ``SPARE_NAME_PATTERN`` set to a name no cell has  ECO-0008
+``link``            chain load of the nearest functional flop cut     ECO-0007
+``driven``          QN of the spare flop connected to a net           ECO-0009
+``dropped``         last flop of the start record deleted             ECO-0010
+``spare_on_chain``  spare flop added to the start record              ECO-0011
+``twice``           last flop of the start record repeated            ECO-0012
+==================  ================================================  ========
