@@ -157,7 +157,7 @@ place: $(PLACED_DB) $(PLACE_DIR)/checks.pass $(PLACE_DIR)/summary.txt
 LAYOUT_SDC := constraints/$(DESIGN).layout.sdc
 CTS_DIR    := $(BUILD)/cts
 CTS_DB     := $(ORFS_RESULTS)/4_cts.odb
-CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_root.tcl $(LAYOUT_SDC) $(FUNC_SDC)
+CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl $(LAYOUT_SDC) $(FUNC_SDC)
 
 $(CTS_DIR)/inputs.stamp: $(PLACED_DB) FORCE
 	@$(STAMP) $@ $(PLACED_DB) $(CTS_FILES) $(FLOW_CONFIG) tools/tools.mk
@@ -268,7 +268,7 @@ signoff: final
 	$(MAKE) --no-print-directory long-run long-run-bad || status=1; \
 	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(MAKE) --no-print-directory views-signed GRADE_VIEWS=no || status=1; \
-	$(MAKE) --no-print-directory ir-check slot-checks || status=1; \
+	$(MAKE) --no-print-directory ir-check slot-checks spare-checks || status=1; \
 	$(MAKE) --no-print-directory grade-1100-signoff || status=1; \
 	exit $$status
 
@@ -353,6 +353,7 @@ all: place check
 
 # Own sign-off scripts
 include scripts/signoff_checks/checks.mk
+include scripts/signoff_checks/spares.mk
 
 # Long back-to-back frame run, outside CI
 include tb/long_run.mk

@@ -53,6 +53,7 @@ GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
 
 GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final timing equiv early \
                     own-checks long-run long-run-bad worst-paths worst-paths-db placed-paths ir-check slot-checks \
+                    spare-checks spare-targets-bad \
                     views views-check views-check-driven views-check-sdc views-abutment views-signed \
                     views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds
 
@@ -112,7 +113,7 @@ grade-1100-signoff: grade-1100-final
 	$(GRADE_1100_MAKE) long-run long-run-bad || status=1; \
 	$(GRADE_1100_MAKE) views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(GRADE_1100_MAKE) views-signed || status=1; \
-	$(GRADE_1100_MAKE) ir-check slot-checks || status=1; \
+	$(GRADE_1100_MAKE) ir-check slot-checks spare-checks || status=1; \
 	$(MAKE) --no-print-directory grade-1100-sdc-bad || status=1; \
 	exit $$status
 

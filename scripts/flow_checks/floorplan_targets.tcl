@@ -8,15 +8,25 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set fails 0
 
-# Flow settings, as the flow's make include assigns them
-set settings {}
-set handle [open $::env(TARGET_SETTINGS)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(?:export\s+|override\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# Flow settings, as the flow's make include assigns them. A grade's file
+# includes the block's own from its folder, whose name make works out, so
+# only the file name after the last parenthesis is kept.
+proc read_settings {path settings} {
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*-?include\s+(.*?)\s*$} $line -> target]} {
+      if {[string first ")" $target] >= 0} {
+        set target [file join [file dirname $path] [regsub {^.*\)} $target {}]]
+      }
+      set settings [read_settings $target $settings]
+    } elseif {[regexp {^\s*(?:export\s+|override\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $handle
+  return $settings
 }
-close $handle
+set settings [read_settings $::env(TARGET_SETTINGS) {}]
 
 proc setting {settings name} {
   if {![dict exists $settings $name]} {
@@ -163,10 +173,6 @@ set problems {}
 if {$chains != 16} {
   lappend problems "the flow stitches $chains chains, not 16"
 }
-set flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
-}
 # Repair may put buffers or inverters between a flop and the next scan input
 # or the scan output, so the chain is followed through them.
 proc chain_loads {net} {
@@ -197,6 +203,8 @@ proc chain_loads {net} {
 
 set seen 0
 set lengths {}
+set on_chain {}
+set breaks {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -204,20 +212,64 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lassign [chain_loads $net] next ends
     if {[llength $next] != 1} break
     incr length
+    dict set on_chain [[lindex $next 0] getName] $chain
     set net [[[lindex $next 0] findITerm QN] getNet]
   }
   if {"scan_out\[$chain\]" ni $ends} {
-    lappend problems "chain $chain ends after $length flops away from scan_out\[$chain\]"
+    lappend breaks "chain $chain ends after $length flops away from scan_out\[$chain\]"
   }
   lappend lengths $length
   incr seen $length
 }
+
+# Spare flops stay off the chains and drive nothing. A flop with a spare
+# name that drives a net is a functional register.
+if {[info exists ::env(TARGET_SPARE_PATTERN)]} {
+  set spare_pattern $::env(TARGET_SPARE_PATTERN)
+} elseif {[dict exists $settings SPARE_NAME_PATTERN]} {
+  set spare_pattern [dict get $settings SPARE_NAME_PATTERN]
+} else {
+  set spare_pattern ""
+}
+if {$spare_pattern eq ""} {
+  lappend problems "no spare name rule (SPARE_NAME_PATTERN in the settings or TARGET_SPARE_PATTERN)"
+}
+set flops 0
+set spares 0
+set off_chain {}
+set spare_on_chain {}
+set spare_driving {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {$spare_pattern ne "" && [string match $spare_pattern $name]} {
+    if {[dict exists $on_chain $name]} {
+      lappend spare_on_chain "$name on chain [dict get $on_chain $name]"
+    } elseif {[[$inst findITerm QN] getNet] ne "NULL"} {
+      lappend spare_driving $name
+    } else {
+      incr spares
+    }
+    continue
+  }
+  incr flops
+  if {![dict exists $on_chain $name]} { lappend off_chain $name }
+}
+foreach {found noun text} [list $off_chain "functional scan flop" "off the chains" \
+    $spare_on_chain "spare flop" "on a chain" $spare_driving "flop" "with a spare name driving a net"] {
+  if {[llength $found]} {
+    set plural [expr {[llength $found] == 1 ? "" : "s"}]
+    lappend problems "[llength $found] $noun$plural $text, such as [lindex $found 0]"
+  }
+}
+lappend problems {*}$breaks
 if {$seen != $flops} {
-  lappend problems "chains hold $seen of $flops scan flops"
+  lappend problems "chains hold $seen stages for $flops functional scan flops"
 }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   lappend problems "chain lengths range from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
+puts "Chains: $flops functional scan flops, $spares spare flops left off by the rule $spare_pattern"
 puts "Chains: $lengths"
 incr fails [report chains $problems]
 

@@ -76,9 +76,10 @@ mkdir -p $(2); \
 for input in $(1) $(SCAN_RECORD); do \
   [ -r $$input ] || { echo "Scan shift: FAIL, missing $$input" | tee $(2)/sim.log; exit 1; }; done; \
 $(PYTHON) $(OWN_SCRIPTS)/scan_chains.py expect --netlist $(1) --chains $(SCAN_RECORD) \
-  --header $(2)/chains.svh --stubs $(2)/stubs.v $(CELL_MODELS) $(OWN_MODELS) > $(2)/trace.log 2>&1; \
-trace=$$?; tail -1 $(2)/trace.log; \
-[ $$trace -eq 0 ] || echo "Scan shift: FAIL, chains do not trace as $(SCAN_RECORD) records" > $(2)/sim.log; \
+  --header $(2)/chains.svh --stubs $(2)/stubs.v --spare-pattern '$(SPARE_NAME_PATTERN)' \
+  $(CELL_MODELS) $(OWN_MODELS) > $(2)/trace.log 2>&1; \
+trace=$$?; tail -2 $(2)/trace.log; \
+[ $$trace -eq 0 ] || echo "Scan shift: FAIL, chains do not trace as $(SCAN_RECORD) records or break the spare name rule" > $(2)/sim.log; \
 printf '%s\n' "--timescale 1ns/1ps" "+incdir+$(2)" $(CELL_MODELS) $(2)/stubs.v $(OWN_MODELS) $(1) \
   $(SCAN_CHECKER) $(OWN_SCRIPTS)/scan_shift_tb.sv > $(2)/scan.f; \
 [ $$trace -ne 0 ] || : > $(2)/sim.log; \

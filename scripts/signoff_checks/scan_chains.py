@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -13,6 +14,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*$
 MODULE = re.compile(r"^\s*module\s+(\w+)(.*?)endmodule", re.S | re.M)
 OUTPUT = re.compile(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+?)\s*[;,)]")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 
 
 def plain(name):
@@ -107,7 +109,47 @@ def trace(netlist, drivers, net, limit=64):
     return ("loop", net), inverters
 
 
+# Every register but the spare flops must be on a chain. A spare flop stays
+# off the chains and drives nothing, so a flop with a spare name that drives
+# a net is a functional register.
+def spare_rule(netlist, outputs, chains, pattern):
+    on_chain = {flop: chain for chain, flops in chains.items() for flop in flops}
+    registers, spares = 0, 0
+    off_chain, spare_on_chain, spare_driving = [], [], []
+    for name, (master, pins) in sorted(netlist.instances.items()):
+        if not REGISTER.match(master):
+            continue
+        if fnmatch.fnmatchcase(name, pattern):
+            if name in on_chain:
+                spare_on_chain.append(f"{name} on chain {on_chain[name]}")
+            elif any(pins.get(pin) for pin in outputs.get(master, ())):
+                spare_driving.append(name)
+            else:
+                spares += 1
+            continue
+        registers += 1
+        if name not in on_chain:
+            off_chain.append(f"{name} ({master})")
+
+    problems = []
+    for found, noun, text in ((off_chain, "functional register", "off the chains"),
+                              (spare_on_chain, "spare flop", "on a chain"),
+                              (spare_driving, "flop", "with a spare name driving a net")):
+        if found:
+            problems.append(f"{len(found)} {noun}{'' if len(found) == 1 else 's'} {text}, such as {found[0]}")
+    for problem in problems[1:]:
+        print(f"  {problem}")
+    if problems:
+        more = f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""
+        print(f"Scan flops: FAIL, {problems[0]}{more}")
+    else:
+        print(f"Scan flops: PASS, {registers} registers on the chains, {spares} spare flops off them (rule {pattern})")
+    return len(problems)
+
+
 def expect(args):
+    if not args.spare_pattern:
+        sys.exit("scan_chains.py: no spare name rule (--spare-pattern)")
     netlist = Netlist(args.netlist)
     outputs = module_outputs(args.models)
     drivers = netlist.drivers(outputs)
@@ -160,8 +202,9 @@ def expect(args):
         print(f"trace: {problem}")
     if len(problems) > 20:
         print(f"trace: {len(problems) - 20} more")
+    rule_problems = spare_rule(netlist, outputs, chains, args.spare_pattern)
     print(f"Traced {sum(lengths)} stages in {len(lengths)} chains, {len(problems)} problems")
-    return 1 if problems else 0
+    return 1 if problems or rule_problems else 0
 
 
 # ----------------------------------------------------------------------------
@@ -203,6 +246,7 @@ def main():
     command.add_argument("--chains", required=True)
     command.add_argument("--header", required=True)
     command.add_argument("--stubs", required=True)
+    command.add_argument("--spare-pattern", required=True, help="spare name rule, a glob")
     command.add_argument("models", nargs="+")
     command.set_defaults(run=expect)
 
