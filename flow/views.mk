@@ -206,61 +206,105 @@ views-check-bad-gds:
 # Hand-off SDC against the source
 # ----------------------------------------------------------------------------
 
-# Port slacks of the functional mode on the routed layout, under the
-# constraints as committed and under the hand-off SDC, each corner in a run
-# of its own as sign-off times them. The source takes the register nearest each
-# corner's own mean, the hand-off SDC one register for all three. Their
-# midway arrivals differ by 0.16 ps at most on this layout, but their early
-# and late arrivals by up to 1.15 ps (TT), which moves every port's slack
-# by that much. The limit leaves room for this and still refuses a budget
+# Port slacks of each mode on the routed layout, under the constraints as
+# committed and under the hand-off SDC, each corner in a run of its own as
+# sign-off times them. The source takes the register nearest each corner's
+# own mean, the hand-off SDC one register for all three. Their midway
+# arrivals differ by 0.16 ps at most on this layout, but their early and
+# late arrivals by up to 1.15 ps (TT), which moves every port's slack by
+# that much. The limit leaves room for this and still refuses a budget
 # counted from another reference.
 SDC_CHECK_DIR := $(VIEWS_DIR)/sdc
 SDC_LIMIT     ?= 2
+SDC_MODES     := $(foreach pair,$(MODE_SDCS),$(firstword $(subst =, ,$(pair))))
 
-# $(call slack_table,CORNER,SDC,TABLE)
+# $(call mode_sdc,MODE)
+mode_sdc = $(patsubst $(1)=%,%,$(filter $(1)=%,$(MODE_SDCS)))
+
+# With scan_en held at 1, OpenSTA passes no rising edge through the kit's
+# clock gates, so the registers behind the three gates would have no clock
+# in the shift tables, and a hand-off SDC whose reference is one of them
+# would time no port. Sign-off times shift with its own copy of the
+# sequential libraries, in which the gates' clock arcs carry no condition,
+# and the shift tables read that copy.
+sdc_libs_func  = $(call summary_libs,$(1))
+sdc_libs_shift = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(VIEWS_SIGNOFF)/liberty$(LIB_DIR)/asap7sc7p5t_SEQ_%, \
+                   $(call summary_libs,$(1)))
+
+# $(call slack_table,CORNER,SDC,TABLE,MODE)
 slack_table = echo "Port slacks at $(1) under $(2): $(3)" && mkdir -p $(dir $(3)) && \
-  SLACK_LIBS="$(call summary_libs,$(1))" SLACK_LEFS="$(VIEWS_LEFS)" SLACK_DEF=$(FINAL_DIR)/$(DESIGN).def \
+  SLACK_LIBS="$(strip $(call sdc_libs_$(4),$(1)))" SLACK_LEFS="$(VIEWS_LEFS)" SLACK_DEF=$(FINAL_DIR)/$(DESIGN).def \
   SLACK_SPEF=$(VIEWS_SPEF) SLACK_SDC=$(2) SLACK_TABLE=$(3).partial \
   $(VIEWS_OPENROAD) scripts/views/port_slack.tcl > $(basename $(3)).log 2>&1 \
   || { tail -20 $(basename $(3)).log; exit 1; }; \
   mv $(3).partial $(3)
 
-$(SDC_CHECK_DIR)/source.%.txt: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(FUNC_SDC) scripts/views/port_slack.tcl
-	@$(call slack_table,$*,$(FUNC_SDC),$@)
+# Tables of one mode
+define sdc_tables
+$(SDC_CHECK_DIR)/$(1)/source.%.txt: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(call mode_sdc,$(1)) scripts/views/port_slack.tcl
+	@$$(call slack_table,$$*,$(call mode_sdc,$(1)),$$@,$(1))
 
-$(SDC_CHECK_DIR)/handoff.%.txt: $(VIEWS_DIR)/$(DESIGN).func.sdc scripts/views/port_slack.tcl
-	@$(call slack_table,$*,$<,$@)
+$(SDC_CHECK_DIR)/$(1)/handoff.%.txt: $(VIEWS_DIR)/$(DESIGN).$(1).sdc scripts/views/port_slack.tcl
+	@$$(call slack_table,$$*,$$<,$$@,$(1))
+endef
+$(foreach mode,$(SDC_MODES),$(eval $(call sdc_tables,$(mode))))
 
-SDC_TABLES := $(foreach corner,$(VIEWS_CORNERS),$(SDC_CHECK_DIR)/source.$(corner).txt $(SDC_CHECK_DIR)/handoff.$(corner).txt)
+SDC_TABLES := $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                $(SDC_CHECK_DIR)/$(mode)/source.$(corner).txt $(SDC_CHECK_DIR)/$(mode)/handoff.$(corner).txt))
 
 # Each table is a single-threaded OpenROAD run, so VIEWS_THREADS of them
 # run at once.
 .PHONY: views-check-sdc
-views-check-sdc: $(VIEWS_SPEF) $(VIEWS_DIR)/$(DESIGN).func.sdc
+views-check-sdc: $(VIEWS_SPEF) $(foreach mode,$(SDC_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
 	@$(MAKE) --no-print-directory -j $(VIEWS_THREADS) $(SDC_TABLES)
 	@status=0; \
-	for corner in $(VIEWS_CORNERS); do \
-	  $(PYTHON) scripts/views/compare_slacks.py "func $$corner" $(SDC_LIMIT) \
-	    $(SDC_CHECK_DIR)/source.$$corner.txt $(SDC_CHECK_DIR)/handoff.$$corner.txt \
-	    > $(SDC_CHECK_DIR)/compare.$$corner.log 2>&1 || status=1; \
-	  grep -E "^(Worst|Hand-off|  )" $(SDC_CHECK_DIR)/compare.$$corner.log \
-	    || { tail -5 $(SDC_CHECK_DIR)/compare.$$corner.log; status=1; }; \
+	for mode in $(SDC_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    log=$(SDC_CHECK_DIR)/$$mode/compare.$$corner.log; \
+	    $(PYTHON) scripts/views/compare_slacks.py "$$mode $$corner" $(SDC_LIMIT) \
+	      $(SDC_CHECK_DIR)/$$mode/source.$$corner.txt $(SDC_CHECK_DIR)/$$mode/handoff.$$corner.txt \
+	      > $$log 2>&1 || status=1; \
+	    grep -E "^(Worst|Hand-off|  )" $$log || { tail -5 $$log; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
-# A hand-off SDC whose budgets lost the reference pin counts them from the
-# clock edge, which the comparison must reject.
+# Bad copies of the hand-off SDCs
+BAD_SDC_DIR := $(BAD_VIEWS_DIR)/sdc
+
+# The budgets lose their reference pin and count from the clock edge.
+SDC_BAD_EDIT_func := s/ -reference_pin \[get_pins {[^}]*}\]//
+SDC_BAD_GONE_func := -reference_pin
+
+# The late budget of rst_n and scan_in grows from 3,000 to 3,005 ps, which
+# takes 5 ps of setup slack from those ports, more than twice the limit.
+SDC_BAD_EDIT_shift := s/-max 3000 \(\[get_ports {rst_n \)/-max 3005 \1/
+SDC_BAD_GONE_shift := -max 3000 [get_ports {rst_n
+
+# Timed again on every run, from the copy written just before
+$(BAD_SDC_DIR)/%/handoff.SS.txt: FORCE
+	@$(call slack_table,SS,$(BAD_VIEWS_DIR)/$(DESIGN).$*.sdc,$@,$*)
+
+# Each mode's bad copy must fail at SS on its figure.
 .PHONY: views-check-sdc-bad
-views-check-sdc-bad: $(SDC_CHECK_DIR)/source.SS.txt $(VIEWS_DIR)/$(DESIGN).func.sdc
+views-check-sdc-bad: $(foreach mode,$(SDC_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
 	@mkdir -p $(BAD_VIEWS_DIR)
-	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(BAD_VIEWS_DIR)/$(DESIGN).func.sdc
-	@if grep -q -- -reference_pin $(BAD_VIEWS_DIR)/$(DESIGN).func.sdc; then \
-	  echo "Reference pin left in $(BAD_VIEWS_DIR)/$(DESIGN).func.sdc"; exit 1; fi
-	@$(call slack_table,SS,$(BAD_VIEWS_DIR)/$(DESIGN).func.sdc,$(BAD_VIEWS_DIR)/handoff.SS.txt)
-	@$(PYTHON) scripts/views/compare_slacks.py "func SS" $(SDC_LIMIT) \
-	  $(SDC_CHECK_DIR)/source.SS.txt $(BAD_VIEWS_DIR)/handoff.SS.txt > $(BAD_VIEWS_DIR)/compare_sdc.SS.log 2>&1; \
-	  grep "^Worst" $(BAD_VIEWS_DIR)/compare_sdc.SS.log; \
-	  status=0; $(call expect_fail,$(BAD_VIEWS_DIR)/compare_sdc.SS.log,Hand-off SDC func SS,worst difference); exit $$status
+	@$(foreach mode,$(SDC_MODES), \
+	  sed '$(SDC_BAD_EDIT_$(mode))' $(VIEWS_DIR)/$(DESIGN).$(mode).sdc > $(BAD_VIEWS_DIR)/$(DESIGN).$(mode).sdc; \
+	  if ! grep -qF -- '$(SDC_BAD_GONE_$(mode))' $(VIEWS_DIR)/$(DESIGN).$(mode).sdc \
+	     || grep -qF -- '$(SDC_BAD_GONE_$(mode))' $(BAD_VIEWS_DIR)/$(DESIGN).$(mode).sdc; then \
+	    echo "Bad copy of $(VIEWS_DIR)/$(DESIGN).$(mode).sdc not made: '$(SDC_BAD_GONE_$(mode))'"; exit 1; fi;)
+	@$(MAKE) --no-print-directory -s -j $(VIEWS_THREADS) \
+	  $(foreach mode,$(SDC_MODES),$(SDC_CHECK_DIR)/$(mode)/source.SS.txt $(BAD_SDC_DIR)/$(mode)/handoff.SS.txt)
+	@status=0; \
+	for mode in $(SDC_MODES); do \
+	  log=$(BAD_SDC_DIR)/$$mode/compare.SS.log; \
+	  $(PYTHON) scripts/views/compare_slacks.py "$$mode SS" $(SDC_LIMIT) \
+	    $(SDC_CHECK_DIR)/$$mode/source.SS.txt $(BAD_SDC_DIR)/$$mode/handoff.SS.txt > $$log 2>&1; \
+	  grep "^Worst" $$log; \
+	  $(call expect_fail,$$log,Hand-off SDC $$mode SS,worst difference); \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Models against flat timing
