@@ -22,3 +22,22 @@ unset_case_analysis [get_ports scan_en]
 # scan_en changes at least 10 ns before the next rising edge of clk.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The estimate of global routing puts up to 30 ps more wire delay on the
+# long nets into the SRAM data inputs than extraction finds, so hold repair
+# left u_filter.u_vector_backward.u_macro/wd_in[63] at +4.8 ps at FF after
+# routing, under the 6 ps that the hold budget keeps (Dowagiac-HDR
+# Specification, section 7.1). Repair therefore takes half the early wire
+# delay on these nets. Sign-off times the functional constraints, which
+# leave this out.
+set sram_data_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"] {
+  if {![string match */clk [get_full_name $pin]]} {
+    lappend sram_data_pins $pin
+  }
+}
+set_timing_derate -early 0.5 -net_delay [get_nets -of_objects $sram_data_pins]
