@@ -386,7 +386,8 @@ pictures: congestion pictures-layout
 pictures-layout:
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/pictures/placed_units.py --def $(FINAL_DIR)/$(DESIGN).def \
-	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out doc/images/placed$(PICTURE_SUFFIX).png \
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --spare-pattern '$(SPARE_NAME_PATTERN)' \
+	  --out doc/images/placed$(PICTURE_SUFFIX).png \
 	  --title "$(PICTURE_TITLE), run $(PICTURE_RUN_ID): routed placement, standard cells by unit" \
 	  > $(PICTURE_DIR)/placed$(PICTURE_SUFFIX).log 2>&1 || { cat $(PICTURE_DIR)/placed$(PICTURE_SUFFIX).log; exit 1; }
 	cat $(PICTURE_DIR)/placed$(PICTURE_SUFFIX).log

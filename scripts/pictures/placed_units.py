@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
@@ -21,6 +22,9 @@ UNITS = [
     ("pins", "Pin registers (sync_q, rst_n_q)", "#00e0e0", r"(sync_q\[|rst_n_q\$)"),
 ]
 NEUTRAL = ("Clock tree, port, hold and repair buffers", "#6c6c6c")
+SPARE = ("Spare cells, each cluster ringed", "#39ff14")
+# Clusters are about 2 um across, so a ring marks each one.
+SPARE_RING = 3.0
 UNATTRIBUTED = ("Unattributed", "#ffffff")
 MACRO_FILL = "#2c2c2c"
 
@@ -163,6 +167,8 @@ def classify(name, master):
     """Unit key, 'neutral', 'anonymous', 'macro:KEY' or None for fill and taps."""
     if PHYSICAL_MASTER.match(master):
         return None
+    if fnmatch.fnmatchcase(name, SPARE_PATTERN):
+        return "spare"
     if NEUTRAL_NAME.match(name) or CLOCK_GATE_MASTER.match(master):
         return "neutral"
     for key, _, _, pattern in UNITS:
@@ -307,9 +313,20 @@ def draw(design, masters, cells, colour_of, counts, arguments):
     for key, _, colour, _ in UNITS:
         layers[key] = canvas.layer(colour)
     layers["neutral"] = canvas.layer(NEUTRAL[1])
+    layers["spare"] = canvas.layer(SPARE[1])
     layers[None] = canvas.layer(UNATTRIBUTED[1])
     for name in cells:
         canvas.box(layers[colour_of[name]], *footprint(design["components"][name], masters, scale))
+
+    # Spare clusters
+    ring = canvas.layer(SPARE[1], fill=False, width=2)
+    clusters = collections.defaultdict(list)
+    for name in cells:
+        if colour_of[name] == "spare":
+            clusters[name.rsplit("_", 2)[0]].append(footprint(design["components"][name], masters, scale))
+    for boxes in clusters.values():
+        canvas.box(ring, min(box[0] for box in boxes) - SPARE_RING, min(box[1] for box in boxes) - SPARE_RING,
+                   max(box[2] for box in boxes) + SPARE_RING, max(box[3] for box in boxes) + SPARE_RING)
 
     # Die, macros and wrapper names
     outline = canvas.layer(OUTLINE, fill=False, width=2)
@@ -352,6 +369,7 @@ def draw(design, masters, cells, colour_of, counts, arguments):
     canvas.text(arguments.title, die[0], die[3] + 12.0, 4.4)
     entries = [(colour, label, counts[key]) for key, label, colour, _ in UNITS]
     entries += [(NEUTRAL[1], NEUTRAL[0], counts["neutral"]),
+                (SPARE[1], SPARE[0], counts["spare"]),
                 (UNATTRIBUTED[1], UNATTRIBUTED[0], counts[None])]
     legend_x = die[2] + 12.0
     y = die[3] - 2.0
@@ -386,7 +404,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--spare-pattern", default="spare_c*", help="name rule of the spare cells")
     arguments = parser.parse_args()
+    global SPARE_PATTERN
+    SPARE_PATTERN = arguments.spare_pattern
 
     masters = read_lef(arguments.lef)
     design = read_def(arguments.def_file)
@@ -400,14 +421,14 @@ def main():
         if kind is not None:
             kinds[name] = kind
     seeds = {name: kind.split(":")[-1] for name, kind in kinds.items()
-             if kind not in ("neutral", "anonymous")}
+             if kind not in ("neutral", "anonymous", "spare")}
     edges, wide_nets = build_edges(design, masters)
     unit, ties = walk(seeds, edges)
 
     cells = {name: kind for name, kind in kinds.items() if not kind.startswith("macro:")}
     colour_of = {}
     for name, kind in cells.items():
-        colour_of[name] = "neutral" if kind == "neutral" else unit.get(name)
+        colour_of[name] = kind if kind in ("neutral", "spare") else unit.get(name)
 
     # Shares over the drawn standard cells
     counts = collections.Counter(colour_of.values())
@@ -419,6 +440,7 @@ def main():
         print(f"{label:<42}{named[key]:>8}{counts[key] - named[key]:>8}{counts[key]:>8}"
               f"{100.0 * counts[key] / total:>7.1f}%")
     print(f"{NEUTRAL[0]:<42}{'':>8}{'':>8}{counts['neutral']:>8}{100.0 * counts['neutral'] / total:>7.1f}%")
+    print(f"{SPARE[0]:<42}{'':>8}{'':>8}{counts['spare']:>8}{100.0 * counts['spare'] / total:>7.1f}%")
     print(f"{UNATTRIBUTED[0]:<42}{'':>8}{'':>8}{counts[None]:>8}{100.0 * counts[None] / total:>7.1f}%")
     print(f"Standard cells {total}, anonymous {anonymous}, unattributed {counts[None]} "
           f"({100.0 * counts[None] / anonymous:.2f}% of the anonymous ones)")
