@@ -331,18 +331,22 @@ comma := ,
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def
 
-# Sources and bench first, then the flow through placement and its checks
+# Lint, sources, bench and the RTL proof first, then for each level the flow
+# through placement with its checks, the proof of the placed netlist and the
+# early sign-off.
 .PHONY: ci
 ci:
+	$(MAKE) --no-print-directory lint lint-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory rtl-proof rtl-proof-bad
 	$(MAKE) --no-print-directory grade-1100-src
 	signoff run $(GRADE_1100_CONFIG) --only lock,design --out build/signoff/ci_1100
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check
-	$(MAKE) --no-print-directory check-bad
+	$(MAKE) --no-print-directory check check-bad spare-targets-bad
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory grade-1100-place grade-1100-sdc-bad
+	$(MAKE) --no-print-directory grade-1100-check grade-1100-check-bad grade-1100-spare-targets-bad
 	$(MAKE) --no-print-directory grade-1100-equiv
 	$(MAKE) --no-print-directory grade-1100-early
 
@@ -350,6 +354,9 @@ FORCE:
 
 .PHONY: all
 all: place check
+
+# RTL lint and the proof against release 1.1
+include scripts/rtl_checks/rtl_checks.mk
 
 # Own sign-off scripts
 include scripts/signoff_checks/checks.mk
