@@ -338,6 +338,7 @@ early: $(PLACED_DB)
 ci:
 	$(MAKE) --no-print-directory lint lint-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory bench-faults bench-bad
 	$(MAKE) --no-print-directory rtl-proof rtl-proof-bad
 	$(MAKE) --no-print-directory grade-1100-src
 	signoff run $(GRADE_1100_CONFIG) --only lock,design --out build/signoff/ci_1100
@@ -364,6 +365,9 @@ include scripts/signoff_checks/spares.mk
 
 # Long back-to-back frame run, outside CI
 include tb/long_run.mk
+
+# Bench faults, bad corner counts and the extra mutant draws
+include tb/bench.mk
 
 # Worst paths of the signed-off layout by class, for the run records
 include scripts/reports/reports.mk

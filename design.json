@@ -45,7 +45,7 @@
       "+test=reset_traffic",
       "+test=sizes",
       "+test=edges",
-      "+test=malformed",
+      "+test=malformed+header_wait",
       "+test=extremes",
       "+test=large",
       "+test=pressure"

@@ -52,6 +52,54 @@ def single(scene, width, height, time, **fields):
 
 
 # =====================================================================
+# Model run with the beats of the parameters tiles
+# =====================================================================
+
+def pixel_tiles_in(frame):
+    return len(frame.raw[0]) + len(frame.raw[1]) + len(frame.current)
+
+
+class TracingModel(model.BlockModel):
+    """Block model that notes each parameters tile it takes, by input beat
+    and frame, and the beat that completes each frame's pixel tiles."""
+
+    def __init__(self):
+        super().__init__()
+        self.beat = -1
+        self.taken = []
+        self.pixels_done = {}
+
+    def accept(self, dest, last, data):
+        self.beat += 1
+        if not self.in_tile and self.params_open and dest == model.DEST_PARAMS:
+            self.taken.append((self.beat, len(self.frames) - 1))
+        super().accept(dest, last, data)
+
+    def commit(self, dest, words):
+        before = [pixel_tiles_in(frame) for frame in self.frames]
+        super().commit(dest, words)
+        for index, count in enumerate(before):
+            frame = self.frames[index]
+            if (pixel_tiles_in(frame) != count and len(frame.current) == frame.blocks
+                    and min(len(frame.raw[0]), len(frame.raw[1])) == frame.raw_needed()):
+                self.pixels_done[index] = self.beat
+
+    def params_lines(self, first_beat):
+        """Input beat, frame and the newest frame whose pixel tiles all come
+        before the tile, for every parameters tile taken."""
+        lines = []
+        for beat, frame in self.taken:
+            done = [index for index, end in self.pixels_done.items() if end < beat]
+            lines.append((first_beat + beat, frame, max(done, default=-1)))
+        return lines
+
+
+def traced_run(beats):
+    block = TracingModel()
+    return block.run(beats), block
+
+
+# =====================================================================
 # Exact translation
 # =====================================================================
 
@@ -77,6 +125,24 @@ def translated_frame(seed, width, height, motion, **fields):
     header = Header(width, height, current_long=0, **fields)
     return SourceFrame(header, raw_of_luma(previous, seed + 1),
                        raw_of_luma(current, seed + 2), raw_of_luma(next_, seed + 3))
+
+
+def tied_frame(seed, width, height, motion_y, **fields):
+    """Luma that repeats every 32 columns, with N moved by (16, motion_y).
+
+    dx = -16 and dx = 16 match exactly in both directions at one length, and
+    the search keeps dx = -16 by raster index. The block is occluded with
+    vf + vb = (-32, 0). One wrong pixel in the window at dx = -16 moves a
+    vector to dx = 16 and clears the flag.
+    """
+    def luma(shift_x, shift_y):
+        return [[64 + model._hash(seed, (x - shift_x) % 32, y - shift_y) % 64
+                 for x in range(8 * width)] for y in range(8 * height)]
+
+    header = Header(width, height, current_long=0, lambda_=0, **fields)
+    return SourceFrame(header, raw_of_luma(luma(0, 0), seed + 1),
+                       raw_of_luma(luma(8, motion_y // 2), seed + 2),
+                       raw_of_luma(luma(16, motion_y), seed + 3))
 
 
 # =====================================================================
@@ -112,7 +178,8 @@ def malformed_tiles(tiles):
             result.append(Tile(0, [flat, header[1]], ('height out of range',)))
             narrow = (header[0] & ~(0xFF << 32)) | 1 << 32
             result.append(Tile(0, [narrow, header[1]], ('width out of range',)))
-            result.append(tile)
+            # Beat 1 of the header that is taken carries TDEST 5
+            result.append(Tile(0, tile.words, tile.note, dests=[0, 5]))
             continue
 
         if note == ('header', 2):
@@ -147,6 +214,18 @@ def malformed_tiles(tiles):
             result.append(Tile(3, tile.words[:12], ('short',)))
         if note == ('current', 1, 2):
             result.append(Tile(5, tile.words + garbage(generator, 1), ('long',)))
+            continue
+
+        # The TDEST of a tile is that of its first beat, whatever the later
+        # beats carry.
+        if note == ('luma', 1, 5, 1, 4):
+            result.append(Tile(2, tile.words, note, [2] * 6 + [3] + [2] * 5))
+            continue
+        if note == ('raw', 1, 4, 0, 2):
+            result.append(Tile(3, tile.words, note, [3] * 20 + [1] + [3] * 35))
+            continue
+        if note == ('current', 1, 5):
+            result.append(Tile(5, tile.words, note, [5] * 9 + [0] + [5] * 7 + [6] + [5] * 14))
             continue
 
         # These tails are longer than a whole tile. A drop that ended early
@@ -247,6 +326,12 @@ def case_edges():
     # low threshold turns that into a change of the occlusion flag.
     for seed, lambda_ in ((1001, 62), (1002, 70), (1003, 64)):
         frames.append(translated_frame(seed, 6, 3, (-15, -3), lambda_=lambda_, threshold=2))
+
+    # Exact ties at dx = -16 in both directions. The blocks in columns 2 and
+    # 3 see the ties, for dy of -6, 0 and 6 in one direction and the
+    # opposite in the other, so every row of both engines' strips is read.
+    for seed, motion_y in ((1011, -6), (1012, 0), (1013, 6)):
+        frames.append(tied_frame(seed, 6, 3, motion_y, threshold=3, table=DISTINCT_TABLE))
     return {'frames': frames}
 
 
@@ -266,6 +351,12 @@ def case_extremes():
         dict(ratio=4095, lambda_=255, threshold=127, table=[511] * 8 + [0] * 8),
         dict(ratio=1, lambda_=255, threshold=0, table=[0] * 16),
         dict(ratio=256, lambda_=0, threshold=127, table=[256] * 16),
+
+        # Every weight bit below 256 set, with a gain of one half, so that
+        # the long pixel and the scaled short pixel differ and a weight that
+        # loses a bit changes the output in every range of L
+        dict(ratio=128, lambda_=0, threshold=127, table=[255] * 16),
+        dict(ratio=128, lambda_=0, threshold=127, table=[255] * 16),
     ]
     frames = []
     for offset, fields in enumerate(settings):
@@ -384,8 +475,7 @@ def levels_tiles(tiles, frames):
 
         result.append(tile)
 
-        # Parameters tiles after a luma strip and after pixel tiles, in the
-        # hunt of frame 2 and in frame 9
+        # Parameters tiles after a luma strip and after pixel tiles
         if note in (('luma', 2, 0, 0, -2), ('luma', 9, 1, 1, 3)):
             result.append(Tile(6, [params_word(300, 400)], ('reserved',)))
         if note == ('luma', 2, 1, 0, 3):
@@ -400,14 +490,24 @@ def levels_tiles(tiles, frames):
     return result
 
 
+# Levels of the frames that meet a pop. Each differs from the frame before
+# it, so a level written to the wrong queue entry, or lost, changes that
+# frame's output.
+POP_LEVELS = [(64, 72), (72, 64), (300, 4095), (4095, 300), (512, 128), (128, 512),
+              (2048, 1024), (1, 2), (0xAAA, 0x555), (0x555, 0xAAA), (3000, 7), (7, 3000)]
+
+
 def case_levels():
-    # Frame i has the long exposure when i is even. The reset falls between
-    # the header of frame 2 and its parameters tile, so frame 2 is cut and
-    # its tiles pass during the hunt, and frame 3 is the first after reset.
+    # Frame i has the long exposure when i is even. Frames 0 and 1 leave in
+    # full before the reset, which falls just ahead of the header of frame 2
+    # (a new size, so every pixel tile before it is in). The first tile after
+    # the reset is a parameters tile, which the hunt drops.
     scene = Scene(131, pan=[(3, 1), (-2, 2)], ratio=700,
                   objects=[MovingObject(590, 20, 8, 16, 12, (5, -1))])
     dark = Scene(141, pan=[(2, 1)], ratio=2048, objects=[MovingObject(600, 30, 10, 20, 14, (-4, 1))])
     bright = Scene(151, pan=[(-3, 1)], ratio=256, objects=[MovingObject(610, 24, 6, 18, 16, (4, 2))])
+    small = Scene(161, pan=[(3, 1), (-2, 2), (4, -1)], ratio=700,
+                  objects=[MovingObject(620, 14, 6, 14, 12, (4, 1))])
     frames = [
         level_frame(scene, 3, 2, 2, (256, 64), ratio=700, table=DISTINCT_TABLE),
         level_frame(scene, 3, 2, 3, (64, 256), ratio=700, table=DISTINCT_TABLE),
@@ -427,12 +527,55 @@ def case_levels():
         level_frame(bright, 5, 3, 14, (0xAAA, 0x555), ratio=1024, table=BLEND_TABLE, threshold=2),
         level_frame(bright, 5, 3, 15, (0x555, 0xAAA), ratio=1024, table=BLEND_TABLE, threshold=2),
     ]
+
+    # Frames of 2 x 2 blocks, whose last pixel tiles come just before the
+    # header two frames on, so every parameters tile from the third on can
+    # be held for the end of the frame two before it.
+    frames += [level_frame(small, 2, 2, 16 + index, levels, ratio=700, table=DISTINCT_TABLE)
+               for index, levels in enumerate(POP_LEVELS)]
+
     tiles = levels_tiles(model.source_tiles(frames), frames)
-    _, starts = model.flatten(tiles)
     header = next(position for position, tile in enumerate(tiles) if tile.note == ('header', 2))
+    tiles.insert(header, Tile(6, [params_word(1234, 2345)], ('hunt',)))
+    _, starts = model.flatten(tiles)
     taken = [frame.levels or (0, 0) for frame in frames]
-    return {'frames': frames, 'tiles': tiles, 'reset_after': starts[header] + 1,
-            'levels': {'whole': taken, 'after': taken[3:]}}
+    return {'frames': frames, 'tiles': tiles, 'reset_after': starts[header] - 1, 'drain': True,
+            'levels': {'whole': taken, 'after': taken[2:]}, 'needs': {'level_pop': 6}}
+
+
+def headers_early(frames):
+    """Headers and parameters tiles of frames 0 to 2 first, then the header
+    and parameters tile of frame f + 3 right after the last tile of frame f."""
+    alone = [model.source_tiles([frame]) for frame in frames]
+    for index, tiles in enumerate(alone):
+        if [tile.note[0] for tile in tiles[:2]] != ['header', 'levels']:
+            raise model.ModelError(f'header_wait: frame {index} has no header and parameters tile to move')
+    order = [tile for tiles in alone[:3] for tile in tiles[:2]]
+    for index, tiles in enumerate(alone):
+        order += tiles[2:]
+        if index + 3 < len(alone):
+            order += alone[index + 3][:2]
+    return order
+
+
+def case_header_wait():
+    # Each header from frame 3 on meets three frames in flight and waits with
+    # TREADY low until the oldest has left, and its parameters tile follows.
+    # The lambdas differ enough that a frame searched with the lambda of a
+    # later header gets other vectors.
+    scene = Scene(171, pan=[(3, 1), (-2, 2), (4, -1)], ratio=700,
+                  objects=[MovingObject(671, 14, 6, 14, 12, (4, 1))])
+    lambdas = [0, 255, 24, 1, 200, 40, 0]
+    thresholds = [127, 6, 127, 10, 3, 127, 8]
+    frames = [level_frame(scene, 3, 2, 2 + index, POP_LEVELS[index], ratio=700,
+                          table=DISTINCT_TABLE, lambda_=lambda_, threshold=threshold)
+              for index, (lambda_, threshold) in enumerate(zip(lambdas, thresholds))]
+    notes = ['Source order outside Dowagiac-HDR Interface, section 3, kept as a robustness case.',
+             'In that order the header of frame f + 3 follows every pixel tile of frame f + 1,',
+             'which the pixel path takes only after frame f has left, so no header waits.']
+    return {'frames': frames, 'tiles': headers_early(frames), 'notes': notes,
+            'levels': {'whole': [frame.levels for frame in frames]},
+            'needs': {'header_wait': 4, 'wait_params': 4}}
 
 
 CASES = {
@@ -448,6 +591,7 @@ CASES = {
     'large': case_large,
     'pressure': case_pressure,
     'levels': case_levels,
+    'header_wait': case_header_wait,
 }
 
 
@@ -468,13 +612,24 @@ def write_case(name, spec, directory):
     beats, _ = model.flatten(tiles)
     reset_after = spec.get('reset_after', -1)
 
-    whole, whole_model = model.run_model(beats)
+    whole, whole_model = traced_run(beats)
+    params = [line for line in whole_model.params_lines(0) if line[0] <= reset_after or reset_after < 0]
     if reset_after >= 0:
-        outputs, after = model.run_model(beats[reset_after + 1:])
+        outputs, after = traced_run(beats[reset_after + 1:])
+        params += after.params_lines(reset_after + 1)
         prefix = whole
     else:
         outputs, after = whole, None
         prefix = []
+
+    # A drained reset waits for the frames before it to leave in full, so
+    # those beats must be exactly the output of the beats before the reset.
+    drain = None
+    if spec.get('drain'):
+        before, _ = model.run_model(beats[:reset_after + 1])
+        drain = len(before)
+        if not drain or whole[:drain] != before:
+            raise model.ModelError(f'{name}: the frames before the reset do not end in full')
 
     # The levels that the block model took, frame by frame
     if 'levels' in spec:
@@ -495,11 +650,27 @@ def write_case(name, spec, directory):
     elif os.path.exists(prefix_path):
         os.remove(prefix_path)
 
+    params_path = os.path.join(path, 'params.txt')
+    if params:
+        with open(params_path, 'w') as handle:
+            handle.write(BANNER + '\n')
+            handle.write('// input beat, frame of its run, newest frame whose pixel tiles come before\n')
+            for line in params:
+                handle.write('%d %d %d\n' % line)
+    elif os.path.exists(params_path):
+        os.remove(params_path)
+
     first = frames[0].header
     with open(os.path.join(path, 'case.txt'), 'w') as handle:
         handle.write(BANNER + '\n')
+        for note in spec.get('notes', []):
+            handle.write(f'// {note}\n')
         handle.write(f'{len(beats)} {len(outputs)} {len(prefix)} {reset_after} '
                      f'{first.width} {first.height} {len(frames)}\n')
+        if drain is not None:
+            handle.write(f'drain {drain}\n')
+        for corner, count in spec.get('needs', {}).items():
+            handle.write(f'need {corner} {count}\n')
 
     blocks = len(outputs) // model.BLOCK_BEATS
     expected_blocks = sum(frame.blocks for frame in frames)
@@ -508,7 +679,8 @@ def write_case(name, spec, directory):
     size = sum(os.path.getsize(os.path.join(path, item)) for item in os.listdir(path))
     note = f', reset after beat {reset_after}, prefix {len(prefix)}' if reset_after >= 0 else ''
     print(f'{name:14s} {len(beats):6d} beats in  {len(outputs):6d} out  '
-          f'{blocks:4d} blocks  {len(frames)} frames  {size // 1024:5d} KiB{note}')
+          f'{blocks:4d} blocks  {len(frames):2d} frames  {len(params):2d} levels  '
+          f'{size // 1024:5d} KiB{note}')
     return size
 
 
