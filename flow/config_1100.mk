@@ -15,11 +15,3 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # constraints, which take 909 ps.
 export SDC_FILE    = $(ROOT_DIR)/constraints/dowagiac_hdr_1100.func.sdc
 export LAYOUT_SDC  = $(ROOT_DIR)/constraints/dowagiac_hdr_1100.layout.sdc
-
-# ----------------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------------
-
-# Release 1.0's outline, macro and pin placement. The grid adds M5 and M6
-# straps where the grade's static drop exceeds release 1.0's share.
-export PDN_TCL = $(FLOW_DIR)/pdn_1100.tcl

@@ -61,3 +61,21 @@ add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -off
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Second straps
+# ----------------------------------------------------------------------------
+
+# The worst points of both rails are the east SRAMs, each over 25 um from a
+# bump of its rail. A second set of M5 and M6 straps, halfway between the
+# first, halves the pitch over the macros. It took speed grade 1100 from
+# 8.96 to 7.92 mV on VDD and from 10.57 to 9.26 mV on VSS, with the core M6
+# below (runs 022 and 023), and the 1.0 GHz level with spare cells from
+# 9.67 mV on VSS (run 032).
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.740
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 2.280
+
+# The same for the core M6 straps, which carry the current east to west
+# between the bumps and the SRAMs. Core M5 stays, because its straps reach
+# M2 through stacked vias that cost M3 and M4 tracks everywhere.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 3.664 -extend_to_core_ring
