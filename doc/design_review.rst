@@ -14,12 +14,14 @@ The plan was reviewed before design work by reviewers who had the
 requirements and the plan only, and later by a second reading of the plan.
 Findings C1 to C7 come from a reading of the signed-off block (run 010) and
 its records. Findings E1 to E3 are those of the review of the ECO 1 plan
-(black level, Dowagiac-HDR Specification, section 11), and findings G1 to
-G3 those of the review of the plan of speed grade 1100 (specification,
-section 12). Each finding is a failing case worked through the plan or the
-block. The following table gives every finding, its fix and the test or
-run that covers it. Bench runs are named by their ``+test`` argument
-(tb/hdr_tb.sv), and the ``levels`` run belongs to the bench of release 1.1.
+(black level, Dowagiac-HDR Specification, section 2.4), findings G1 to G3
+those of the review of the plan of speed grade 1100 (specification, section
+12), and findings B1 to B5 those of the review of the release 2.0 plan
+(specification, sections 11 and 13). Each finding is a failing case worked
+through the plan or the block. The following table gives every finding, its
+fix and the test or run that covers it. Bench runs are named by their
+``+test`` argument (tb/hdr_tb.sv), and the ``levels`` run came with release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +200,7 @@ run that covers it. Bench runs are named by their ``+test`` argument
      - high
      - The levels are header queue fields on ``clk`` with a synchronous
        reset, and the first-stage registers hold L' and S', so no pipeline
-       register is added (specification 11.3, 11.4).
+       register is added (specification 2.4, 3.4).
      - ``levels``, whose first frame after reset and a frame after a
        change of W and H have nonzero levels; the long run with levels in
        all three frames; bench and gate simulation of the ECO
@@ -213,7 +215,7 @@ run that covers it. Bench runs are named by their ``+test`` argument
        offset alternates frame by frame.
      - high
      - Two levels, B_C for the current frame and B_N for P and N
-       (specification 11.1).
+       (specification 2.4).
      - ``levels``, with unequal levels and levels that change from frame
        to frame; the long run with levels (163, 601), (600, 288) and
        (260, 646); runs 018 and 019
@@ -230,7 +232,7 @@ run that covers it. Bench runs are named by their ``+test`` argument
        taken only as the first tile after an accepted header. The header,
        its decode and the hunt stay as in release 1.0, and release 1.0
        drops the tile, so either source works with either release
-       (interface 4.5, specification 11.2).
+       (interface 4.5, specification 5.1).
      - ``reset_header``, ``reset_frame`` and ``reset_traffic``, unchanged;
        the reset between a header and its parameters tile in ``levels``;
        runs 018 and 019
@@ -284,3 +286,62 @@ run that covers it. Bench runs are named by their ``+test`` argument
      - runs 022 and 023 (grid trials); the sign-off run of the grade, run
        025 (7.92 mV on VDD, 9.26 mV on VSS), with ``make grade-1100-ir``
        and its bad input
+   * - B1
+     - The fold changes files that the lock of speed grade 1100 held:
+       design.json, the bench in tb/ and the ECO 1 patch. Release 2.0 then
+       fails the lock check, and the bench cannot be hardened.
+     - high
+     - The bench lock is lifted, and the lock holds only the limits files
+       of the two levels (signoff/dowagiac_hdr.limits.toml and
+       signoff/dowagiac_hdr_1100.limits.toml). The bench is hardened
+       independently of the fold, so that its new checks are not written
+       from the folded RTL: the level-queue faults are caught by the bench's
+       own runs with a cover count, ``levels`` checks every frame, and the
+       mutants are drawn at seeds 1, 2 and 3.
+     - ``signoff run --only lock,design,bench`` in CI
+   * - B2
+     - A spare flop that is dont_touch stops scan stitching (ODB-0369) and
+       the tree builder, which cannot connect its clock pin (ODB-0370).
+     - high
+     - The spares are created after global placement. Gates, tie cells and
+       tie nets are dont_touch. The spare flops stay free for the tree and
+       are held out of repair by name right after it
+       (flow/cts_repair.tcl; specification 11.3).
+     - the spare trial, run 028; the CI flow of both levels through
+       detailed placement with spares
+   * - B3
+     - Spare flops off the chains break the chain checks, which expect
+       every scan flop on a chain, and the ECO stitch, which can take a
+       spare flop as the chain neighbour of an added register and find no
+       chain on its output.
+     - medium
+     - One naming rule, ``SPARE_NAME_PATTERN = spare_c*``, in scan
+       stitching, the floorplan target check, the own scan check and the
+       ECO scripts (specification 11.4). Each fails on a functional
+       register off a chain and is seen failing on a bad input.
+     - the CI target check with spares and ``make spare-targets-bad``;
+       ``make spare-scan-bad``; the ECO dry run (``make eco-dry-run`` and
+       ``make eco-dry-run-bad``)
+   * - B4
+     - An earlier release cannot pass against a newer lock. A release
+       rebuilt from its commit is judged against the lock beside the
+       checkout, which is that of release 2.0. Releases 1.0 and 1.1 lack
+       the limits file of speed grade 1100 that it holds, and any later
+       change to a locked file fails every earlier release.
+     - high
+     - A release is rebuilt from its commit in a checkout with no newer
+       lock beside it, where the lock check is not applicable. The README
+       gives the commands.
+     - the README's rebuild commands; a rerun of an earlier release is
+       not part of release 2.0
+   * - B5
+     - A regular grid leaves the luma bank channels without spares. A cell
+       at (20.9, 145.9) um, in the channel between the west luma banks, is
+       43.9 um from the nearest grid site south of the banks.
+     - medium
+     - Clusters are added wherever a cell is farther than the reach, the
+       channels included: after the grid, a cluster goes at the free point
+       farthest from every cluster until none is more than 26 um away
+       (specification 11.1).
+     - the own distance check (scripts/signoff_checks/spare_cells.py),
+       which reports the worst cell and its place

@@ -24,11 +24,13 @@ M4 on the west and east edges, and the supply pins are the M9 straps. The
 block needs no configuration other than the in-band frame header
 (Dowagiac-HDR Interface, section 4.1).
 
-The figures of this datasheet come from the layout of run 013 (commit
-f0a354a) and from the views written from it, unless a section names another
-source. In this layout the one cell on the net of each port, other than
-``clk`` and the scan ports, is moved to its pin after global placement
-(section 3.3). Its figures come from the slack, electrical, clock tree,
+Sections 1 to 9 give the macro of release 1.0. Sections 10 and 11 give
+releases 1.1 and 1.2, and section 12 gives release 2.0, the release that a
+chip takes now. The figures of sections 1 to 9 come from the layout of run
+013 (commit f0a354a) and from the views written from it, unless a section
+names another source. In this layout the one cell on the net of each port,
+other than ``clk`` and the scan ports, is moved to its pin after global
+placement (section 3.3). Its figures come from the slack, electrical, clock tree,
 parasitics, power and IR drop checks of sign-off, from the own checks (clock
 tree, scan shift, scan enable, reset X check, Vt share, utilization) and from
 the view checks, all of which pass on this layout.
@@ -652,8 +654,11 @@ The following figures rest on estimates or assumptions.
 10 Release 1.1 (ECO 1)
 ======================
 
+Release 2.0 (section 12) supersedes release 1.1, which is kept at its commit
+8c09d45.
+
 Release 1.1 subtracts a black level from each exposure before the merge
-(Dowagiac-HDR Specification, section 11). The levels of each frame come in a
+(Dowagiac-HDR Specification, section 2.4). The levels of each frame come in a
 frame parameters tile (TDEST 6) of one beat, which the source sends directly
 after the frame's header (Dowagiac-HDR Interface, section 4.5). A frame
 without the tile gets levels of 0 and the output of release 1.0, beat for
@@ -751,6 +756,9 @@ with the same figures and ``make views`` gave views equal to those committed
 
 11 Speed grade 1100 (release 1.2)
 =================================
+
+Release 2.0 (section 12) supersedes release 1.2, which is kept at its commit
+9ed2abc.
 
 Speed grade 1100 is the block of release 1.1 implemented again from
 synthesis for a functional period of 909 ps (1.1 GHz) at SS (Dowagiac-HDR
@@ -916,3 +924,167 @@ those of release 1.1. They come from the grade's sign-off run, run 025.
 | sign-off verdict                   | SIGNOFF PASS, 31       | SIGNOFF PASS, 29 passed (run 025)          |
 |                                    | passed (run 019)       |                                            |
 +------------------------------------+------------------------+--------------------------------------------+
+
+12 Release 2.0
+==============
+
+Release 2.0 is the base that a chip's next tape-out takes. The black level
+of release 1.1 is part of the block's RTL (Dowagiac-HDR Specification,
+section 2.4), and both speed grades are implemented from that one RTL:
+``dowagiac_hdr`` at 1.0 GHz with the settings of release 1.0, and
+``dowagiac_hdr_1100`` at 909 ps with those of release 1.2 (synthesis at
+909 ps and the denser grid of flow/pdn_1100.tcl). Both keep the outline,
+pins, pin order, macro set and layer plan of release 1.0, so release 2.0 is
+a drop-in for releases 1.1 and 1.2 at either speed grade. Each level is
+built again from synthesis, so its netlist, placement, clock tree, scan
+chains and timing views are new.
+
+12.1 What the chip keeps
+------------------------
+
+What stays as in releases 1.1 and 1.2 is given in the following table. Each
+level's LEF and pin-order file are compared with those of release 1.0, which
+views/slot/ keeps, and a copy with one pin moved by 1 nm and a pin order
+with one offset changed must each fail (``make slot-checks``). Sign-off holds
+the worse rail of each level to 9.38 mV, and ``make ir-check`` holds VDD to
+8.20 mV.
+
++--------------------------+--------------------------------------------------------------------+
+| Item                     | Release 2.0, both speed grades                                     |
++==========================+====================================================================+
+| function                 | that of releases 1.1 and 1.2, frame header and frame parameters    |
+|                          | tile included (Dowagiac-HDR Interface)                             |
++--------------------------+--------------------------------------------------------------------+
+| outline and abstract     | 197.64 x 148.23 um, the slot of release 1.0, with the obstructions |
+|                          | of section 8                                                       |
++--------------------------+--------------------------------------------------------------------+
+| pins and pin order       | layer, shape, place and order of every pin as in section 2         |
++--------------------------+--------------------------------------------------------------------+
+| supply pins and feed     | M9 straps of section 7.1, bump plan of section 7.3                 |
++--------------------------+--------------------------------------------------------------------+
+| supply share             | block drop at or below 8.20 mV on VDD and 9.38 mV on VSS           |
++--------------------------+--------------------------------------------------------------------+
+| port budgets             | 500, 450 and 350 ps in functional mode, 3,000 ps in shift mode     |
++--------------------------+--------------------------------------------------------------------+
+| clock                    | 1.0 GHz or 909 ps in functional mode, 100 MHz in shift mode, and   |
+|                          | the ``scan_en`` rule of section 6                                  |
++--------------------------+--------------------------------------------------------------------+
+
+12.2 What the chip gains
+------------------------
+
+What release 2.0 adds against releases 1.1 and 1.2 is given in the
+following table.
+
++------------------------+--------------------------------------+--------------------------------------+
+| Item                   | Release 2.0                          | Against releases 1.1 and 1.2         |
++========================+======================================+======================================+
+| spare cells            | clusters of 16 cells for metal-only  | none                                 |
+|                        | ECOs inside the macro, at both speed |                                      |
+|                        | grades (section 12.3)                |                                      |
++------------------------+--------------------------------------+--------------------------------------+
+| RTL                    | one RTL with the black level, from   | release 1.1 was an ECO on release    |
+|                        | which both speed grades are built    | 1.0's layout, and release 1.2 was    |
+|                        |                                      | built from its patched copy          |
++------------------------+--------------------------------------+--------------------------------------+
+| stream demultiplexer   | ``header_table`` written from one    | two processes, which a strict        |
+|                        | process (IEEE 1800-2017, section     | simulator rejects; the function is   |
+|                        | 9.2.2.4)                             | unchanged                            |
++------------------------+--------------------------------------+--------------------------------------+
+| hand-off SDC of shift  | compared with its source at SS, TT   | not compared                         |
+|                        | and FF, within 2 ps, as the          |                                      |
+|                        | functional one is                    |                                      |
++------------------------+--------------------------------------+--------------------------------------+
+
+The function is that of release 1.1. An RTL proof compares the RTL of
+release 2.0 with release 1.1's patched RTL, and the bench, hardened for
+release 2.0, runs the cases of release 1.1, ``levels`` included.
+
+The views are delivered again for both levels. What the chip changes is
+given in the following table.
+
++------------------------+--------------------------------------+--------------------------------------+
+| Item                   | Release 2.0                          | Change at the chip                   |
++========================+======================================+======================================+
+| Liberty models at SS,  | views/ and views/1100/               | replace those of releases 1.1 and    |
+| TT and FF              |                                      | 1.2                                  |
++------------------------+--------------------------------------+--------------------------------------+
+| hand-off SDC of func   | views/ and views/1100/               | replace those of releases 1.1 and    |
+| and shift              |                                      | 1.2                                  |
++------------------------+--------------------------------------+--------------------------------------+
+| GDS, routed netlist,   | build/views/ and build/1100/views/   | replace those of releases 1.1 and    |
+| SPEF                   |                                      | 1.2                                  |
++------------------------+--------------------------------------+--------------------------------------+
+| clock balancing        | new mean arrival at each speed grade | port registers of the top balanced   |
+|                        |                                      | to the level used                    |
++------------------------+--------------------------------------+--------------------------------------+
+| scan chains            | new order, chain record of each      | scan patterns built from the new     |
+|                        | level                                | record                               |
++------------------------+--------------------------------------+--------------------------------------+
+
+12.3 Spare cells at the top level
+---------------------------------
+
+The chip needs no spare cells for the macro. Each instance holds its own in
+clusters of 16 cells inside its outline, placed so that every standard cell
+of the block has a spare of every type within 30 um (Dowagiac-HDR
+Specification, section 11). A metal-only ECO of the block changes only
+wires and vias inside the outline, so the abstract, the pins and every cell
+of the macro stay in place, and the chip takes the new GDS, netlist and SPEF
+of the macro. Spare cells of the top's own logic are not part of the macro.
+
+The spare gates and tie cells have tied inputs and open outputs, so they
+draw leakage only. The two spare flops of each cluster are clock sinks of
+``clk``, which the tree of the macro balances, and they are never on a scan
+chain, so the chain lengths and the scan ports are those of the functional
+registers alone. The figures of section 12.4 include the spares.
+
+12.4 Figures
+------------
+
+The figures of both levels of release 2.0 are given in the following table
+beside those of release 1.1 (run 019) and release 1.2 (run 025). The Vt
+mix, utilization and clock tree of release 1.1 come from the own checks of
+its sign-off run 018, and its model, hand-off constraint and abutment
+figures from the views of run 018. Those of release 1.2 come from the own
+checks of run 025 and the views of run 024, on the same layout. Cells are
+counted without macros, tap, fill and decap cells.
+
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| Figure                                 | Release 1.1 (run 019)        | Release 1.2 (run 025)        | Release 2.0, 1.0 GHz (run 033) | Release 2.0, 909 ps (run 032)  |
++========================================+==============================+==============================+================================+================================+
+| setup slack at SS, TT and FF, func     | +43.9, +230.2, +295.6 ps     | +62.4, +176.4, +228.1 ps     | +37.6, +191.0, +269.1 ps       | +32.5, +155.9, +216.3 ps       |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| hold slack at SS, TT and FF            | +29.4, +18.9, +10.2 ps       | +29.8, +19.8, +11.5 ps       | +30.0, +19.8, +13.0 ps         | +30.3, +20.2, +9.9 ps          |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| setup slack at SS, shift               | +6,550 ps                    | +6,611 ps                    | +6,499 ps                      | +6,595 ps                      |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| Vt mix of cells, RVT, LVT, SLVT        | 71.5%, 25.6%, 2.9%           | 67.0%, 27.5%, 5.5%           | 68.0%, 29.9%, 2.2%             | 67.8%, 29.3%, 2.9%             |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| utilization of the core                | 60.2%                        | 59.8%                        | 60.1%                          | 60.1%                          |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| clock insertion delay and skew at SS   | 262.9 ps, 28.3 ps            | 266.6 ps, 24.5 ps            | 268.9 ps, 25.9 ps              | 263.9 ps, 17.5 ps              |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| power at TT, workload                  | 79.3 mW                      | 86.7 mW                      | 79.1 mW                        | 86.9 mW                        |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| static IR drop, VDD and VSS            | 8.19, 9.38 mV (1.17%, 1.34%) | 7.92, 9.26 mV (1.13%, 1.32%) | 7.22, 8.43 mV (1.03%, 1.20%)   | 7.93, 9.27 mV (1.13%, 1.32%)   |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| models against flat timing, no driver, | 1.05, 0.50, 0.49 ps          | 0.70, 0.41, 0.47 ps          | 1.22, 0.59, 0.51 ps            | 0.85, 0.56, 0.57 ps            |
+| SS, TT, FF                             |                              |                              |                                |                                |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| models against flat timing, BUFx4      | 2.35, 1.48, 1.52 ps          | 1.69, 1.56, 1.44 ps          | 5.33, 4.91, 3.46 ps            | 1.95, 1.46, 1.45 ps            |
+| driver, SS, TT, FF                     |                              |                              |                                |                                |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| hand-off SDC of func against its       | 0.093, 0.260, 0.148 ps       | 1.16, 0.29, 0.51 ps          | 0.212, 0.331, 0.125 ps         | 0.246, 0.906, 0.140 ps         |
+| source, SS, TT, FF                     |                              |                              |                                |                                |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| hand-off SDC of shift against its      | not compared                 | not compared                 | 0.212, 0.331, 0.125 ps         | 0.246, 0.906, 0.140 ps         |
+| source, SS, TT, FF                     |                              |                              |                                |                                |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| two abutted instances, setup at SS and | +310.2 ps, +147.5 ps         | +265.9 ps, +127.5 ps         | +283.7 ps, +125.8 ps           | +313.8 ps, +119.4 ps           |
+| hold at FF                             |                              |                              |                                |                                |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| standard cells, spares included        | 62,152, no spares            | 60,604, no spares            | 62,291                         | 61,378                         |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+| standard cells without spares          | 62,152                       | 60,604                       | 61,587                         | 60,674                         |
++----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+

@@ -16,6 +16,10 @@ AXI4-Stream output on the south edge, a 40-bit frame sync chain from west to
 east and scan ports. All inputs are sampled on the rising edge of ``clk`` and
 all outputs change after it. Every port has a register next to its pin.
 
+This interface is that of releases 1.1, 1.2 and 2.0, at both speed grades.
+Release 1.0 has no frame parameters tile and drops every TDEST 6 tile
+(section 4.5).
+
 2 Ports
 =======
 
@@ -24,10 +28,11 @@ The ports are listed in the following table.
 ============================  ====  =====  ===========================================
 Port                          Dir   Edge   Function
 ============================  ====  =====  ===========================================
-``clk``                       in    north  core clock, 1.0 GHz
+``clk``                       in    north  core clock, 1.0 GHz, or 909 ps for speed
+                                           grade 1100
 ``rst_n``                     in    north  synchronous reset, active low
 ``s_axis_tdata[127:0]``       in    north  input stream data
-``s_axis_tdest[2:0]``         in    north  tile type (table 3)
+``s_axis_tdest[2:0]``         in    north  tile type (section 4)
 ``s_axis_tlast``              in    north  last beat of a tile
 ``s_axis_tvalid``             in    north  input beat valid
 ``s_axis_tready``             out   north  input beat accepted
@@ -74,8 +79,8 @@ in this order:
    c_j + 1, each first for P (TDEST 3) and then for N (TDEST 4), followed by
    the current block j (TDEST 5).
 
-In release 1.1 the source sends the frame parameters tile (section 4.5)
-directly after each header, ahead of step 0.
+The source sends the frame parameters tile (section 4.5) directly after
+each header, ahead of step 0.
 
 A frame has N + W + 2 steps. When the next frame has the same W and H, its
 header and its step 0 follow the whole of step N - 1, and its step i
@@ -102,8 +107,7 @@ TDEST  Content                                       Beats
 3      raw strip of P, 16 columns by 28 rows          56
 4      raw strip of N                                56
 5      current block, 16 by 16 raw pixels            32
-6      frame parameters (release 1.1), reserved in   1
-       release 1.0
+6      frame parameters                              1
 7      reserved, consumed up to TLAST and dropped     any
 =====  ============================================  =====
 
@@ -161,8 +165,8 @@ The current block j holds raw pixels of C. Beat j (0 to 31) carries row j / 2
 and columns 8(j mod 2) to 8(j mod 2) + 7 of the block, in lanes as for a raw
 strip.
 
-4.5 Frame parameters (release 1.1)
-----------------------------------
+4.5 Frame parameters
+--------------------
 
 The frame parameters tile carries the black levels of one frame in a single
 beat, whose fields are given in the following table. Reserved bits must be
@@ -180,8 +184,9 @@ Bits        Field                Meaning
 The tile is taken only as the first tile after an accepted header, and its
 levels belong to that header's frame. A frame without it gets levels of 0.
 The block subtracts the levels from the current and interpolated pixels
-before the merge (Dowagiac-HDR Specification, section 11). Release 1.0 drops
-every TDEST 6 tile, so a source that sends the tile works with either release.
+before the merge (Dowagiac-HDR Specification, section 2.4). Release 1.0
+drops every TDEST 6 tile, so a source that sends the tile also works with
+release 1.0.
 
 5 Output
 ========
@@ -193,9 +198,9 @@ pixel 255 alone. Unused lanes and bits 63:60 are zero. TLAST marks the last
 beat of a block and TUSER the first beat of a frame. Blocks leave in frame and
 block order. TDATA, TLAST and TUSER hold while TVALID is high and TREADY low.
 
-In release 1.1 the pixels of a frame are merged after its black levels are
-subtracted (section 4.5). Wherever no TDEST 6 tile follows a header, the
-output is that of release 1.0, beat for beat.
+The pixels of a frame are merged after its black levels are subtracted
+(section 4.5). Where no TDEST 6 tile follows a header, the levels are 0 and
+the output is that of release 1.0, beat for beat.
 
 6 Ordering and contention
 =========================
@@ -251,38 +256,29 @@ on. Output resumes with block 0 of the frame of that header.
 8 Malformed input
 =================
 
-The block handles tiles that break section 4 as the following table shows.
+The block handles tiles that break section 4, and the frame parameters tile
+in every place, as the following table shows.
 
-===============================================  ===============================================
-Input                                            Outcome
-===============================================  ===============================================
-TDEST 7, and TDEST 6 in release 1.0              consumed up to TLAST and dropped
-tile of TDEST 1 to 5 that ends early (short)     dropped; the next tile of that TDEST is
-                                                 written to the same place
-tile of TDEST 1 to 5 that does not end on its    its first beats are used; the rest are
-last beat (long)                                 dropped up to TLAST
-header that ends after beat 0                    dropped
-header with a wrong start code                   dropped up to TLAST
-header with W or H out of range                  dropped
-header longer than two beats                     used; the rest are dropped up to TLAST
-===============================================  ===============================================
+========================================================  ===============================================
+Input                                                     Outcome
+========================================================  ===============================================
+TDEST 7                                                   consumed up to TLAST and dropped
+tile of TDEST 1 to 5 that ends early (short)              dropped; the next tile of that TDEST is
+                                                          written to the same place
+tile of TDEST 1 to 5 that does not end on its last beat   its first beats are used; the rest are
+(long)                                                    dropped up to TLAST
+header that ends after beat 0                             dropped
+header with a wrong start code                            dropped up to TLAST
+header with W or H out of range                           dropped
+header longer than two beats                              used; the rest are dropped up to TLAST
+TDEST 6, one beat, first tile after an accepted header    B_C and B_N of that header's frame taken
+TDEST 6, more beats, first tile after an accepted header  beat 0 taken, the rest dropped up to TLAST
+TDEST 6 anywhere else, in the hunt after reset included   consumed up to TLAST and dropped
+frame with no TDEST 6 tile after its header               B_C = B_N = 0
+========================================================  ===============================================
 
 A dropped header or a short tile changes no state other than words of a free
 slot, so the source must send it again before the next tile of the frame.
-
-In release 1.1 a TDEST 6 tile is handled as the following table shows. Every
-other row of the table above stands.
-
-========================================================  ==========================================
-Input                                                     Outcome
-========================================================  ==========================================
-TDEST 6, one beat, first tile after an accepted header    B_C and B_N of that header's frame taken
-TDEST 6, more beats, first tile after an accepted header  beat 0 taken, the rest dropped up to TLAST
-TDEST 6 anywhere else, in the hunt after reset included   consumed up to TLAST and dropped, as in
-                                                          release 1.0
-frame with no TDEST 6 tile after its header               B_C = B_N = 0
-========================================================  ==========================================
-
 Any tile start after the header closes the window of the parameters tile, a
 dropped header and a short tile included, so the parameters tile must follow
 the accepted header directly.

@@ -18,11 +18,12 @@ with C into 20-bit linear pixels (U16.4). One instance serves one 8 MP sensor
 (3840 x 2160 at 60 fps, 497.7 Mpix/s). Four instances abut in a row on the
 chip.
 
-The block has one clock domain (``clk``, 1.0 GHz) and is hardened flat in
-ASAP7 as one level, ``dowagiac_hdr``. Ports, tile formats and the source order
-are given in the interface document (Dowagiac-HDR Interface). This document
-gives the function, the structure, the memories, clocking, reset, budgets and
-the floorplan.
+The block has one clock domain (``clk``) and is hardened flat in ASAP7 from
+one RTL at two speed grades, ``dowagiac_hdr`` at 1.0 GHz and
+``dowagiac_hdr_1100`` at 909 ps (section 12). Ports, tile formats and the
+source order are given in the interface document (Dowagiac-HDR Interface).
+This document gives the function, the structure, the memories, clocking,
+reset, budgets, the floorplan and the spare cells.
 
 1.1 Units
 ---------
@@ -34,7 +35,8 @@ module in one file.
 Module                      Function
 ==========================  ===============================================================
 ``hdr_stream_demux``        input skid buffer, TDEST decode, tile beat routing, header
-                            decode, frame count, resynchronisation after reset
+                            and frame parameters decode, frame count,
+                            resynchronisation after reset
 ``hdr_motion_search``       luma window rings and bank arbitration, block sequencing,
                             ``SAD_ENGINES`` engines, result merge
 ``hdr_sad_engine``          reference strip, current blocks, SAD and cost pipeline,
@@ -43,8 +45,8 @@ Module                      Function
                             median, half vector
 ``hdr_interpolator``        raw rings, current block buffers, displaced reads, Bayer
                             average
-``hdr_merge``               exposure scaling, table blend, occlusion select, U16.4
-                            rounding, output packing and queue
+``hdr_merge``               black level subtraction, exposure scaling, table blend,
+                            occlusion select, U16.4 rounding, output packing and queue
 ``hdr_sram_256x64``         wrapper of ``fakeram_256x64`` with registered inputs and
                             read data
 ``hdr_sram_256x128``        wrapper of ``fakeram_256x128``, the same
@@ -77,9 +79,10 @@ block with P displaced by v::
    cost(v)  = SAD(v) + lambda x (|dx| + |dy|)
 
 P and N are the luma strips as sent, with their edge repetition. The chosen
-vector has the lowest cost, then the lowest |dx| + |dy|, then the lowest raster
-index (dy + 6) x 33 + (dx + 16). Every compare uses this whole key, so the
-result does not depend on which engine evaluated a candidate or in what order.
+vector has the lowest cost, then the lowest ``|dx| + |dy|``, then the lowest
+raster index (dy + 6) x 33 + (dx + 16). Every compare uses this whole key, so
+the result does not depend on which engine evaluated a candidate or in what
+order.
 SAD is at most 16,320 (14 bits) and the cost at most 16,320 + 255 x 22 =
 21,930 (15 bits).
 
@@ -110,21 +113,49 @@ directions, so the Bayer phase holds. I is U12.
 2.4 Merge
 ---------
 
-The current pixel C(p) and I(p) are taken as long (L) and short (S) exposure
-by the header's ``current_long`` bit: L = C and S = I when it is 1, L = I and
-S = C otherwise. With g the U4.8 ratio (integer 0 to 4095) and
-w = table[L >> 8] (0 to 256)::
+The current pixel C(p) and I(p) are first reduced by the black level
+(pedestal) of their frames. B_C is the level of the current frame C and B_N
+that of the neighbouring frames P and N, both U12, from the frame parameters
+tile (section 5.1). P and N share one level, since I is their average. A
+frame without the tile has levels of 0. Each input is reduced by its level
+and clipped at zero::
 
-   sum = 256 w L + (256 - w) S g                      (at most 32 bits)
+   C' = max(C - B_C, 0)
+   I' = max(I - B_N, 0)
+
+C and I are taken as long (L) and short (S) exposure by the header's
+``current_long`` bit: L = C and S = I when it is 1, L = I and S = C
+otherwise. L' and S' are taken from C' and I' likewise. The weight is read
+from the code before the subtraction, because the blend table is written
+against the sensor's code, where the long exposure clips. With g the U4.8
+ratio (integer 0 to 4095) and w = table[L >> 8] (0 to 256)::
+
+   sum = 256 w L' + (256 - w) S' g                    (at most 32 bits)
    out = min( (sum + 2048) >> 12, 2^20 - 1 )            U16.4
 
-In an occluded block the output is the current pixel alone: ``out = 16 C``
-when the current frame is long, and ``out = min((C g + 8) >> 4, 2^20 - 1)``
+In an occluded block the output is the current pixel alone: ``out = 16 C'``
+when the current frame is long, and ``out = min((C' g + 8) >> 4, 2^20 - 1)``
 when it is short. Every narrowing rounds half up and saturates. Note that the
 largest output of either path is 1,048,064, so the saturation never acts with
 legal inputs, and it is kept to hold the rule.
 
-Release 1.1 subtracts a black level from C and I before this merge (section 11).
+The levels are subtracted because the short exposure is multiplied by g, so
+a pedestal left in the codes is scaled with it and the output offset moves
+with the blend weight. With a pedestal of 64 codes, g = 8.0 (2,048) and a
+dark scene (L = S = 64), a block whose weight is 256 would give 1,024 (64.0
+in U16.4) and a block whose weight is 0 would give 8,192 (512.0). With both
+levels at 64 both give 0.
+
+The subtraction sits in the first stage of the merge, beside the weight
+lookup. ``queue_head`` selects the levels of the head entry of the level
+queue (section 3.4), one 12-bit three-way select for each level.
+``pixel_current`` then passes a 12-bit subtraction of B_C and a clip at zero,
+``pixel_interp`` the same with B_N, and the ``current_long`` select steers
+the results into ``long_1`` and ``short_1``. The weight lookup runs in
+parallel from ``queue_head`` and the uncorrected pixels. The first-stage
+registers hold L' and S', so the subtraction adds no register to the six
+pipeline stages of the merge. The motion search and the interpolator work
+on the codes as sent.
 
 3 Sequencing
 ============
@@ -172,6 +203,12 @@ pipeline. At the start of a pixel block row it waits for three new raw strips
 of each neighbour, about 300 cycles, and it catches up over the following
 blocks.
 
+The black level adds no cycle to either path. The frame parameters tile is
+one input beat per frame, and the subtraction shares the first merge stage
+with the weight lookup (section 2.4). The bench measured 439 cycles per
+block on release 1.0's RTL (run 015) and on the RTL with the black level
+(run 019).
+
 3.3 Frames
 ----------
 
@@ -182,6 +219,38 @@ only when fewer than three frames have been accepted and not yet sent in full.
 With equal W and H, frame f's pixel tiles end before frame f + 2's header,
 because N >= 2W >= W + 2. A new frame's pixel path starts only after the
 previous frame's has finished, since the pixel path takes blocks in order.
+
+3.4 Level queue
+---------------
+
+The merge holds the black levels as two more fields of its header queue,
+``queue_black_current[3]`` and ``queue_black_neighbour[3]``. They are on the
+ungated clock ``clk`` and have a synchronous reset to 0. An entry is set to 0
+when its header is written (``header_valid``, at ``queue_tail``) and takes the
+levels on ``params_valid`` at the newest entry, the one before
+``queue_tail``. The tile follows its header by at least one cycle, so the
+entry is already counted when the pulse arrives, and the two writes never
+fall in the same cycle. Like the other fields, the entry at ``queue_head`` is
+read while the pixels of its frame pass and is popped with the last of them.
+
+The level queue must not be on the gated clock ``pixel_clk``. A header and
+its tile usually arrive while the pixel path is idle, so a register on that
+clock would miss the write and keep its reset value (Dowagiac-HDR Design
+Review, finding E1).
+
+The registers that carry the levels are listed in the following table.
+
+==================================  ====  =====  ============  =====================
+Register                            Bits  Clock  Reset         Unit
+==================================  ====  =====  ============  =====================
+``params_expected``                 1     clk    synchronous   ``hdr_stream_demux``
+``params_valid``                    1     clk    synchronous   ``hdr_stream_demux``
+``params_black_current``            12    clk    none          ``hdr_stream_demux``
+``params_black_neighbour``          12    clk    none          ``hdr_stream_demux``
+``queue_black_current[0..2]``       36    clk    synchronous   ``hdr_merge``
+``queue_black_neighbour[0..2]``     36    clk    synchronous   ``hdr_merge``
+total                               98
+==================================  ====  =====  ============  =====================
 
 4 Memories
 ==========
@@ -255,34 +324,53 @@ The interfaces between units are given in the following tables.
 5.1 Stream demultiplexer outputs
 --------------------------------
 
-====================  =====  ==============================================================
-Signal                Width  Meaning
-====================  =====  ==============================================================
-``luma_valid``        1      luma strip beat valid
-``luma_ready``        1      from ``hdr_motion_search``
-``luma_next``         1      0 for P (TDEST 1), 1 for N (TDEST 2)
-``luma_beat``         4      beat index 0 to 11; beat 11 completes the strip
-``luma_data``         128    beat data
-``raw_valid``         1      raw strip or current block beat valid
-``raw_ready``         1      from ``hdr_interpolator``
-``raw_kind``          2      0 raw strip of P, 1 raw strip of N, 2 current block
-``raw_beat``          6      beat index; 55 (strip) or 31 (block) completes the tile
-``raw_data``          128    beat data
-``header_valid``      1      one-cycle pulse for each accepted header
-``header_width``      8      W
-``header_height``     8      H
-``header_long``       1      ``current_long``
-``header_ratio``      12     g, U4.8
-``header_lambda``     8      lambda
-``header_threshold``  7      consistency threshold
-``header_table``      144    table[i] in bits 9i + 8 to 9i, clamped to 256
-``frame_sent``        1      input from ``hdr_merge``: last beat of a frame sent
-====================  =====  ==============================================================
+==========================  =====  ==============================================================
+Signal                      Width  Meaning
+==========================  =====  ==============================================================
+``luma_valid``              1      luma strip beat valid
+``luma_ready``              1      from ``hdr_motion_search``
+``luma_next``               1      0 for P (TDEST 1), 1 for N (TDEST 2)
+``luma_beat``               4      beat index 0 to 11; beat 11 completes the strip
+``luma_data``               128    beat data
+``raw_valid``               1      raw strip or current block beat valid
+``raw_ready``               1      from ``hdr_interpolator``
+``raw_kind``                2      0 raw strip of P, 1 raw strip of N, 2 current block
+``raw_beat``                6      beat index; 55 (strip) or 31 (block) completes the tile
+``raw_data``                128    beat data
+``header_valid``            1      one-cycle pulse for each accepted header
+``header_width``            8      W
+``header_height``           8      H
+``header_long``             1      ``current_long``
+``header_ratio``            12     g, U4.8
+``header_lambda``           8      lambda
+``header_threshold``        7      consistency threshold
+``header_table``            144    table[i] in bits 9i + 8 to 9i, clamped to 256
+``params_valid``            1      one-cycle pulse, levels for the newest accepted header
+``params_black_current``    12     B_C
+``params_black_neighbour``  12     B_N
+``frame_sent``              1      input from ``hdr_merge``: last beat of a frame sent
+==========================  =====  ==============================================================
 
 A beat of a short tile may already have been passed on. Its tile is never
 completed, so its slot stays free and the next tile of the kind overwrites it.
+``header_table`` is written by one always_ff process from both header beats,
+because a variable written in an always_ff process may have no other writer
+(IEEE 1800-2017, section 9.2.2.4).
 
-Release 1.1 adds the outputs of the frame parameters tile (section 11.2).
+The frame parameters tile is a TDEST 6 tile of one beat, with B_C in bits
+11:0 and B_N in bits 27:16 (Dowagiac-HDR Interface, section 4.5). The
+demultiplexer takes the tile only as the first tile after an accepted header,
+and its levels belong to that header's frame. A window opens with
+``header_valid``, in the cycle after beat 1 of the header is accepted, and
+the next tile start closes it. A tile start is the first beat of a new tile.
+The tail of a long tile or header, which is dropped up to TLAST, holds no
+tile start and leaves the window open. A dropped header, a short tile and a
+pixel tile discarded against ``pending`` each close it. When the tile start
+inside the window has TDEST 6, ``params_valid`` is raised for one cycle, one
+cycle later, with ``params_black_current`` and ``params_black_neighbour``
+registered from bits 11:0 and 27:16. The tile is then consumed up to TLAST,
+so any beat after beat 0 is dropped. A TDEST 6 tile outside the window, in
+the hunt after reset included, raises no pulse.
 
 5.2 Motion search to vector filter
 ----------------------------------
@@ -373,9 +461,10 @@ contents are not cleared, and every word is written before it is read.
 6.3 Scan
 --------
 
-Scan is full. Every register except the SRAM contents is a scan flop in one of
-16 chains of about equal length, stitched by location after global placement.
-The RTL declares ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties
+Scan is full. Every register of the RTL is a scan flop in one of 16 chains
+of about equal length, stitched by location after global placement. The
+spare flops of section 11 are scan flops too, but are never on a chain. The
+RTL declares ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties
 ``scan_out`` low.
 
 7 Timing budgets
@@ -409,6 +498,13 @@ merge multipliers are staged to 700 ps. The SRAMs need 50 ps of hold on every
 input at every corner, so their inputs come from registers in the wrapper, with
 room for hold buffers beside the macro.
 
+The black level path into the first merge stage (section 2.4) starts at the
+output registers of the interpolator and at the level queue, and it is held
+to the same 700 ps. Its worst path into ``short_1`` runs through the level
+select and twelve full-adder carries. It had +124.0 ps at SS at synthesis
+with ideal clocks, and +70.0 ps in the routed layout of ECO 1 (run 017),
+timed on the routed DEF with sign-off's SS extraction and a 5% derate.
+
 7.1 Hold margin
 ---------------
 
@@ -441,6 +537,19 @@ scan paths above all: at 15 ps the layout of run 013 holds 6,771 hold
 buffers, and in run 011 5,190 of the 5,425 hold endpoints under 20 ps at FF
 were scan inputs, where a flop's output drives the next scan input directly
 (runs/011-worst-paths.rst, runs/013-worst-paths.rst).
+
+The long nets into the SRAM data inputs broke the first item in release
+2.0. The placement estimate put 34 ps more wire delay on the net into
+``u_filter.u_vector_backward.u_macro/wd_in[63]`` than extraction found,
+and global routing's estimate at least 10 ps more, so the 1.0 GHz layout
+with spare cells signed off at +5.1 ps there
+(run 028), under the 6 ps that the table keeps. The layout constraints
+therefore halve the early wire delay of every net into an SRAM data input
+for repair alone (constraints/dowagiac_hdr.layout.sdc), and the worst hold
+at FF became +6.6 ps (run 031). Only one SRAM input was under 20 ps before
+the change, so a larger margin for every endpoint was not needed. Speed
+grade 1100 signed off at +9.9 ps without it and keeps release 1.2's
+constraints.
 
 8 Floorplan
 ===========
@@ -510,18 +619,18 @@ drive an inverter), that cell stands at the pin instead.
 The block has one supply (VDD) and one ground (VSS), with its pins on the M9
 straps. The grid is given in the following table.
 
-=========  ===========  ==========  =========  ===========================================
-Layer      Width, um    Pitch, um   Direction  Use
-=========  ===========  ==========  =========  ===========================================
-M1, M2     0.018        0.54        rows       cell rails
-M5         0.120        2.16        vertical   core straps, ring
-M6         0.288        4.32        horizontal core straps, ring
-M7         0.544        5.40        vertical   core straps
-M8         1.600        10.80       horizontal core straps
-M9         1.600        21.60       vertical   straps and block supply pins
-M5 (SRAM)  0.120        1.08        vertical   over each macro, joined to its M4 bars
-M6 (SRAM)  0.288        2.16        horizontal over each macro
-=========  ===========  ==========  =========  ===========================================
+=========  ===========  ==========  ==========  ===========================================
+Layer      Width, um    Pitch, um   Direction   Use
+=========  ===========  ==========  ==========  ===========================================
+M1, M2     0.018        0.54        rows        cell rails
+M5         0.120        2.16        vertical    core straps, ring
+M6         0.288        4.32        horizontal  core straps, ring
+M7         0.544        5.40        vertical    core straps
+M8         1.600        10.80       horizontal  core straps
+M9         1.600        21.60       vertical    straps and block supply pins
+M5 (SRAM)  0.120        1.08        vertical    over each macro, joined to its M4 bars
+M6 (SRAM)  0.288        2.16        horizontal  over each macro
+=========  ===========  ==========  ==========  ===========================================
 
 Each SRAM draws about 6 mW at the workload's activity, 50.7 mW in all against
 28.2 mW for the rest of the block, and its current enters the grid through
@@ -536,6 +645,14 @@ wide, VDD and VSS alternating along a row and every rail fed every 43.2 um.
 The bump plan is an assumption of the block and must be matched by the chip.
 With it the drop is 1.17% on VDD and 1.34% on VSS against the limit of 3%
 (runs/, run 007). The chip's own drop adds to the block's.
+
+In release 2.0 both levels add a second set of M5 and M6 straps over the
+SRAMs, halfway between the first, and a second set of core M6 straps
+(flow/pdn.tcl, section 12.5). The M8 and M9 straps, and with them the
+supply pins, are unchanged. The 1.0 GHz level then drops 7.22 mV on VDD and
+8.43 mV on VSS (run 033), within release 1.0's share of 8.20 and 9.38 mV,
+which it exceeded on VSS with the first grid and the spare cells (9.67 mV,
+run 032).
 
 10 Layout constraints
 =====================
@@ -556,193 +673,145 @@ state as a rule of use. ``scan_enable_check`` (tb/scan_enable_check.sv)
 asserts the rule in the testbench, the scan shift simulation and the reset X
 check.
 
-11 ECO 1: black level
-=====================
+11 Spare cells
+==============
 
-Release 1.0 merges sensor codes that still hold the sensor's black level
-(pedestal). The short exposure is multiplied by g, so its pedestal is scaled
-with it and the offset of the output moves with the blend weight. With a
-pedestal of 64 codes, g = 8.0 (2,048) and a dark scene (L = S = 64), a block
-whose weight is 256 gives 1,024 (64.0 in U16.4) and a block whose weight is 0
-gives 8,192 (512.0). Release 1.1 (ECO 1) subtracts a black level from each
-exposure before the merge. The levels come with each frame in a tile of their
-own, the frame parameters tile (Dowagiac-HDR Interface, section 4.5). A source
-that sends no such tile gets levels of 0 and exactly the output of release
-1.0.
+The layout holds clusters of unused cells, so that a later logic change can
+be made as a metal-only ECO in the wiring and vias alone. Both speed grades
+carry them. flow/spare_cells.tcl adds the clusters after global placement,
+called from flow/scan_stitch.tcl before the chains are stitched, with the
+settings ``SPARE_*`` of flow/config.mk. Detailed placement legalizes them
+with the other cells.
 
-The change adds 98 registers and no port. The header keeps its two beats and
-its decode, the hunt after reset is unchanged, and no unit other than the
-merge uses the levels.
+11.1 Cluster sites
+------------------
 
-11.1 Function
+A cluster is first placed at the centre of each cell of a grid of 7 columns
+by 4 rows over the core (``SPARE_COLUMNS``, ``SPARE_ROWS``), unless that
+point lies in a macro or its halo, which leaves 18 of the 28 points. The
+free area is then sampled on a 1 um grid, and a cluster is added at the free
+point farthest (Manhattan) from every cluster until no free point is more
+than 26 um from one (``SPARE_REACH``). The soft blockages of the window bank
+channels count as free area, because repair places buffers there. The added
+clusters fill the channels between the luma banks and the strips along the
+macro edges, which the regular grid misses (Dowagiac-HDR Design Review,
+finding B5). The spare trial (run 028) placed 44 clusters with 704 cells.
+
+Every standard cell must lie within 30 um (Manhattan, between cell centres)
+of a spare of every type. The 26 um reach of the sites leaves the rest for
+the spread of a cluster and for legalization. The own distance check
+(scripts/signoff_checks/spare_cells.py) measures this on the layout, checks
+the contents of every cluster and reports the worst cell and its place for
+each type.
+
+11.2 Contents
 -------------
 
-B_C is the black level of the current frame C and B_N that of the
-neighbouring frames P and N, both U12. P and N share one level, since I is
-their average. Each input is reduced by its level and clipped at zero::
+Each cluster holds the 16 cells of the following table. The types follow the
+cells that ECO 1 added, its 98 registers and mostly inverters, AO32, OA332,
+OR2, AND-OR and NOR2 gates. The gates and tie cells are RVT for leakage, and
+the flops are the block's own scan flop (LVT).
 
-   C' = max(C - B_C, 0)
-   I' = max(I - B_N, 0)
+=========  =======================  =====  ===========================================
+Type       Cell                     Count  Inputs
+=========  =======================  =====  ===========================================
+``inv``    INVx2_ASAP7_75t_R        2      A to TIEHI
+``buf``    BUFx2_ASAP7_75t_R        1      A to TIEHI
+``nand2``  NAND2x1_ASAP7_75t_R      1      all to TIELO
+``nor2``   NOR2x1_ASAP7_75t_R       1      all to TIELO
+``aoi22``  AOI22x1_ASAP7_75t_R      1      all to TIELO
+``oai22``  OAI22x1_ASAP7_75t_R      1      all to TIELO
+``xor2``   XOR2x1_ASAP7_75t_R       1      all to TIELO
+``ao32``   AO32x1_ASAP7_75t_R       1      all to TIELO
+``oa332``  OA332x1_ASAP7_75t_R      1      all to TIELO
+``ao21``   AO21x1_ASAP7_75t_R       1      all to TIELO
+``or2``    OR2x2_ASAP7_75t_R        1      all to TIELO
+``sdfh``   SDFHx1_ASAP7_75t_L       2      D, SI and SE to TIELO, CLK on ``clk``
+``tiehi``  TIEHIx1_ASAP7_75t_R      1      none
+``tielo``  TIELOx1_ASAP7_75t_R      1      none
+total                               16
+=========  =======================  =====  ===========================================
 
-L and S are taken from C and I by ``current_long`` as in section 2.4, and L'
-and S' likewise from C' and I'. The weight is still read from the code before
-the subtraction, because the blend table is written against the sensor's
-code, where the long exposure clips::
+11.3 Ties and protection
+------------------------
 
-   w   = table[L >> 8]
-   sum = 256 w L' + (256 - w) S' g
-   out = min( (sum + 2048) >> 12, 2^20 - 1 )            U16.4
+Every input of a spare is tied to the cluster's own tie cells, and every
+output is left open. The gates, the tie cells and the tie nets are
+dont_touch, so repair neither sizes nor removes them. The spare flops are
+not dont_touch when the clock tree is built, because the tree builder must
+connect their clock pins and stops on a dont_touch instance (ODB-0370). They
+hang on ``clk`` as sinks that the tree balances. flow/cts_repair.tcl sets
+them dont_touch by name right after the tree, so that repair leaves them. A
+spare flop is never on a scan chain.
 
-In an occluded block ``out = 16 C'`` when the current frame is long, and
-``out = min((C' g + 8) >> 4, 2^20 - 1)`` when it is short. The largest output
-is unchanged, so the saturation still never acts with legal inputs.
-
-The subtraction sits in the first stage of the merge, beside the weight
-lookup (section 11.4). The motion search and the interpolator work on the
-codes as sent.
-
-11.2 Parameters tile
---------------------
-
-The frame parameters tile is a TDEST 6 tile of one beat, with B_C in bits 11:0
-and B_N in bits 27:16. In release 1.0 TDEST 6 is reserved and dropped. The
-demultiplexer takes the tile only as the first tile after an accepted header,
-and its levels belong to that header's frame.
-
-A window opens with ``header_valid``, in the cycle after beat 1 of the header
-is accepted, and the next tile start closes it. A tile start is the first beat
-of a new tile. The tail of a long tile or header, which is dropped up to
-TLAST, holds no tile start and leaves the window open. A dropped header, a
-short tile and a pixel tile discarded against ``pending`` each close it. When
-the tile start inside the window has TDEST 6, ``params_valid`` is raised for
-one cycle, one cycle later, with ``params_black_current`` and
-``params_black_neighbour`` registered from bits 11:0 and 27:16. The tile is
-then consumed up to TLAST as in release 1.0, so any beat after beat 0 is
-dropped. A TDEST 6 tile outside the window, in the hunt after reset included,
-raises no pulse.
-
-The outputs added to the demultiplexer (section 5.1) are given in the
-following table.
-
-==========================  =====  ==========================================================
-Signal                      Width  Meaning
-==========================  =====  ==========================================================
-``params_valid``            1      one-cycle pulse, levels for the newest accepted header
-``params_black_current``    12     B_C
-``params_black_neighbour``  12     B_N
-==========================  =====  ==========================================================
-
-11.3 Level queue
+11.4 Naming rule
 ----------------
 
-The merge holds the levels as two more fields of its header queue,
-``queue_black_current[3]`` and ``queue_black_neighbour[3]``. They are on the
-ungated clock ``clk`` and have a synchronous reset to 0. An entry is set to 0
-when its header is written (``header_valid``, at ``queue_tail``) and takes the
-levels on ``params_valid`` at the newest entry, the one before
-``queue_tail``. The tile follows its header by at least one cycle, so the
-entry is already counted when the pulse arrives, and the two writes never
-fall in the same cycle. Like the other fields, the entry at ``queue_head`` is
-read while the pixels of its frame pass and is popped with the last of them.
+Every spare instance is named ``spare_cNN_TYPE_K``, with NN the cluster, TYPE
+from the table of section 11.2 and K the count within the cluster (for
+example ``spare_c07_nand2_0``, ``spare_c07_sdfh_1``, ``spare_c07_tielo_0``).
+The tie nets are ``spare_cNN_hi`` and ``spare_cNN_lo``. The one rule
+``SPARE_NAME_PATTERN = spare_c*`` of flow/config.mk selects them, and every
+script that walks the scan flops applies it: scan stitching, the floorplan
+target check, the own scan check and the ECO scripts under eco/. Each leaves
+the matching flops out, stops on a flop that matches the rule but drives a
+net, and fails on a functional register off a chain.
 
-A queue register on the gated clock ``pixel_clk`` would miss a header or tile
-that arrives while the pixel path is idle, which is the usual case, and the
-level would keep its reset value (Dowagiac-HDR Design Review, finding E1).
+11.5 Using a spare
+------------------
 
-The registers added are listed in the following table.
-
-==================================  ====  =====  ============
-Register                            Bits  Clock  Reset
-==================================  ====  =====  ============
-``params_expected``                 1     clk    synchronous
-``params_valid``                    1     clk    synchronous
-``params_black_current``            12    clk    none
-``params_black_neighbour``          12    clk    none
-``queue_black_current[0..2]``       36    clk    synchronous
-``queue_black_neighbour[0..2]``     36    clk    synchronous
-total                               98
-==================================  ====  =====  ============
-
-11.4 Merge first stage
-----------------------
-
-``queue_head`` selects the levels of the head entry, one 12-bit three-way
-select for each level. ``pixel_current`` then passes a 12-bit subtraction of
-B_C and a clip at zero, ``pixel_interp`` the same with B_N, and the
-``current_long`` select steers the results into ``long_1`` and ``short_1``.
-This path runs in parallel with the weight lookup, which still starts from
-``queue_head`` and the uncorrected pixels. The first-stage registers hold L'
-and S' in place of L and S, so no pipeline register is added, the pipeline
-keeps its six stages and the output keeps its latency.
-
-The path starts at the output registers of the interpolator and at the queue
-registers, and it is held to the logic budget of 700 ps (section 7). At
-synthesis, with ideal clocks, the worst path into ``short_1`` has +124.0 ps
-at SS, through twelve full-adder carries. In run 017 the block's worst setup
-path at SS is still release 1.0's merge path (+43.9 ps). Timed in OpenROAD
-on the routed DEF with sign-off's SS extraction and a 5% derate, the worst
-path into ``short_1`` has +70.0 ps, from ``queue_head[1]`` through the level
-select and twelve carries, and the worst into the level queue has +153.3 ps.
-
-11.5 ECO method
----------------
-
-ECO 1 is made on the routed database of release 1.0 (eco/eco1/eco.tcl, run by
-``make eco1``). The patched RTL is synthesized, and the fan-in cones of the 98
-new registers and of the 24 changed ones (``long_1``, ``short_1``) are copied
-into the database. Gates left without a load are removed. The new cells are
-placed near their logic with every release 1.0 cell locked. The new registers
-are stitched into the scan chains behind the nearest scan flop and hung on the
-nearest leaf of the ungated clock tree. Only the change is repaired, and only
-the changed nets are routed. In run 017 the ECO added 601 cells and removed
-56, and no release 1.0 cell was resized or moved.
+An ECO takes a spare by disconnecting its inputs from the tie nets and
+connecting them, and its output, to the changed logic. A metal-only change
+may touch only wires and vias: no cell is added, moved or resized, fill
+included. Sign-off's ``[frozen]`` check with ``base_layers`` holds this
+against the start layout. ECO 1's scripts, in general form, are under eco/.
 
 12 Speed grade 1100
 ===================
 
-Speed grade 1100 (release 1.2) is the block of release 1.1 implemented again
-from synthesis for a functional period of 909 ps (1.1 GHz) at SS, 0.63 V and
-100 C. Its function, RTL, outline and pins are those of release 1.1, so a chip
-can place either grade in the same slot and run the same software. The RTL is
-the patched copy of release 1.1 (section 11, ``make eco1-src``), and the
-bench is the locked bench of release 1.1. Where sections 1, 3.2, 6.1 and 7
-give 1.0 GHz, the grade reads 909 ps.
+Speed grade 1100 (``dowagiac_hdr_1100``, first released as 1.2) is the block
+implemented from synthesis for a functional period of 909 ps (1.1 GHz) at SS,
+0.63 V and 100 C. Its function, RTL, bench, outline and pins are those of the
+1.0 GHz level, so a chip can place either grade in the same slot and run the
+same software. Both levels are built from the RTL in rtl/. Where sections 1,
+3.2, 6.1 and 7 give 1.0 GHz, the grade reads 909 ps.
 
 The grade is a set of overrides of the block's flow. flow/grade_1100.mk runs
-the flow, check and view targets of the block in build/1100 with the sources
-of release 1.1, the constraints constraints/dowagiac_hdr_1100.func.sdc and
+the flow, check and view targets of the block in build/1100 with the block's
+sources, the constraints constraints/dowagiac_hdr_1100.func.sdc and
 constraints/dowagiac_hdr_1100.layout.sdc and the settings of
 flow/config_1100.mk, and signoff/dowagiac_hdr_1100.toml signs it off. The
-constraint and flow settings files of release 1.0 are unchanged, so that the
-layouts of releases 1.0 and 1.1 keep their DEF digests.
+grade's files override the constraint and flow settings files of the 1.0 GHz
+level and change none of them.
 
 12.1 Scope
 ----------
 
-What the grade keeps from release 1.1 and what it changes are given in the
-following table. A change is made only where the grade's paths or supply
-give a reason, and the reason stands beside the setting.
+What the grade keeps from the 1.0 GHz level and what it changes are given
+in the following table. A change is made only where the grade's paths or
+supply give a reason, and the reason stands beside the setting.
 
 ==============================  ==================================================  ==================================================
-Item                            Speed grade 1100                                    Against release 1.1
+Item                            Speed grade 1100                                    Against the 1.0 GHz level
 ==============================  ==================================================  ==================================================
-function and RTL                release 1.1, patched copy (section 11)              kept
-bench                           locked bench of release 1.1                         kept
+function and RTL                the block's RTL in rtl/                             kept
+bench                           the block's bench                                   kept
 outline                         197.64 x 148.23 um                                  kept
 pins                            layer, shape, place and order of every pin          kept
 macros                          the eight SRAMs of section 4                        kept
 layer plan                      signals up to M7, M8 and M9 for the supply alone    kept
 modes                           ``func``, and ``shift`` at 100 MHz                  kept
 scan and clock gates            full scan in 16 chains, gates of section 6.1        kept
+spare cells                     the clusters of section 11                          kept
 uncertainty and OCV             30 ps setup, 8 ps hold, 5% derate                   kept
 hold corner                     FF                                                  kept
 port budgets                    500, 450 and 350 ps (section 7)                     kept in ps
 SLVT share                      at most 32% of cells                                kept
 clock tree at SS                at most 350 ps insertion, 80 ps skew                kept
-static IR drop                  at most 3% per rail, and at most release 1.0's      tightened for the chip's share (section 12.5)
+static IR drop                  at most 3% per rail, and at most release 1.0's      kept, the chip's share (section 12.5)
                                 drop per rail
 throughput                      at most 448 cycles per block                        kept
-functional period at SS         909 ps                                              1000 ps in release 1.1
+functional period at SS         909 ps                                              1000 ps at the 1.0 GHz level
 SRAM power at full load         3.3 mW per 256x64, 5.5 mW per 256x128               scaled with the clock (section 12.4)
 synthesis                       run at 909 ps                                       the arithmetic built for 1.0 GHz fails at 909 ps
 Vt plan, clock tree, repair     rebuilt for the grade's netlist at 909 ps           threshold swaps and sizing are the levers of the
@@ -790,8 +859,8 @@ so the signed-off hold slack at FF must again be at least 6 ps.
 
 The cycles per block are set by the RTL and do not change with the period.
 The throughput of one instance is given in the following table for the
-cycles measured on the bench of release 1.1 (run 019) and for the limit of
-section 3.2. One sensor needs 497.7 Mpix/s.
+cycles measured on the bench with the black levels (run 019) and for the
+limit of section 3.2. One sensor needs 497.7 Mpix/s.
 
 ===============================  ==============  ==============
 Cycles per 16 x 16 block         1.0 GHz         909 ps
@@ -822,27 +891,28 @@ at or below that of release 1.0 on each rail, with the bump plan of section
 9. The M5 and M6 straps are made denser where the drop needs it. The M9
 straps are the supply pins and are kept.
 
-Sign-off holds the worse rail to 9.38 mV as a goal of the grade's
-configuration. ``make grade-1100-ir`` holds VDD to 8.20 mV from the report of
-the same run, and its bad input, a limit 0.01 mV under the reported drop,
-must fail.
+The same share holds for the 1.0 GHz level, whose grid is that of release
+1.0. Sign-off holds the worse rail to 9.38 mV as a goal of each level's
+configuration. ``make ir-check`` (``grade-1100-ir-check`` for the grade)
+holds VDD to 8.20 mV from the report of the same run, and its bad input, a
+limit 0.01 mV under the reported drop, must fail.
 
 The drop of the grid trials is given in the following table. The worst
 points of run 022 are the two east SRAMs (VDD at
 ``u_search.u_luma_next_bank0``, VSS at ``u_filter.u_vector_backward``), each
 far from a bump of its rail. Run 023 ran power and IR drop only.
 
-=======================================  =============  =============  =============
-Grid                                     VDD, mV        VSS, mV        Run
-=======================================  =============  =============  =============
-limit, the drop of release 1.0           8.20           9.38           013
-grid of release 1.0                      8.96           10.57          022
-core M6 straps doubled                   8.84           10.1           023
-core and SRAM M6 straps doubled          8.23           9.52           023
-core M6, SRAM M6 and M5 doubled (C)     7.92           9.26           023
-C and core M5 doubled                    7.81           9.12           023
-grid of the grade (C)                    7.92           9.26           025
-=======================================  =============  =============  =============
+========================================  =============  =============  =============
+Grid                                      VDD, mV        VSS, mV        Run
+========================================  =============  =============  =============
+limit, the drop of release 1.0            8.20           9.38           013
+grid of release 1.0                       8.96           10.57          022
+core M6 straps doubled                    8.84           10.1           023
+core and SRAM M6 straps doubled           8.23           9.52           023
+core M6, SRAM M6 and M5 doubled (C)       7.92           9.26           023
+C and core M5 doubled                     7.81           9.12           023
+grid of the grade (C)                     7.92           9.26           025
+========================================  =============  =============  =============
 
 The grade keeps the widths of section 9 and halves three pitches: the SRAM
 grid's M5 straps (0.120 um) from 1.08 to 0.54 um, its M6 straps (0.288 um)
@@ -854,10 +924,11 @@ whole core.
 12.6 What the layout gives
 --------------------------
 
-The layout of the grade is signed off. Its results come from the grade's
-sign-off run, run 025 (``SIGNOFF PASS dowagiac_hdr_1100: 29 passed``), and
-the own checks of the same layout, and are given in the
-following table against their limits. Timing is that of the extracted
+The grade's layout of release 1.2 is signed off. Its results come from the
+grade's sign-off run, run 025 (``SIGNOFF PASS dowagiac_hdr_1100: 29
+passed``), and the own checks of the same layout, and are given in the
+following table against their limits. The figures of release 2.0, with the
+spare cells, are given in the Dowagiac-HDR Integration Notes, section 12. Timing is that of the extracted
 layout with the 5% derate, in ``func`` at 909 ps.
 
 =============================================  ==============================  ================================================
@@ -921,3 +992,42 @@ The worst merge path of run 022 runs from ``short_1`` into
 ``scaled_low_2``. The trial has positive setup slack at SS and keeps 2.2 ps
 over the 6 ps of hold at FF, but its IR drop is over the share of section
 12.5 on both rails, so it is not the layout of the grade.
+
+13 Revision history
+===================
+
+Release 1.0 (commit 754f9dd) is the block at 1.0 GHz as sections 1 to 10
+give it, without the black level, whose layout of run 013 was signed off in
+runs 014 and 015.
+
+Release 1.1 (commit 8c09d45) added the black level of ECO 1 (sections 2.4,
+3.4 and 5.1) as a change on the routed database of release 1.0, signed off
+as the level ``dowagiac_hdr_eco1`` (runs 018 to 020). Its RTL was a patch to
+release 1.0's sources. The patched RTL was synthesized, and the fan-in cones
+of the 98 new registers and of the 24 changed ones (``long_1``,
+``short_1``) were copied into the database. Gates left without a load were
+removed. The new cells were placed near their logic with every release 1.0
+cell locked, the new registers were stitched into the scan chains behind the
+nearest scan flop and hung on the nearest leaf of the ungated clock tree,
+and only the change was repaired and only the changed nets were routed. In
+run 017 the ECO added 601 cells and removed 56, and no release 1.0 cell was
+resized or moved.
+
+Release 1.2 (commit 9ed2abc) added speed grade 1100 (section 12), release
+1.1's patched RTL implemented again from synthesis at 909 ps in release 1.0's
+outline and pins, and signed off in run 025.
+
+Release 2.0 folds the black level into the block's RTL, so that rtl/ holds
+release 1.1's patched sources, and withdraws the patch and the level
+``dowagiac_hdr_eco1``. The stream demultiplexer writes ``header_table`` from
+one always_ff process instead of two (section 5.1), with the same function.
+An RTL proof compares the RTL with release 1.1's patched RTL, which is kept
+in tests/formal/release_1_1/rtl/. Both speed grades are implemented from this
+one RTL, ``dowagiac_hdr`` with release 1.0's settings and
+``dowagiac_hdr_1100`` with those of release 1.2, and both carry the spare
+cells of section 11. Two settings changed for the 1.0 GHz level, each for a
+figure of its sign-off. Its layout constraints halve the early wire delay of
+the nets into the SRAM data inputs for hold repair (section 7.1, run 031),
+and it takes the grid with the second M5 and M6 straps that the grade
+introduced (sections 9 and 12.5), because release 1.0's grid dropped
+9.67 mV on VSS with the spares in place (runs 032 and 033).
