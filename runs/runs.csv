@@ -26,3 +26,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 025,2026-12-24,9f6f776,grade sign-off,62.4,0,11.5,,0,9495.6,60604,full sign-off of the grade with --record: SIGNOFF PASS dowagiac_hdr_1100 29 passed; hold SS TT FF +29.8 +19.8 +11.5 ps; power 86.7 mW; IR 7.92 mV VDD 9.26 mV VSS; own checks and LEF and pin-order comparisons pass; record in ef884c2
 026,2026-12-24,e681be0,grade release,62.4,0,11.5,,0,9495.6,60604,release run of signoff/dowagiac_hdr_1100.toml after the record: SIGNOFF PASS dowagiac_hdr_1100 30 passed (record 15 of 15) in 21 min 17 s
 027,2026-12-25,9ed2abc,release,62.4,0,11.5,,0,9495.6,60604,release 1.2: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 and dowagiac_hdr_eco1 31 and dowagiac_hdr_1100 30 passed; own checks long runs views IR LEF pin-order and stage checks pass; 25 bad inputs fail; DEF digests dd03c4d0 5fe08693 a68abf38 equal the main build; 130 min 46 s beside CI; make views 13 s with all committed views equal
+028,2026-12-25,37e3358,spare trial,41.7,0,5.1,,,,62643,release 1.1's RTL at 1.0 GHz with 44 spare clusters (704 cells) through routing: signoff --only logic timing gatesim PARTIAL 14 passed; FF hold +5.1 ps into an SRAM input under the 6 ps budget; runs/028-spare-trial.rst
+029,2026-12-25,654d48c,first builds,32.5,0,9.9,,,,61378,both levels of release 2.0 from synthesis with spares; 1.0 GHz netlist and DEF identical to run 028; worst paths by class after placement; grade signoff --only slack setup +32.5 hold +9.9 ps; runs/029-first-builds.rst
+030,2026-12-25,6c4f481,hold trial,79.1,0,4.8,,,,,1.0 GHz level with 18 ps hold uncertainty at the SRAM clock pins for repair: FF hold +4.8 ps on the same path; not kept; runs/030-sram-hold.rst
+031,2026-12-25,b52ec40,hold trial,41.0,0,6.6,,,,,1.0 GHz level with an early net derate of 0.5 on the nets into the SRAM data inputs for repair: FF hold +6.6 ps; kept; runs/030-sram-hold.rst
+032,2026-12-25,b52ec40,sign-off,32.5,0,9.9,,0,9563.5,61378,make signoff SIGNOFF_ARGS=--record in a work tree of b52ec40: dowagiac_hdr FAIL on goals (VSS drop 9.67 mV over 9.38) and rebuilt; dowagiac_hdr_1100 28 passed and rebuilt failed on release 1.2's committed views; grade record and views kept (DEF 1834e1c5); runs/032-signoff.rst
+033,2026-12-25,50ab4bc,sign-off,37.6,0,13.0,13,0,9567.6,62291,1.0 GHz level on the grid with the second M5 and M6 straps: signoff --record SIGNOFF PASS dowagiac_hdr 29 passed; VDD 7.22 mV VSS 8.43 mV; own checks views checks slot IR and spare checks pass; DEF 1bb54d36; records in ddd2da0; runs/032-signoff.rst
