@@ -32,3 +32,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 031,2026-12-25,b52ec40,hold trial,41.0,0,6.6,,,,,1.0 GHz level with an early net derate of 0.5 on the nets into the SRAM data inputs for repair: FF hold +6.6 ps; kept; runs/030-sram-hold.rst
 032,2026-12-25,b52ec40,sign-off,32.5,0,9.9,,0,9563.5,61378,make signoff SIGNOFF_ARGS=--record in a work tree of b52ec40: dowagiac_hdr FAIL on goals (VSS drop 9.67 mV over 9.38) and rebuilt; dowagiac_hdr_1100 28 passed and rebuilt failed on release 1.2's committed views; grade record and views kept (DEF 1834e1c5); runs/032-signoff.rst
 033,2026-12-25,50ab4bc,sign-off,37.6,0,13.0,13,0,9567.6,62291,1.0 GHz level on the grid with the second M5 and M6 straps: signoff --record SIGNOFF PASS dowagiac_hdr 29 passed; VDD 7.22 mV VSS 8.43 mV; own checks views checks slot IR and spare checks pass; DEF 1bb54d36; records in ddd2da0; runs/032-signoff.rst
+034,2026-12-25,ddd2da0,grade release,32.5,0,9.9,,0,9563.5,61378,signoff run signoff/dowagiac_hdr_1100.toml --release in the work tree of run 032 checked out at ddd2da0: SIGNOFF PASS dowagiac_hdr_1100 30 passed (record 15 of 15) in 44 min beside other runs; runs/032-signoff.rst
+035,2026-12-25,ddd2da0,release,,,,,,,,signoff run signoff/dowagiac_hdr.toml --release in the main build: killed by the out-of-memory killer after 12 min (exit 137) with three sign-off runs on the machine; not repeated there; the clean clone's run 036 covers the configuration; runs/032-signoff.rst
+037,2026-12-25,6be0925,mutant draws,,,,,,,,make mutant-draws on the hardened bench: seed 2 26 of 30 and 19 of 20; seed 3 26 of 30 and 19 of 20 (default draw 27 and 19); 16 min; survivors in tb/README.rst section 7
