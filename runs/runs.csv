@@ -9,8 +9,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 008,2026-12-24,03cded9,sign-off,36.1,0,7.7,0,0,9435.2,61031,make signoff from a clean clone: SIGNOFF PASS 29 checks including record; own checks pass; same figures as run 007
 009,2026-12-24,03cded9,views,,,,,,,,Liberty SS TT FF and LEF abstract and pin order; ports within 0.51 0.36 0.36 ps of flat timing (limit 10); SS model +20 ps caught at 21.49 ps; with the BUFx4 driver on both sides sync_in[5] setup differs by 10.57 ps at SS
 010,2026-12-24,47e8898,sign-off,44.0,0,11.9,0,0,9436.2,60887,sync registers beside their pins; make signoff from a clean clone with --record: SIGNOFF PASS; own checks and all model checks pass; driven model difference 8.30 ps (was 10.57)
-012,2026-12-24,d21686d,function,,,,,,,,scan_enable_check in every simulation; pressure run (12 bench runs); mutants 26 of 30 and 18 of 20 with the same six survivors; coverage 98.58% lines 97.24% branches; long run of three 128 x 96 frames 16328606 cycles in 61 s
 011,2026-12-24,856e9b5,layout,36.2,0,8.2,2,,,60852,port buffers beside their pins; sign-off --only slack electrical clocks parasitics and --only power ir pass; abutted sync slew 96.3 of 288.5 ps at SS (run 010 failed 289.7 of 265.0); driven models 3.22 3.58 2.70 ps; worst paths in 011-worst-paths.rst
+012,2026-12-24,d21686d,function,,,,,,,,scan_enable_check in every simulation; pressure run (12 bench runs); mutants 26 of 30 and 18 of 20 with the same six survivors; coverage 98.58% lines 97.24% branches; long run of three 128 x 96 frames 16328606 cycles in 61 s
 013,2026-12-24,f0a354a,layout,43.8,0,10.2,3,,,61607,single cell of every port net beside its pin (sync_in 13 and 15 drive an inverter); sign-off --only slack electrical clocks parasitics and --only power ir pass; abutted sync slew 38.9 of 319.7 ps at SS; driven models 2.35 1.48 1.52 ps
 014,2026-12-24,97c7e8f,sign-off,43.8,0,10.2,,0,9516.8,61607,full sign-off of the run 013 layout rebuilt from a clean clone (same DEF digest) with --record: SIGNOFF PASS 29 passed; stock DRC markers 82104 in 15 rules; make signoff with --release --record stopped at SIGNOFF ERROR (a release compares with the record)
 015,2026-12-24,754f9dd,release,43.8,0,10.2,,0,9516.8,61607,release 1.0: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS 30 passed; own checks long run model and SDC and abutment checks pass; 49 min 15 s; make views 5.5 s with views equal to those committed
@@ -34,4 +34,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 033,2026-12-25,50ab4bc,sign-off,37.6,0,13.0,13,0,9567.6,62291,1.0 GHz level on the grid with the second M5 and M6 straps: signoff --record SIGNOFF PASS dowagiac_hdr 29 passed; VDD 7.22 mV VSS 8.43 mV; own checks views checks slot IR and spare checks pass; DEF 1bb54d36; records in ddd2da0; runs/032-signoff.rst
 034,2026-12-25,ddd2da0,grade release,32.5,0,9.9,,0,9563.5,61378,signoff run signoff/dowagiac_hdr_1100.toml --release in the work tree of run 032 checked out at ddd2da0: SIGNOFF PASS dowagiac_hdr_1100 30 passed (record 15 of 15) in 44 min beside other runs; runs/032-signoff.rst
 035,2026-12-25,ddd2da0,release,,,,,,,,signoff run signoff/dowagiac_hdr.toml --release in the main build: killed by the out-of-memory killer after 12 min (exit 137) with three sign-off runs on the machine; not repeated there; the clean clone's run 036 covers the configuration; runs/032-signoff.rst
+036,2026-12-25,ddd2da0,release,37.6,0,13.0,,0,9567.6,62291,release 2.0: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 and dowagiac_hdr_1100 30 passed; own checks pass; 42 bad inputs fail; DEF digests 1bb54d36 and 1834e1c5 equal the main build; 119 min 58 s beside other runs; make views 8 s with committed views equal; runs/032-signoff.rst
 037,2026-12-25,6be0925,mutant draws,,,,,,,,make mutant-draws on the hardened bench: seed 2 26 of 30 and 19 of 20; seed 3 26 of 30 and 19 of 20 (default draw 27 and 19); 16 min; survivors in tb/README.rst section 7
