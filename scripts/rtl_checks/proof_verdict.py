@@ -136,6 +136,15 @@ def load(path):
 # Verdict
 # ----------------------------------------------------------------------------
 
+
+def report(problems, stage, groups):
+    """Adds a problem for each non-empty group of names and lists its wires."""
+    for label, names in groups:
+        if names:
+            problems.append(f"{stage}, {len(names)} {label} ({first_wires(names)})")
+            print(f"  {label}:")
+            print("\n".join(by_wire(names)))
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", default="RTL proof")
@@ -167,15 +176,11 @@ def main():
     print(f"Memories as elaborated: {len(rtl_gold.memories)} in the reference, "
           f"{len(rtl_gate.memories)} in the revised RTL, {len(memories) - len(memory_diff)} "
           f"matched by name and size")
-    for label, names in (("reference registers without a match", lost_gold),
-                         ("revised registers without a match", lost_gate),
-                         ("registers matched more than once", ambiguous),
-                         ("registers on another clock or of another kind", clocks),
-                         ("memories without a match of the same size", memory_diff)):
-        if names:
-            problems.append(f"elaborated, {len(names)} {label} ({first_wires(names)})")
-            print(f"  {label}:")
-            print("\n".join(by_wire(names)))
+    report(problems, "elaborated", (("reference registers without a match", lost_gold),
+                                    ("revised registers without a match", lost_gate),
+                                    ("registers matched more than once", ambiguous),
+                                    ("registers on another clock or of another kind", clocks),
+                                    ("memories without a match of the same size", memory_diff)))
 
     # Registers as proved
     pairs, lost_gold, lost_gate, ambiguous, clocks = match(gold, gate)
@@ -184,15 +189,11 @@ def main():
     print(f"Registers in the proof: {len(gold.registers)} bits in the reference, "
           f"{len(gate.registers)} in the revised RTL, {len(pairs)} matched by name, "
           f"{len(pairs) - len(unpointed)} with a proof point")
-    for label, names in (("reference registers without a match", lost_gold),
-                         ("revised registers without a match", lost_gate),
-                         ("registers matched more than once", ambiguous),
-                         ("registers on another clock", clocks),
-                         ("matched registers without a proof point", unpointed)):
-        if names:
-            problems.append(f"proved, {len(names)} {label} ({first_wires(names)})")
-            print(f"  {label}:")
-            print("\n".join(by_wire(names)))
+    report(problems, "proved", (("reference registers without a match", lost_gold),
+                                ("revised registers without a match", lost_gate),
+                                ("registers matched more than once", ambiguous),
+                                ("registers on another clock", clocks),
+                                ("matched registers without a proof point", unpointed)))
     for side, label in ((gold, "reference"), (gate, "revised RTL")):
         if side.others:
             kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(side.others.items()))
