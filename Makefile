@@ -332,24 +332,24 @@ early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def
 
 # Lint, sources, bench and the RTL proof first, then for each level the flow
-# through placement with its checks, the proof of the placed netlist and the
-# early sign-off.
+# through placement with its checks and the proof of the placed netlist, and
+# last the two levels' early sign-off side by side. The proof and its bad
+# inputs also run side by side; each is one Yosys process.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory lint lint-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory bench-faults bench-bad
-	$(MAKE) --no-print-directory rtl-proof rtl-proof-bad
+	$(MAKE) --no-print-directory -j2 --output-sync=target rtl-proof rtl-proof-bad
 	$(MAKE) --no-print-directory grade-1100-src
 	signoff run $(GRADE_1100_CONFIG) --only lock,design --out build/signoff/ci_1100
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check check-bad spare-targets-bad
 	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory grade-1100-place grade-1100-sdc-bad
 	$(MAKE) --no-print-directory grade-1100-check grade-1100-check-bad grade-1100-spare-targets-bad
 	$(MAKE) --no-print-directory grade-1100-equiv
-	$(MAKE) --no-print-directory grade-1100-early
+	$(MAKE) --no-print-directory -j2 --output-sync=target early grade-1100-early
 
 FORCE:
 
