@@ -36,3 +36,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 035,2026-12-25,ddd2da0,release,,,,,,,,signoff run signoff/dowagiac_hdr.toml --release in the main build: killed by the out-of-memory killer after 12 min (exit 137) with three sign-off runs on the machine; not repeated there; the clean clone's run 036 covers the configuration; runs/032-signoff.rst
 036,2026-12-25,ddd2da0,release,37.6,0,13.0,,0,9567.6,62291,release 2.0: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 and dowagiac_hdr_1100 30 passed; own checks pass; 42 bad inputs fail; DEF digests 1bb54d36 and 1834e1c5 equal the main build; 119 min 58 s beside other runs; make views 8 s with committed views equal; runs/032-signoff.rst
 037,2026-12-25,6be0925,mutant draws,,,,,,,,make mutant-draws on the hardened bench: seed 2 26 of 30 and 19 of 20; seed 3 26 of 30 and 19 of 20 (default draw 27 and 19); 16 min; survivors in tb/README.rst section 7
+038,2026-12-25,2cdeb98,ci,,,,,,,,.ci/run from a clean clone with an empty HOME: pass in 22 min 6 s (an earlier CI run on the same commit stopped after 44 s on a full disk); runs/038-ci-and-traces.rst
+039,2026-12-25,efce0ac,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after the proof and the early sign-offs went side by side: pass in 16 min 35 s; runs/038-ci-and-traces.rst

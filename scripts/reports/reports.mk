@@ -118,3 +118,33 @@ grade-endpoints-bad: $(NEAR_PATHS)
 	$(call expect_fail,$(NEAR_BAD_DIR)/empty.log,Near endpoints,.*empty.tsv: no setup rows); \
 	$(call expect_fail,$(NEAR_BAD_DIR)/missing.log,Near endpoints,cannot read .*missing.tsv); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+
+PORT_NETS_DIR = $(PATHS_DIR)/port_nets
+PORT_NETS_DEF = $(FINAL_DIR)/$(DESIGN).def
+
+# The longest routed port nets with their cells, from the final DEF
+.PHONY: port-nets port-nets-bad
+port-nets:
+	@mkdir -p $(PORT_NETS_DIR)
+	@$(PYTHON) $(PATHS_SCRIPTS)/port_nets.py $(PORT_NETS_DEF) --count 20 > $(PORT_NETS_DIR)/port_nets.txt \
+	  || { cat $(PORT_NETS_DIR)/port_nets.txt; exit 1; }
+	@cat $(PORT_NETS_DIR)/port_nets.txt
+
+# A copy without its NETS section and one with a port net's wiring cut
+# must each be refused.
+port-nets-bad:
+	@mkdir -p $(PORT_NETS_DIR)/bad
+	@sed '/^NETS /,/^END NETS/d' $(PORT_NETS_DEF) > $(PORT_NETS_DIR)/bad/no_nets.def
+	@awk '/^NETS / { nets = 1 } nets && /^ *- sync_in\[0\] / { cut = 1 } \
+	  cut && /\+ ROUTED/ { sub(/\+ ROUTED.*/, ";"); print; skip = 1; cut = 0; next } \
+	  skip { if (/;/) skip = 0; next } { print }' $(PORT_NETS_DEF) > $(PORT_NETS_DIR)/bad/unrouted.def
+	@status=0; for copy in no_nets unrouted; do \
+	  if cmp -s $(PORT_NETS_DEF) $(PORT_NETS_DIR)/bad/$$copy.def; then echo "Bad input not made: $$copy.def"; status=1; continue; fi; \
+	  if $(PYTHON) $(PATHS_SCRIPTS)/port_nets.py $(PORT_NETS_DIR)/bad/$$copy.def > $(PORT_NETS_DIR)/bad/$$copy.log 2>&1; then \
+	    echo "Bad input not caught: $$copy.def"; status=1; \
+	  else echo "Expected failure: $$(tail -1 $(PORT_NETS_DIR)/bad/$$copy.log)"; fi; \
+	done; exit $$status
