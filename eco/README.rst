@@ -52,7 +52,7 @@ Variable              Default                                    Meaning
 ``ECO_NEW_NETLIST``   build/eco/NAME/synth/dowagiac_hdr.synth.v  synthesized netlist of the changed RTL
 ``ECO_EDITS``         build/eco/NAME/edits.txt                   edit list
 ``ECO_REPORTS``       build/eco/NAME/layout                      ECO reports
-``ECO_DRY_SOURCE``    results of the main build                  database folder of the dry run (section 4)
+``ECO_DRY_SOURCE``    results of the main build                  database folder of the dry run (section 5)
 ====================  =========================================  ==========================================
 
 The start database and the old netlist are read as they are and never
@@ -81,7 +81,7 @@ clock pin joins the leaf of the nearest functional register on the
 ungated clock, and it is stitched into the chains behind the nearest
 functional scan flop, taking over that flop's chain load and scan enable.
 ``hookup.tcl`` holds this step, and ``eco.tcl`` and the dry run (section
-4) both source it. The procedure that walks a clock net up to its root is
+5) both source it. The procedure that walks a clock net up to its root is
 in flow/clock_root.tcl, which the clock tree stage also sources.
 
 The stage stops with one of the following messages when the chains are
@@ -158,9 +158,165 @@ name in place of ``spare`` (``spare_c07_nand2_0`` becomes
 stops the stitch (FLW-0021) and the ECO hook-up (ECO-0009), and a used
 spare flop left off a chain fails the scan checks as any functional
 register would. ``eco.tcl`` itself places new cells, so it makes a full
-ECO and not a metal-only one.
+ECO and not a metal-only one. Section 4 describes the metal-only stage.
 
-4 Dry run
+4 Metal-only ECO
+================
+
+A metal-only ECO rewires spare cells into the routed database of a release
+and routes only the nets it changes. ``metal.tcl`` reads the start
+database, applies an edit list, removes the wires of every changed net,
+routes them again with the flow's router settings and writes
+``6_1_fill.odb`` of a flow variant of its own. It runs no placement
+command and leaves fill as it is. The final report and the GDS of the flow
+then serve the variant unchanged, as for a full ECO.
+
+4.1 Running it
+--------------
+
+The targets of the following table are in ``metal.mk``. The stage copies
+the start database, its DEF and its constraints into build/eco/metal/start
+before it reads them.
+
+========================  =======================================================
+Target                    Result
+========================  =======================================================
+``metal-stage``           ``6_1_fill.odb`` of flow variant ``METAL_NAME``
+``metal-final``           final report, GDS, DEF and netlist in build/eco/metal/final
+``metal-demo``            the two above and the worst slacks of both final reports
+``metal-signoff``         sign-off of the result against the start (section 4.5)
+``metal-equiv``           equivalence of the ECO netlist against the RTL
+``metal-stage-bad``       stage on three bad edit lists
+``metal-equiv-bad``       equivalence of two bad netlists
+========================  =======================================================
+
+The inputs are taken from the following variables.
+
+======================  ============================  =================================
+Variable                Default                       Meaning
+======================  ============================  =================================
+``METAL_NAME``          ``metal_demo``                flow variant of the result
+``METAL_EDITS``         eco/metal_demo.txt            edit list
+``METAL_BASE_RESULTS``  results of the main build     folder of the start database
+``METAL_THREADS``       4                             threads of every tool run
+======================  ============================  =================================
+
+4.2 Edit list
+-------------
+
+An edit list holds one edit a line, in the forms of the following table.
+Blank lines and lines that begin with ``#`` are skipped, and the edits are
+applied in their order.
+
+==============================  ==============================================================
+Line                            Edit
+==============================  ==============================================================
+``take SPARE NEWNAME``          renames spare cell SPARE to NEWNAME, which takes it into use
+``net NAME``                    creates the signal net NAME
+``connect INST/PIN NET``        moves the pin to NET, off its old net
+``reroute NET``                 removes the wires of NET, whose pins stay, so that it is routed
+                                again
+==============================  ==============================================================
+
+SPARE must match ``SPARE_NAME_PATTERN`` and NEWNAME must not, so that a
+spare in use leaves the rule as section 3.2 requires. A pin is connected
+only once its cell is out of the rule, so every spare is taken before its
+first ``connect``. A tie net counts as the old net of a spare input, and it
+keeps its tie cell and the remaining spare inputs. Instance and net names
+are written as in the DEF, with brackets escaped or not.
+
+The demonstration list eco/metal_demo.txt inserts the two inverters of
+cluster 08 in series between the driver of net ``_044881_`` and one of its
+two loads, which leaves the function unchanged. Its first lines take the
+first inverter into use and drive it from the net::
+
+   take spare_c08_inv_0 metal_demo_c08_inv_0
+   net metal_demo_n0
+   connect metal_demo_c08_inv_0/A _044881_
+   connect metal_demo_c08_inv_0/Y metal_demo_n0
+
+4.3 Stage
+---------
+
+The stage starts an incremental global route with the layers and
+adjustments of the floorplan, applies the edits and then checks every
+changed net for its driver. The wires of the changed nets are removed, tie
+nets and nets of ``reroute`` lines among them, and the incremental global
+route is finished. Detailed routing takes the flow's iteration limit
+(``DETAILED_ROUTE_END_ITERATION``). A net that the change leaves with no
+pin at all is removed.
+
+The router may move wires of neighbouring nets to make room, so metal
+layers outside the changed nets can differ from the start. On a large
+block it can also stop with DRT-1231 (a pin without an access point) on a
+net that the edits did not change. That net must then be listed in a
+``reroute`` line and the stage run again.
+
+Antenna faults are not repaired, because a diode is a new cell. The stage
+stops on them instead, and on any violation that the router leaves. The
+log lines that begin with ``ECO metal`` give the counts of edits, taken
+spares, new and changed nets, rerouted nets, router violations and antenna
+faults.
+
+4.4 Messages
+------------
+
+The stage stops with one of the following messages, which follow
+ECO-0012 of section 2. Each message of an edit names its line in the
+list.
+
+============  ================================================================
+Message       Cause
+============  ================================================================
+ECO-0013      a line that is not an edit, or a pin moved to the net it is on
+ECO-0014      an instance that the database does not contain
+ECO-0015      a pin that the cell does not have, or a supply pin
+ECO-0016      a net that does not exist, or a supply or special net
+ECO-0017      a ``take`` of a cell that does not match the spare name rule
+ECO-0018      a new name that matches the rule or exists already
+ECO-0019      a ``net`` line for a net that exists already
+ECO-0020      a ``connect`` on a cell that still matches the rule
+ECO-0021      an output moved to a net that has a driver already
+ECO-0022      a changed net with loads and no driver, such as the old net of
+              a driver pin that was moved away
+ECO-0023      violations left by the router, no violation report, or a
+              changed net without wires
+ECO-0024      antenna faults after routing
+============  ================================================================
+
+4.5 Checks and bad inputs
+-------------------------
+
+The result is judged by the sign-off command with its own configuration,
+signoff/dowagiac_hdr_metal_demo.toml, which names the ECO's DEF and GDS and
+the block's limits. Its ``[frozen]`` entry holds the ports, pins, pin
+order, outline, logic, base layers and clock tree to the start copy of the
+DEF. ``base_layers`` then requires the same cells in the same places, fill
+included, and ``logic`` allows the inverter pair of the demonstration. A
+later ECO gives its own configuration in the same form.
+
+The equivalence target follows the recipe of the Makefile's ``equiv``
+target with the routed netlist of the ECO in place of the placed one, and
+works in build/eco/metal/equiv. It reads the synthesis stages of the main
+build and never remakes them. Only a proof (exit 0) passes.
+
+The bad inputs of the following table must fail. ``metal-stage-bad``
+writes the three edit lists and passes only when each one stops the stage
+with its message, and ``metal-equiv-bad`` makes the two bad copies of the
+ECO netlist. A bad netlist counts as caught when the checker ends with
+exit 1 (a difference) or 2 (no answer).
+
+=======================  ======================================================  ==============
+Bad input                Change                                                  Failure
+=======================  ======================================================  ==============
+``take_functional``      ``take`` of the functional cell ``_084852_``            ECO-0017
+``driver_left``          driver ``_084852_/Y`` moved to a new net                ECO-0022
+``driven_output``        a taken spare's output moved onto net ``_044881_``      ECO-0021
+``one_inverter``         ``_084854_/A2`` fed from the first inverter alone       no proof
+``inverted_output``      buffer of port ``m_axis_tvalid`` swapped for INVx2      no proof
+=======================  ======================================================  ==============
+
+5 Dry run
 =========
 
 ``make eco-dry-run`` checks the hook-up on a routed database with spares

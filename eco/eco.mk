@@ -156,3 +156,5 @@ eco-dry-run-bad-chains: $(ECO_DRY_FILES)
 
 dry_run_case = if $(call dry_run,$(1),$(ECO_SPARE_RULE),$(1)); then echo "ECO dry run: fault $(1) passed"; status=1; fi; \
   $(call dry_run_error,$(1),$(2));
+
+include eco/metal.mk
