@@ -764,7 +764,9 @@ An ECO takes a spare by disconnecting its inputs from the tie nets and
 connecting them, and its output, to the changed logic. A metal-only change
 may touch only wires and vias: no cell is added, moved or resized, fill
 included. Sign-off's ``[frozen]`` check with ``base_layers`` holds this
-against the start layout. ECO 1's scripts, in general form, are under eco/.
+against the start layout. ECO 1's scripts, in general form, are under eco/,
+where eco/metal.tcl makes a metal-only ECO from an edit list of spare cells
+and nets (eco/README.rst, section 4).
 
 12 Speed grade 1100
 ===================

@@ -59,15 +59,16 @@ rebuffer5280                 INVx1       26.0, 86.9
 ===========================  ==========  ===============
 
 The net runs out about 84 um and back to a register 8.5 um from its pin.
-``sync_in[11]`` has the same shape. The stage databases show the cause. After
-global placement, the stitch hook moves the synchronizer's first stage to
-its pin (flow/sync_place.tcl) and the port net's single cell beside the pin
-(flow/port_place.tcl). Synthesis had put two inverters between them
-(``rebuffer1105`` and ``rebuffer1106``), and the second of them stayed where
-global placement had put the register, at 85.5, 87.0 um. Repair then added
-``load_slew5127`` beside it. The repair after the tree removed both
-inverters and put two new ones between the buffer and the register, so the
-buffer became the port net's first cell.
+``sync_in[11]`` has the same shape. The stage databases show the cause.
+Global placement's timing-driven repair put two inverters
+(``rebuffer1105`` and ``rebuffer1106``) between the pin and the register.
+The stitch hook after global placement then moved the synchronizer's first
+stage to its pin (flow/sync_place.tcl) and the port net's single cell,
+``rebuffer1105``, beside the pin (flow/port_place.tcl), and it left
+``rebuffer1106`` where global placement had put it, at 85.5, 87.0 um.
+Repair then added ``load_slew5127`` beside it. The repair after the tree
+removed both inverters and put two new ones between the buffer and the
+register, so the buffer became the port net's first cell.
 
 Run 013 moved the single cell of every port net beside its pin, which made
 the worst first cell of a ``sync_in`` net 9.4 um from its pin. The hook

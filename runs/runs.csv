@@ -38,3 +38,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 037,2026-12-25,6be0925,mutant draws,,,,,,,,make mutant-draws on the hardened bench: seed 2 26 of 30 and 19 of 20; seed 3 26 of 30 and 19 of 20 (default draw 27 and 19); 16 min; survivors in tb/README.rst section 7
 038,2026-12-25,2cdeb98,ci,,,,,,,,.ci/run from a clean clone with an empty HOME: pass in 22 min 6 s (an earlier CI run on the same commit stopped after 44 s on a full disk); runs/038-ci-and-traces.rst
 039,2026-12-25,efce0ac,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after the proof and the early sign-offs went side by side: pass in 16 min 35 s; runs/038-ci-and-traces.rst
+040,2026-12-25,1e9691f,metal ECO,37.6,0,13.0,,0,9567.6,62291,metal-only ECO demonstration on run 033's layout: two spare inverters of cluster 08 on one load of net _044881_; 4 nets rerouted with 0 router violations; signoff --record SIGNOFF PASS dowagiac_hdr_metal_demo 29 passed with base layers logic and clock tree frozen; ECO netlist proved against rtl/; runs/040-metal-eco.rst

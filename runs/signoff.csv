@@ -25,3 +25,16 @@ dowagiac_hdr_1100,setup_slack_ns,0.032537
 dowagiac_hdr_1100,synth_cells,50284
 dowagiac_hdr_1100,timed_endpoints,51618
 dowagiac_hdr_1100,wire_length_um,436050
+dowagiac_hdr_metal_demo,bench_block_cycles,439
+dowagiac_hdr_metal_demo,cell_area_um2,9567.63
+dowagiac_hdr_metal_demo,core_area_um2,27820.7
+dowagiac_hdr_metal_demo,die_area_um2,29296.2
+dowagiac_hdr_metal_demo,excepted_endpoints,0
+dowagiac_hdr_metal_demo,exceptions,2
+dowagiac_hdr_metal_demo,hold_slack_ns,0.013005
+dowagiac_hdr_metal_demo,period_ns,1
+dowagiac_hdr_metal_demo,power_mw,79.1286
+dowagiac_hdr_metal_demo,setup_slack_ns,0.037567
+dowagiac_hdr_metal_demo,synth_cells,50980
+dowagiac_hdr_metal_demo,timed_endpoints,51618
+dowagiac_hdr_metal_demo,wire_length_um,439848

@@ -93,7 +93,8 @@ inputs for repair (runs/030-sram-hold.rst). The 1.0 GHz level dropped
 the grid with the second M5 and M6 straps that speed grade 1100 had in
 release 1.2, which gave 8.43 mV (run 033). Setup of the grade at SS is
 29.9 ps below release 1.2's; its worst paths are listed in
-runs/032-signoff.rst.
+runs/032-signoff.rst, and runs/038-ci-and-traces.rst (section 3) sets the
+loss beside the spread of earlier runs.
 
 The DRC deck of the kit runs on a sample of windows, and its markers in the
 15 rules that stock blocks also break are counted but not judged. The IR
@@ -143,18 +144,33 @@ it holds. The release runs of the earlier releases are runs 015 (1.0), 020
 - Hold at FF into the SRAM data inputs of the 1.0 GHz level relies on a
   layout-only early net derate (runs/030-sram-hold.rst). Speed grade 1100
   holds +9.9 ps at FF, 3.9 ps above the 6 ps budget for a top.
-- Setup at SS of speed grade 1100 is +32.5 ps, 29.9 ps below release 1.2's;
-  the cause was not traced (runs/032-signoff.rst).
+- Setup at SS of speed grade 1100 is +32.5 ps, 29.9 ps below release 1.2's.
+  No run traced the cause. Runs 022 and 025 differed only in the grid and
+  spread by 24 to 85 ps per class, so the loss lies within what a changed
+  placement input has given (runs/038-ci-and-traces.rst, section 3).
+- In the 1.0 GHz layout, `sync_in[9]` and `sync_in[11]` run about 115 um
+  out and back to first synchronizer stages 8.5 um from their pins. The
+  stitch hook moves only a port net's first cell to its pin, and it left a
+  second inverter of each net where global placement had put it, about
+  85 um in, where repair later built on it (`make port-nets`,
+  runs/038-ci-and-traces.rst, section 2). This gives the level's
+  BUFx4-driven model difference of 5.33 ps at SS. Every limit holds, and
+  the released layout was not changed. Moving the whole chain to the pin
+  is left to the next release. The scan inputs' nets reach 92.2 um and
+  79.0 um to their first registers in the two levels, not traced.
 - With the kit's own Liberty, whose clock-gate arcs carry a condition, the
   hand-off shift SDC times no port, because its reference register sits
   behind a clock gate. The shift comparison uses sign-off's copy of the
   libraries, which drops the condition (flow/views.mk).
-- No script yet makes a metal-only ECO from the spares. eco/eco.tcl places
-  new cells, which makes a full-layer ECO; eco/README.rst gives the rule
-  for taking a spare into use (renamed out of the name rule, with the
-  ECO's name) and what a metal-only change may touch.
-- The ECO dry run needs a routed database, so it runs neither in CI nor in
-  `make signoff`.
+- The metal-only ECO stage (eco/metal.tcl, eco/README.rst section 4) was
+  run on one small demonstration change of the 1.0 GHz layout, two spare
+  inverters on one net, whose sign-off passed with its base layers, logic
+  and clock tree frozen (run 040). A larger change may need antenna repair,
+  which the stage cannot make without new cells. One of its two bad
+  netlists fails the equivalence by an undecided proof (13 minutes), not by
+  a difference found.
+- The ECO dry run and the metal-only stage need a routed database, so they
+  run neither in CI nor in `make signoff`.
 - The items of earlier releases stand: the assumed bump plan, typical-only
   SRAM views, DRC judged on a sample with the stock rules not judged,
   abutted instances not run through DRC or LVS, and the long run at full
@@ -176,7 +192,9 @@ match nothing, macro legality, supply connections, the period of every
 constraint file a stage wrote), the floorplan and scan target check with its
 bad inputs and the spare name rule's bad inputs (`check check-bad
 spare-targets-bad`), the equivalence proof of the placed netlist against the
-RTL and the early sign-off of the placed design.
+RTL and the early sign-off of the placed design. The proof runs beside its
+bad inputs, and the two levels' early sign-offs run side by side. From a
+clean clone it took 16 min 35 s (run 039).
 
 `make signoff` builds each level from synthesis to GDS, extracts it with the
 sign-off command's parasitics check, builds the hand-off views from that
@@ -196,9 +214,13 @@ target runs for the grade as `make grade-1100-TARGET`.
 
 Outside CI: `make mutant-draws` runs the mutant draws of seeds 2 and 3
 (about 16 minutes), `make eco-dry-run eco-dry-run-bad` hooks one register
-up beside a spare cluster on a routed database, `make placed-paths` and
-`make worst-paths` list the worst paths by class after placement and after
-sign-off, and `make pictures` draws the layout.
+up beside a spare cluster on a routed database, `make metal-demo` runs the
+metal-only ECO stage's demonstration on the 1.0 GHz layout, with its
+sign-off (`metal-signoff`), its proof and the bad inputs
+(`metal-equiv metal-stage-bad metal-equiv-bad`),
+`make placed-paths` and `make worst-paths` list the worst paths by class
+after placement and after sign-off, `make port-nets` lists the longest
+routed port nets with their cells, and `make pictures` draws the layout.
 
 `make views` writes into build/views and build/1100/views the GDS, the LEF
 abstract, the Liberty models at SS, TT and FF, the routed netlist, one SPEF
@@ -220,9 +242,9 @@ eco/README.rst describes how a later ECO takes the spare cells.
 | constraints/ | SDC for the `func` and `shift` modes and for the layout, of both levels |
 | flow/ | flow settings, layout hooks, spare clusters, view writers, slot checks, and the settings of speed grade 1100 |
 | scripts/ | own sign-off scripts, spare checks, RTL lint and proof, view checks, path reports, pictures, the floorplan target check |
-| signoff/ | sign-off configurations and the locked limits of both levels |
+| signoff/ | sign-off configurations of both levels and of the metal-only ECO demonstration, and the locked limits of both levels |
 | views/ | committed text views for integration (speed grade 1100's in views/1100/, release 1.0's LEF and pin order in views/slot/) |
-| eco/ | cone copy, scripted ECO stage, clock and scan hook-up with the spare rule, ECO dry run |
+| eco/ | cone copy, scripted ECO stage, clock and scan hook-up with the spare rule, ECO dry run, metal-only ECO stage with spares |
 | runs/ | run table, sign-off records and run records |
 | tools/ | tool commands, synthesis script and tool versions |
 
