@@ -306,20 +306,24 @@ EQUIV_IGNORED := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 EQUIV_LIBS := $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
               $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
+# $(call equiv_proof,NETLIST,DIR) proves NETLIST against the RTL in DIR and
+# leaves the checker's exit status in status. A step before the checker
+# that fails exits with 3, which no bad input may take for a caught fault.
+equiv_proof = test -d $(SYNTH_DIR)/stages || { echo "Equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 3; }; \
+  rm -rf $(2) && mkdir -p $(2)/in && cp -r $(SYNTH_DIR)/stages $(2)/in/stages && \
+  $(REF_EXE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+    --findings $(2)/findings.txt -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 && \
+  $(PYTHON) scripts/remove_ports.py $(1) $(2)/in/netlist.v scan_out && \
+  sed -e "s|@TOP@|$(DESIGN)|g" \
+      -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
+      -e "s|@IGNORED@|$(subst $(eval) ,$(comma) ,$(EQUIV_IGNORED))|" \
+      -e "s|@THREADS@|$(TOOL_THREADS)|" \
+      $(EQUIV_JOB_TEMPLATE) > $(2)/job.yaml || exit 3; \
+  cd $(2) || exit 3; $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; cd - > /dev/null; tail -5 $(2)/run.log
+
 .PHONY: equiv
 equiv: $(PLACED_DB) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(REF_EXE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	$(PYTHON) scripts/remove_ports.py $(PLACE_DIR)/$(DESIGN).v $(EQUIV_DIR)/in/netlist.v scan_out
-	sed -e "s|@TOP@|$(DESIGN)|g" \
-	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
-	    -e "s|@IGNORED@|$(subst $(eval) ,$(comma) ,$(EQUIV_IGNORED))|" \
-	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
-	    $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -5 run.log; exit $$status
+	@$(call equiv_proof,$(PLACE_DIR)/$(DESIGN).v,$(EQUIV_DIR)); exit $$status
 
 comma := ,
 

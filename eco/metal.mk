@@ -94,8 +94,7 @@ metal-slack: $(METAL_DIR)/final.stamp
 	    $$variant $$(basename $$(dirname $$variant)) || exit 1; \
 	done
 
-metal-demo: $(METAL_DIR)/final.stamp
-	@$(MAKE) --no-print-directory metal-slack
+metal-demo: metal-slack
 
 # ----------------------------------------------------------------------------
 # Sign-off of the result
@@ -148,27 +147,12 @@ metal-stage-bad: $(METAL_START_FILES) $(foreach entry,$(METAL_BAD_LISTS),$(METAL
 # Equivalence of the ECO netlist against the RTL
 # ----------------------------------------------------------------------------
 
-# The recipe of the Makefile's equiv target on the ECO's routed netlist.
-# The synthesis stages are read as they are, never remade from here.
+# The Makefile's equiv_proof on the ECO's routed netlist. The synthesis
+# stages are read as they are, never remade from here.
 METAL_EQUIV_DIR = $(realpath build)/eco/metal/equiv
 
-# $(call metal_equiv,NETLIST,DIR) leaves the checker's exit status in
-# status. A step before the checker that fails exits with 3, which no bad
-# input may take for a caught fault.
-metal_equiv = test -d $(SYNTH_DIR)/stages || { echo "Metal equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 3; }; \
-  rm -rf $(2) && mkdir -p $(2)/in && cp -r $(SYNTH_DIR)/stages $(2)/in/stages && \
-  $(REF_EXE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-    --findings $(2)/findings.txt -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 && \
-  $(PYTHON) scripts/remove_ports.py $(1) $(2)/in/netlist.v scan_out && \
-  sed -e "s|@TOP@|$(DESIGN)|g" \
-      -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
-      -e "s|@IGNORED@|$(subst $(eval) ,$(comma) ,$(EQUIV_IGNORED))|" \
-      -e "s|@THREADS@|$(TOOL_THREADS)|" \
-      $(EQUIV_JOB_TEMPLATE) > $(2)/job.yaml || exit 3; \
-  cd $(2) || exit 3; $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; cd - > /dev/null; tail -5 $(2)/run.log
-
 metal-equiv: $(METAL_DIR)/final.stamp $(EQUIV_TOOL_FILES)
-	@$(call metal_equiv,$(METAL_FINAL)/$(DESIGN).v,$(METAL_EQUIV_DIR)); exit $$status
+	@$(call equiv_proof,$(METAL_FINAL)/$(DESIGN).v,$(METAL_EQUIV_DIR)); exit $$status
 
 # Bad netlists: _084854_/A2 fed from the first inverter alone, which
 # inverts the net behind a register, and the buffer of port m_axis_tvalid
@@ -183,7 +167,7 @@ metal_equiv_edit_inverted_output := s/^\( *\)BUFx2_ASAP7_75t_R output316 (/\1INV
 # $(call metal_equiv_case,CASE)
 metal_equiv_case = sed '$(metal_equiv_edit_$(1))' $(METAL_FINAL)/$(DESIGN).v > $(METAL_BAD_DIR)/$(1).v; \
   if cmp -s $(METAL_FINAL)/$(DESIGN).v $(METAL_BAD_DIR)/$(1).v; then echo "Bad input not made: $(1)"; exit 1; fi; \
-  ( $(call metal_equiv,$(METAL_BAD_DIR)/$(1).v,$(METAL_EQUIV_DIR)_$(1)) > /dev/null; exit $$status ); code=$$?; \
+  ( $(call equiv_proof,$(METAL_BAD_DIR)/$(1).v,$(METAL_EQUIV_DIR)_$(1)) > /dev/null; exit $$status ); code=$$?; \
   [ -s $(METAL_EQUIV_DIR)_$(1)/run.log ] || code="$$code, no log"; \
   case $$code in \
     1|2) echo "Expected failure: $(1), no proof (exit $$code)" ;; \

@@ -140,11 +140,13 @@ port-nets-bad:
 	@mkdir -p $(PORT_NETS_DIR)/bad
 	@sed '/^NETS /,/^END NETS/d' $(PORT_NETS_DEF) > $(PORT_NETS_DIR)/bad/no_nets.def
 	@awk '/^NETS / { nets = 1 } nets && /^ *- sync_in\[0\] / { cut = 1 } \
-	  cut && /\+ ROUTED/ { sub(/\+ ROUTED.*/, ";"); print; skip = 1; cut = 0; next } \
+	  cut && /\+ ROUTED/ { ended = /;/; sub(/\+ ROUTED.*/, ";"); print; skip = !ended; cut = 0; next } \
 	  skip { if (/;/) skip = 0; next } { print }' $(PORT_NETS_DEF) > $(PORT_NETS_DIR)/bad/unrouted.def
 	@status=0; for copy in no_nets unrouted; do \
 	  if cmp -s $(PORT_NETS_DEF) $(PORT_NETS_DIR)/bad/$$copy.def; then echo "Bad input not made: $$copy.def"; status=1; continue; fi; \
 	  if $(PYTHON) $(PATHS_SCRIPTS)/port_nets.py $(PORT_NETS_DIR)/bad/$$copy.def > $(PORT_NETS_DIR)/bad/$$copy.log 2>&1; then \
-	    echo "Bad input not caught: $$copy.def"; status=1; \
-	  else echo "Expected failure: $$(tail -1 $(PORT_NETS_DIR)/bad/$$copy.log)"; fi; \
-	done; exit $$status
+	    echo "Port nets: $$copy.def exited with 0"; status=1; fi; \
+	done; \
+	$(call expect_fail,$(PORT_NETS_DIR)/bad/no_nets.log,Port nets,no NETS section); \
+	$(call expect_fail,$(PORT_NETS_DIR)/bad/unrouted.log,Port nets,port net sync_in\[0\] is not routed); \
+	exit $$status
