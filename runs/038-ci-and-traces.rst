@@ -3,9 +3,9 @@
    038-ci-and-traces.rst  CI time and two traces on release 2.0
    =====================================================================
 
-=====================================
-Runs 038 and 039: CI, and two traces
-=====================================
+=================================================
+Runs 038, 039, 041 and 042: CI, and two traces
+=================================================
 
 1 CI time
 =========
@@ -23,7 +23,12 @@ Run       Commit   Wall time    CPU time (user)
 ========  =======  ===========  =================
 038       2cdeb98  22 min 6 s   70 min 53 s
 039       efce0ac  16 min 35 s  74 min 33 s
+041       c0ab528  15 min 15 s  68 min 56 s
+042       7d15add  15 min 45 s  73 min 3 s
 ========  =======  ===========  =================
+
+Runs 041 and 042 took the commits that added the metal-only ECO stage and
+then shared its equivalence recipe with the Makefile's ``equiv`` target.
 
 An earlier CI run on 2cdeb98 stopped after 44 s, because the
 disk was full (``No space left on device`` while the bench compiled). Old

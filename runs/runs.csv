@@ -39,3 +39,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 038,2026-12-25,2cdeb98,ci,,,,,,,,.ci/run from a clean clone with an empty HOME: pass in 22 min 6 s (an earlier CI run on the same commit stopped after 44 s on a full disk); runs/038-ci-and-traces.rst
 039,2026-12-25,efce0ac,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after the proof and the early sign-offs went side by side: pass in 16 min 35 s; runs/038-ci-and-traces.rst
 040,2026-12-25,1e9691f,metal ECO,37.6,0,13.0,,0,9567.6,62291,metal-only ECO demonstration on run 033's layout: two spare inverters of cluster 08 on one load of net _044881_; 4 nets rerouted with 0 router violations; signoff --record SIGNOFF PASS dowagiac_hdr_metal_demo 29 passed with base layers logic and clock tree frozen; ECO netlist proved against rtl/; runs/040-metal-eco.rst
+041,2026-12-25,c0ab528,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after the metal-only ECO stage: pass in 15 min 15 s; runs/038-ci-and-traces.rst
+042,2026-12-25,7d15add,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after equiv and metal-equiv shared one recipe: pass in 15 min 45 s; make metal-demo metal-equiv and metal-equiv-bad (17 min 11 s) passed again in the main build; runs/038-ci-and-traces.rst

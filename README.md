@@ -194,7 +194,7 @@ bad inputs and the spare name rule's bad inputs (`check check-bad
 spare-targets-bad`), the equivalence proof of the placed netlist against the
 RTL and the early sign-off of the placed design. The proof runs beside its
 bad inputs, and the two levels' early sign-offs run side by side. From a
-clean clone it took 16 min 35 s (run 039).
+clean clone it took 15 min 45 s (run 042).
 
 `make signoff` builds each level from synthesis to GDS, extracts it with the
 sign-off command's parasitics check, builds the hand-off views from that
