@@ -191,8 +191,16 @@ $(GRT_DB): $(ROUTE_DIR)/inputs.stamp $(CTS_DB)
 	$(ORFS) do-5_1_grt
 	$(call stage_sdc,5_1_grt.sdc)
 
+# DEF and netlist of the global-route stage, for the count of its repair
+GRT_DIR := $(BUILD)/grt
+
+$(GRT_DIR)/$(DESIGN).def: $(GRT_DB)
+	mkdir -p $(GRT_DIR)
+	VIEW_DB=$(GRT_DB) VIEW_DEF=$@ VIEW_NETLIST=$(GRT_DIR)/$(DESIGN).v \
+	  $(VIEWS) > $(GRT_DIR)/views.log 2>&1 || { tail -20 $(GRT_DIR)/views.log; exit 1; }
+
 .PHONY: grt
-grt: $(GRT_DB)
+grt: $(GRT_DB) $(GRT_DIR)/$(DESIGN).def
 
 $(ROUTED_DB): $(GRT_DB)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
@@ -375,6 +383,7 @@ include tb/bench.mk
 
 # Worst paths of the signed-off layout by class, for the run records
 include scripts/reports/reports.mk
+include scripts/reports/classes.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents

@@ -43,7 +43,7 @@ GRADE_1100_OVERRIDES = BUILD=$(GRADE_1100_DIR) \
   OWN_DIR=$(GRADE_1100_DIR)/own_checks CLOCK_SDC=$(GRADE_1100_FUNC) CLOCK_SIGNOFF=$(GRADE_1100_SIGNOFF) \
   VIEWS_DIR=$(GRADE_1100_DIR)/views VIEWS_SIGNOFF=$(GRADE_1100_SIGNOFF) VIEWS_EXTRACT=$(GRADE_1100_EXTRACT) \
   LONG_DIR=$(GRADE_1100_DIR)/long \
-  PATHS_DIR=$(GRADE_1100_DIR)/paths PATHS_SIGNOFF=$(GRADE_1100_SIGNOFF)
+  PATHS_DIR=$(GRADE_1100_DIR)/paths PATHS_SIGNOFF=$(GRADE_1100_SIGNOFF) CLASSES_LABEL=$(DESIGN)_1100
 
 GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
 
@@ -54,6 +54,7 @@ GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
 GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final timing equiv early \
                     own-checks long-run long-run-bad worst-paths worst-paths-db placed-paths port-nets port-nets-bad ir-check slot-checks \
                     spare-checks spare-targets-bad \
+                    cell-classes cell-classes-figures cell-classes-bad cell-classes-power-bad \
                     views views-check views-check-driven views-check-sdc views-abutment views-signed \
                     views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds
 
