@@ -157,7 +157,7 @@ place: $(PLACED_DB) $(PLACE_DIR)/checks.pass $(PLACE_DIR)/summary.txt
 LAYOUT_SDC := constraints/$(DESIGN).layout.sdc
 CTS_DIR    := $(BUILD)/cts
 CTS_DB     := $(ORFS_RESULTS)/4_cts.odb
-CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl $(LAYOUT_SDC) $(FUNC_SDC)
+CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(LAYOUT_SDC) $(FUNC_SDC)
 
 $(CTS_DIR)/inputs.stamp: $(PLACED_DB) FORCE
 	@$(STAMP) $@ $(PLACED_DB) $(CTS_FILES) $(FLOW_CONFIG) tools/tools.mk

@@ -100,6 +100,12 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
+# Tree levels by which each SRAM's clock buffer hangs above the leaves
+export SRAM_CLOCK_LEVELS ?= 0
+
+# Chains ordered again by clock leaf once the tree stands
+export SCAN_REORDER ?= 0
+
 # Port budgets follow the built tree, so the constraints are read again and
 # timing is repaired in the hook rather than in the stage itself.
 export SKIP_CTS_REPAIR_TIMING = 1

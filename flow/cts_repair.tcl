@@ -58,6 +58,21 @@ foreach entry $::sram_clock_pins {
   }
   set parent [[$best findITerm A] getNet]
 
+  # Each level up clocks the SRAM one tree buffer earlier, which its data
+  # inputs' 50 ps of hold take as margin. The skew limit bounds the levels.
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver NULL
+    foreach pin [$parent getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 32 "$inst_name: the tree has no level $level above [$parent getName]."
+    }
+    set parent [[$driver findITerm A] getNet]
+  }
+
   set name   "[regsub -all {[^A-Za-z0-9]+} $inst_name _]_clock_buffer"
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $parent
@@ -92,6 +107,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: $spare_flops spare flops held out of repair"
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+if {$::env(SCAN_REORDER)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
