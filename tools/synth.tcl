@@ -31,6 +31,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates on register enables
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+}
+
 # ----------------------------------------------------------------------------
 # Read and constrain
 # ----------------------------------------------------------------------------
