@@ -39,6 +39,11 @@ SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # Flops without a scan twin and cells that repair reserves stay out.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF*
 
+# Register enables become clock gates where this many bits share one; an
+# empty cell leaves every enable as a multiplexer.
+SYNTH_CLOCK_GATE          ?=
+SYNTH_CLOCK_GATE_MIN_BITS ?= 4
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -47,12 +52,14 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) -- $(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE)
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) -- $(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE) \
+	  gate $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
 	SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_NETLIST=$@.partial \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.partial $@

@@ -41,6 +41,39 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift mode every gate must pass the clock, so each test enable moves to
+# scan_en, and tie cells left without a load go.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set ties [[$other getInst] getName] $net
+      }
+    }
+    $pin disconnect
+  }
+  $pin connect $scan_enable
+  incr opened
+}
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan swap: $opened clock gates opened by scan_en"
+
+# ----------------------------------------------------------------------------
 # Leftovers
 # ----------------------------------------------------------------------------
 
