@@ -150,3 +150,61 @@ port-nets-bad:
 	$(call expect_fail,$(PORT_NETS_DIR)/bad/no_nets.log,Port nets,no NETS section); \
 	$(call expect_fail,$(PORT_NETS_DIR)/bad/unrouted.log,Port nets,port net sync_in\[0\] is not routed); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Port chains
+# ----------------------------------------------------------------------------
+
+PORT_CHAINS_DIR  = $(PATHS_DIR)/port_chains
+PORT_CHAINS_BAD  = $(PORT_CHAINS_DIR)/bad
+PORT_CHAINS_RULE = 20
+PORT_CHAINS_LEFS = $(addprefix $(PATHS_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
+                     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                     asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+
+# $(call port_chains_run,DEF,LOG[,OPTIONS]) checks every register path of the
+# ports against the rule.
+port_chains_run = $(PYTHON) $(PATHS_SCRIPTS)/port_nets.py $(1) --rule-um $(PORT_CHAINS_RULE) \
+  $(addprefix --lef ,$(PORT_CHAINS_LEFS)) $(3) > $(2) 2>&1
+
+# The lines of one net's entry in the NETS section of a DEF
+port_chains_net = /^ *- $(1) \(/,/;[[:space:]]*$$/
+
+# Routed path from each input pin to its first registers and from each last
+# register to its output pin, against the Manhattan distance plus the rule
+.PHONY: port-chains port-chains-bad
+port-chains:
+	@mkdir -p $(PORT_CHAINS_DIR)
+	@$(call port_chains_run,$(PORT_NETS_DEF),$(PORT_CHAINS_DIR)/port_chains.txt); status=$$?; \
+	  head -21 $(PORT_CHAINS_DIR)/port_chains.txt | grep -v "^Port chains"; \
+	  grep "^Port chains" $(PORT_CHAINS_DIR)/port_chains.txt; exit $$status
+
+# Copies with the horizontal wires of sync_in[0] bent out to y = 140 um, with
+# its wiring cut, and with its vias removed, and the DEF itself with a depth
+# bound of two cells, must each be refused with their own message. sync_in[0]
+# must pass on the DEF itself, or the first copy proves nothing.
+port-chains-bad:
+	@mkdir -p $(PORT_CHAINS_BAD)
+	@sed -E '$(call port_chains_net,sync_in\[0\]) s/\( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) \* \)/( \1 \2 ) ( * 140000 ) ( \3 * ) ( * \2 )/' \
+	  $(PORT_NETS_DEF) > $(PORT_CHAINS_BAD)/detour.def
+	@awk '/^NETS / { nets = 1 } nets && /^ *- sync_in\[0\] / { cut = 1 } \
+	  cut && /\+ ROUTED/ { ended = /;/; sub(/\+ ROUTED.*/, ";"); print; skip = !ended; cut = 0; next } \
+	  skip { if (/;/) skip = 0; next } { print }' $(PORT_NETS_DEF) > $(PORT_CHAINS_BAD)/unrouted.def
+	@sed -E '$(call port_chains_net,sync_in\[0\]) { /^ *NEW \S+ \( -?[0-9]+ -?[0-9]+ \) \S+ *$$/d }' \
+	  $(PORT_NETS_DEF) > $(PORT_CHAINS_BAD)/novias.def
+	@status=0; for copy in detour unrouted novias; do \
+	  if cmp -s $(PORT_NETS_DEF) $(PORT_CHAINS_BAD)/$$copy.def; then echo "Bad input not made: $$copy.def"; status=1; continue; fi; \
+	  if $(call port_chains_run,$(PORT_CHAINS_BAD)/$$copy.def,$(PORT_CHAINS_BAD)/$$copy.log); then \
+	    echo "Port chains: $$copy.def exited with 0"; status=1; fi; \
+	done; \
+	if $(call port_chains_run,$(PORT_NETS_DEF),$(PORT_CHAINS_BAD)/depth.log,--depth 2); then \
+	  echo "Port chains: a depth of 2 exited with 0"; status=1; fi; \
+	$(call port_chains_run,$(PORT_NETS_DEF),$(PORT_CHAINS_BAD)/base.log); \
+	if ! grep -q "^Port chains: [0-9]* register paths" $(PORT_CHAINS_BAD)/base.log \
+	  || grep -E "^Port chains: FAIL, .*sync_in\[0\]" $(PORT_CHAINS_BAD)/base.log; then \
+	  echo "Bad input proves nothing: sync_in[0] is not followed within the rule on $(PORT_NETS_DEF)"; status=1; fi; \
+	$(call expect_fail,$(PORT_CHAINS_BAD)/detour.log,Port chains,sync_in\[0\] is [0-9.]+ um over Manhattan); \
+	$(call expect_fail,$(PORT_CHAINS_BAD)/unrouted.log,Port chains,net sync_in\[0\] is not routed); \
+	$(call expect_fail,$(PORT_CHAINS_BAD)/novias.log,Port chains,wiring of net sync_in\[0\] does not); \
+	$(call expect_fail,$(PORT_CHAINS_BAD)/depth.log,Port chains,.* does not reach its registers within 2 cells); \
+	exit $$status
