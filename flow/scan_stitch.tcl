@@ -2,7 +2,7 @@
 # scan_stitch.tcl  Stitch the scan chains by placement
 # ============================================================================
 
-# The sync registers and port buffers move first, so that the chains are
+# The sync registers and port chains move first, so that the scan chains are
 # stitched where they will stay.
 source [file join [file dirname [info script]] sync_place.tcl]
 source [file join [file dirname [info script]] port_place.tcl]
@@ -49,11 +49,38 @@ set ranked [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
 # Order
 # ----------------------------------------------------------------------------
 
+# Each chain starts at the free flop nearest its scan input. The inputs sit
+# in the middle half of the north edge and the stripes span the die, so a
+# chain that started at the top of its stripe left a port net of up to 92 um.
+# The long wire now lies between the first and second flops, where shift
+# timing has room for it.
+set firsts {}
+set taken {}
+foreach chain $ranked {
+  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] placed pin_x pin_y
+  set best ""
+  foreach entry $flops {
+    lassign $entry inst x y
+    if {[dict exists $taken $inst]} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $inst
+      set nearest $distance
+    }
+  }
+  dict set taken $best 1
+  lappend firsts $best
+}
+set striped [lmap entry $flops {
+  if {[dict exists $taken [lindex $entry 0]]} continue
+  set entry
+}]
+
 # The die is cut into upright stripes of equal flop count. Each chain runs
 # down its stripe from the north scan input to the south scan output, in
 # rows of 5 um that alternate in direction.
 set row_height [expr {5 * $dbu}]
-set by_x [lsort -integer -index 1 $flops]
+set by_x [lsort -integer -index 1 $striped]
 set count [llength $by_x]
 set orders {}
 for {set stripe 0} {$stripe < $chains} {incr stripe} {
@@ -66,7 +93,8 @@ for {set stripe 0} {$stripe < $chains} {incr stripe} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend members [list $inst $row $along]
   }
-  lappend orders [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {lindex $entry 0}]
+  lappend orders [concat [list [lindex $firsts $stripe]] \
+    [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {lindex $entry 0}]]
 }
 
 # ----------------------------------------------------------------------------
