@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # the net above the nearest leaf of its own clock. It is then clocked with
 # the registers around it, and no leaf carries the macro's pin and wire,
 # which broke the clock slew limit on one leaf.
-set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set halo   [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root
@@ -62,9 +62,9 @@ foreach entry $::sram_clock_pins {
   # inputs' 50 ps of hold take as margin. The skew limit bounds the levels.
   for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
     set driver NULL
-    foreach pin [$parent getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
+    foreach term [$parent getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
     }
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -79,6 +79,9 @@ foreach entry $::sram_clock_pins {
   set output [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $output
   $pin connect $output
+  if {[[[$inst findITerm clk] getNet] getName] ne [$output getName]} {
+    utl::error FLW 33 "$inst_name: clock pin not on [$output getName]."
+  }
 
   set box [$inst getBBox]
   if {$x > ([$box xMin] + [$box xMax]) / 2} {
