@@ -93,14 +93,16 @@ export SPARE_REACH        = 26
 
 # One tree of BUFx12 from clk to every flop, clock gate and SRAM. The layout
 # tool's own tree options (CTS_TOOL_OPTIONS) come from the tool layer.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                       $(CTS_TOOL_OPTIONS)
 
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
-# Tree levels by which each SRAM's clock buffer hangs above the leaves
+# Each SRAM has a clock buffer of its own, hung this many tree levels above
+# its nearest leaf.
+export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS ?= 0
 
 # Chains ordered again by clock leaf once the tree stands
