@@ -391,6 +391,7 @@ include tb/bench.mk
 # Worst paths of the signed-off layout by class, for the run records
 include scripts/reports/reports.mk
 include scripts/reports/classes.mk
+include scripts/reports/hold.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the documents

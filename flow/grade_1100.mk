@@ -54,7 +54,7 @@ GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
 GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final timing equiv early \
                     own-checks long-run long-run-bad worst-paths worst-paths-db placed-paths port-nets port-nets-bad port-chains port-chains-bad ir-check slot-checks \
                     spare-checks spare-targets-bad \
-                    cell-classes cell-classes-figures cell-classes-bad cell-classes-power-bad \
+                    cell-classes cell-classes-figures cell-classes-bad cell-classes-power-bad hold-needs hold-needs-bad \
                     views views-check views-check-driven views-check-sdc views-abutment views-signed \
                     views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds
 
