@@ -164,7 +164,7 @@ place: $(PLACED_DB) $(PLACE_DIR)/checks.pass $(PLACE_DIR)/summary.txt
 LAYOUT_SDC := constraints/$(DESIGN).layout.sdc
 CTS_DIR    := $(BUILD)/cts
 CTS_DB     := $(ORFS_RESULTS)/4_cts.odb
-CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(LAYOUT_SDC) $(FUNC_SDC)
+CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_cells.tcl $(LAYOUT_SDC) $(FUNC_SDC)
 
 $(CTS_DIR)/inputs.stamp: $(PLACED_DB) FORCE
 	@$(STAMP) $@ $(PLACED_DB) $(CTS_FILES) $(FLOW_CONFIG) tools/tools.mk
@@ -191,7 +191,8 @@ GRT_DB    := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
 
 $(ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(FLOW_CONFIG) tools/tools.mk
+	@$(STAMP) $@ $(CTS_DB) $(FLOW_CONFIG) flow/grt_setup.tcl flow/hold_cells.tcl flow/power_recovery.tcl \
+	  tools/tools.mk
 
 $(GRT_DB): $(ROUTE_DIR)/inputs.stamp $(CTS_DB)
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
