@@ -164,7 +164,7 @@ place: $(PLACED_DB) $(PLACE_DIR)/checks.pass $(PLACE_DIR)/summary.txt
 LAYOUT_SDC := constraints/$(DESIGN).layout.sdc
 CTS_DIR    := $(BUILD)/cts
 CTS_DB     := $(ORFS_RESULTS)/4_cts.odb
-CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_cells.tcl $(LAYOUT_SDC) $(FUNC_SDC)
+CTS_FILES  := flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(LAYOUT_SDC) $(FUNC_SDC)
 
 $(CTS_DIR)/inputs.stamp: $(PLACED_DB) FORCE
 	@$(STAMP) $@ $(PLACED_DB) $(CTS_FILES) $(FLOW_CONFIG) tools/tools.mk
@@ -191,8 +191,7 @@ GRT_DB    := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
 
 $(ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(FLOW_CONFIG) flow/grt_setup.tcl flow/hold_cells.tcl flow/power_recovery.tcl \
-	  tools/tools.mk
+	@$(STAMP) $@ $(CTS_DB) $(FLOW_CONFIG) tools/tools.mk
 
 $(GRT_DB): $(ROUTE_DIR)/inputs.stamp $(CTS_DB)
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
@@ -285,6 +284,7 @@ signoff: final
 	$(MAKE) --no-print-directory views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(MAKE) --no-print-directory views-signed GRADE_VIEWS=no || status=1; \
 	$(MAKE) --no-print-directory ir-check slot-checks spare-checks || status=1; \
+	$(MAKE) --no-print-directory cell-classes cell-classes-power-bad port-chains port-chains-bad || status=1; \
 	$(MAKE) --no-print-directory grade-1100-signoff || status=1; \
 	exit $$status
 
@@ -364,7 +364,7 @@ ci:
 	$(MAKE) --no-print-directory grade-1100-src
 	signoff run $(GRADE_1100_CONFIG) --only lock,design --out build/signoff/ci_1100
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check check-bad spare-targets-bad
+	$(MAKE) --no-print-directory check check-bad spare-targets-bad cell-classes-bad
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory grade-1100-place grade-1100-sdc-bad
 	$(MAKE) --no-print-directory grade-1100-check grade-1100-check-bad grade-1100-spare-targets-bad

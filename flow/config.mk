@@ -113,15 +113,6 @@ export SCAN_REORDER ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(ROOT_DIR)/constraints/dowagiac_hdr.layout.sdc
 
-# Hold cells that hold repair alone may use, in both repairs
-export HOLD_CELLS        ?=
-
-# Percent of the paths with slack that the power recovery after global
-# routing's repair may downsize; 0 leaves it out.
-export POWER_RECOVERY    ?= 0
-
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
-
 # Margins in ps. The SRAM inputs carry their own 50 ps hold in Liberty.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15

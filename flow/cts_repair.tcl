@@ -135,7 +135,6 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 
 detailed_placement

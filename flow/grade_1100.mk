@@ -115,6 +115,7 @@ grade-1100-signoff: grade-1100-final
 	$(GRADE_1100_MAKE) views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(GRADE_1100_MAKE) views-signed || status=1; \
 	$(GRADE_1100_MAKE) ir-check slot-checks spare-checks || status=1; \
+	$(GRADE_1100_MAKE) cell-classes cell-classes-power-bad port-chains port-chains-bad || status=1; \
 	$(MAKE) --no-print-directory grade-1100-sdc-bad || status=1; \
 	exit $$status
 
