@@ -16,8 +16,10 @@ Findings C1 to C7 come from a reading of the signed-off block (run 010) and
 its records. Findings E1 to E3 are those of the review of the ECO 1 plan
 (black level, Dowagiac-HDR Specification, section 2.4), findings G1 to G3
 those of the review of the plan of speed grade 1100 (specification, section
-12), and findings B1 to B5 those of the review of the release 2.0 plan
-(specification, sections 11 and 13). Each finding is a failing case worked
+12), findings B1 to B5 those of the review of the release 2.0 plan
+(specification, sections 11 and 13), and findings H1 to H5 those of the
+review of the release 2.1 plan (area and power recovery, specification,
+sections 6.1, 6.3, 7.1 and 14). Each finding is a failing case worked
 through the plan or the block. The following table gives every finding, its
 fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (tb/hdr_tb.sv), and the ``levels`` run came with release
@@ -345,3 +347,67 @@ fix and the test or run that covers it. Bench runs are named by their
        (specification 11.1).
      - the own distance check (scripts/signoff_checks/spare_cells.py),
        which reports the worst cell and its place
+   * - H1
+     - Global routing's repair undoes the margin and cell levers. Run 024
+       counted 4,712 hold buffers after the tree's repair and 6,085 in the
+       final layout. That repair sets the don't-use list again and repairs
+       with the one margin of flow/config.mk, so a lever set only in the
+       tree hook is repaired back with BUFx2 at 15 ps.
+     - high
+     - The margin is ``HOLD_SLACK_MARGIN``, which both repairs read, and
+       the trial of the kit's hold cells freed them in both repairs through
+       one script that the tree hook and the global-route step both
+       sourced. Hold buffers are counted at the tree, at global routing and
+       in the final layout, and each lever is judged after global
+       routing's repair.
+     - the class report's hold buffers by stage on every trial (run 044)
+       and on both final layouts (runs 045 and 046)
+   * - H2
+     - The SRAM clock offset is bounded by skew, and a uniform margin on
+       SRAM nets takes its gain back. The own clock check counts the SRAM
+       clock pins in the 80 ps skew at SS, and a class margin in place of
+       the proportional early derate charges tens of picoseconds to all 720
+       SRAM inputs.
+     - high
+     - The offset is one tree level (``SRAM_CLOCK_LEVELS``), derived from
+       the skew budget left by the gated tree (specification 7.1), and is
+       judged with the margin. The early derate on the SRAM data nets stays.
+     - the own clock check with the SRAM clock pins, and the class report's
+       SRAM input hold buffers, on the trials (run 044) and both final
+       layouts (runs 045 and 046)
+   * - H3
+     - A clock gate in front of an SRAM clock pin stops the flow (FLW 31),
+       and with the hooks changed an ICGx1 drives the 25 fF pin in 59 ps at
+       FF and 128 ps at SS, which makes the SRAM clock later and breaks the
+       skew limit.
+     - high
+     - No gate stands in front of an SRAM clock pin. The clock gates that
+       synthesis infers serve register enables only, the RTL is unchanged,
+       and each SRAM keeps its own clock buffer on the ungated tree.
+     - the own clock check (SRAM clock pins on the tree, none behind a
+       gate), the equivalence check of the placed netlist, and the RTL
+       proof, unchanged
+   * - H4
+     - Threshold voltage swaps cannot show in the power at TT. Cell leakage
+       at TT is about 0.05 mW of the block's 1.084 mW, and LVT to RVT
+       lowers a BUFx2's internal energy by about 4%, against the 1.7 mW
+       that 6% of the power outside the SRAMs needs.
+     - medium
+     - The power recovery stage of the trials downsized and swapped no
+       threshold voltage. It resized no cell, because the repairs had
+       already sized every cell with slack down, and it was dropped. The
+       power target is met at its cause, the flops' clock, through clock
+       gates on register enables.
+     - the class report's power by class and sign-off's power groups
+       before and after each lever (runs 043 and 044)
+   * - H5
+     - The port-chain target is mis-defined. The wire from each input pin
+       to its first register takes in ``clk`` and ``scan_en``, which drive
+       trees, and the 2.5 ps bound on the driven model difference lies
+       below the 2.9 ps that run 038 gives after the two detours.
+     - medium
+     - ``clk`` and ``scan_en`` are left out, each path is measured along
+       the routed wires from pin to register, and the driven model bound
+       is 3.0 ps at SS, TT and FF.
+     - ``make port-chains`` and ``make port-chains-bad`` on both final
+       layouts, and the views' driven comparison (runs 045 and 046)
