@@ -39,10 +39,10 @@ SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # Flops without a scan twin and cells that repair reserves stay out.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF*
 
-# Register enables become clock gates where this many bits share one; an
-# empty cell leaves every enable as a multiplexer.
-SYNTH_CLOCK_GATE          ?=
-SYNTH_CLOCK_GATE_MIN_BITS ?= 4
+# Register enables become clock gates where 16 bits or more share one
+# (specification 6.1); an empty cell leaves every enable as a multiplexer.
+SYNTH_CLOCK_GATE          ?= ICGx1_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS ?= 16
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -91,9 +91,11 @@ export SPARE_REACH        = 26
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# One tree of BUFx12 from clk to every flop, clock gate and SRAM. The layout
-# tool's own tree options (CTS_TOOL_OPTIONS) come from the tool layer.
-export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L
+# One tree from clk to every flop, clock gate and SRAM. The tree builder
+# sizes its buffers by load, which behind the clock gates keeps the tree's
+# skew and power down. The layout tool's own tree options (CTS_TOOL_OPTIONS)
+# come from the tool layer.
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                       $(CTS_TOOL_OPTIONS)
 
@@ -101,21 +103,24 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Each SRAM has a clock buffer of its own, hung this many tree levels above
-# its nearest leaf.
+# its nearest leaf, which clocks it about 25 ps early at SS within the skew
+# limit (specification 7.1).
 export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
-export SRAM_CLOCK_LEVELS ?= 0
+export SRAM_CLOCK_LEVELS ?= 1
 
 # Chains ordered again by clock leaf once the tree stands
-export SCAN_REORDER ?= 0
+export SCAN_REORDER ?= 1
 
 # Port budgets follow the built tree, so the constraints are read again and
 # timing is repaired in the hook rather than in the stage itself.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(ROOT_DIR)/constraints/dowagiac_hdr.layout.sdc
 
-# Margins in ps. The SRAM inputs carry their own 50 ps hold in Liberty.
+# Margins in ps, derived in specification 7.1. The SRAM inputs carry their
+# own 50 ps hold in Liberty, and their long nets an early derate in the
+# layout constraints.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -13,7 +13,7 @@ HOLD_BAD_DIR  = $(HOLD_DIR)/bad
 
 # Repair margin as HOLD_SLACK_MARGIN in flow/config.mk, and the hold that a
 # top keeps at FF (Dowagiac-HDR Specification, section 7.1), in ps
-HOLD_MARGIN_PS ?= 15
+HOLD_MARGIN_PS ?= 10
 HOLD_BUDGET_PS ?= 6
 
 # Another layout's parasitics, which the script must refuse
