@@ -441,6 +441,20 @@ search control, the vector filter, the interpolator control and the output
 queue are on the ungated clock. The gates take ``scan_en`` as their test
 enable, so every register shifts in scan mode.
 
+From release 2.1, synthesis also turns register enables into clock gates
+(ICGx1, ``SYNTH_CLOCK_GATE``) wherever 16 bits or more share one enable
+(``SYNTH_CLOCK_GATE_MIN_BITS``). The RTL is unchanged. An enable that is
+late or lies on a path with a timing exception keeps its multiplexer. At
+1.0 GHz this gives 626 gates over 9,626 of the 12,484 register bits, behind
+the RTL gates where those apply. Synthesis ties an inferred gate's test
+enable low, and the scan swap (flow/scan_swap.tcl) moves it to
+``scan_en``, so the gated registers shift. No gate stands in front of an
+SRAM clock pin. In release 2.0 every flop was clocked in every cycle and
+drew 59% of the power outside the SRAMs (run 043). A smaller group size
+gated more bits (9,859 with four bits or more) but put 1,482 gates into the
+tree, which widened the flops' clock spread and needed 740 more hold
+buffers (run 044).
+
 6.2 Reset
 ---------
 
@@ -466,6 +480,17 @@ of about equal length, stitched by location after global placement. The
 spare flops of section 11 are scan flops too, but are never on a chain. The
 RTL declares ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties
 ``scan_out`` low.
+
+Each chain starts at the flop nearest its ``scan_in`` pin and then runs
+down its stripe of the die. Once the clock tree stands, each chain is
+ordered again (flow/scan_reorder.tcl): the flops between the first and the
+last are grouped by the clock net at their clock pin, and the groups follow
+one another in the order of their mean place on the stitched chain. A
+shift hop inside a group sees no skew between leaves, which in release 2.0
+was a median of 20 ps on the hops that needed hold buffers (run 043). The
+ports, the first and last flops, the chain count and the lengths stay, and
+the chain record (scan_chains.txt) is written again. In release 2.1's
+layouts the hops between leaves fell from 7,742 to about 2,200 at 1.0 GHz.
 
 7 Timing budgets
 ================
@@ -512,44 +537,63 @@ The SRAM's 50 ps hold is its Liberty constraint, which the typical-only view
 gives at every corner, and the 8 ps hold uncertainty is part of the
 constraints. Both are inside every hold slack, so the repair margin covers
 only what changes between repair and the timing that the chip will see. The
-layout flow repairs hold after the clock tree against placement estimates,
-at the slow and fast corners together, while sign-off times the extracted
-routed layout one corner at a time. The margin is derived at FF, the binding
-corner, in the following table.
+layout flow repairs hold after the clock tree against placement estimates
+and again after global routing against its estimate, both at the slow and
+fast corners together, while sign-off times the extracted routed layout one
+corner at a time. The signed-off hold slack at FF must be at least 6 ps, so
+that a top whose own parasitics on the macro's ports and clock pin move the
+block's internal hold keeps it positive.
+
+From release 2.1 the margin is derived from the error of global routing's
+estimate against extraction, measured on release 2.0's routed layouts for
+every endpoint with a hold buffer (``make hold-needs``, run 043), in the
+following table.
 
 =====================================================  ======
 Item                                                   ps
 =====================================================  ======
-estimate to extracted routing, at most seen            7
-flat timing at the top against the block alone         6
-rounding                                               2
-hold repair margin (``HOLD_SLACK_MARGIN``)             15
+hold at FF kept for a top                              6
+estimate error that 9 short endpoints in 10 stay in    4
+hold repair margin (``HOLD_SLACK_MARGIN``)             10
 =====================================================  ======
 
-The first item is the loss from the repair target to the signed-off slack:
-3.1 ps in run 010 (+11.9 ps), 6.8 ps in run 011 (+8.2 ps) and 4.8 ps in run
-013 (+10.2 ps), the last two into inputs of a luma SRAM. The second allows
-for a top whose own parasitics on the macro's ports and clock pin move the
-block's internal hold by a few picoseconds. The signed-off hold slack at FF
-must therefore be at least 6 ps, which run 013 meets with 4.2 ps to spare, so
-the margin shows no shortfall. A larger margin costs hold buffers, on the
-scan paths above all: at 15 ps the layout of run 013 holds 6,771 hold
-buffers, and in run 011 5,190 of the 5,425 hold endpoints under 20 ps at FF
-were scan inputs, where a flop's output drives the next scan input directly
-(runs/011-worst-paths.rst, runs/013-worst-paths.rst).
+A short endpoint is one that would sign off under 6 ps without its hold
+buffers. The 90th percentile of the error among them is 3.8 ps on scan
+inputs and 3.2 ps on SRAM inputs at 1.0 GHz, and 3.2 ps on scan inputs in
+the grade. The tail lies on the long nets into the SRAM data inputs, up to
+13.5 ps at 1.0 GHz and 14.8 ps in the grade. The 1.0 GHz level's layout
+constraints keep charging these nets in proportion to their wire, by
+halving their early wire delay for repair alone
+(constraints/dowagiac_hdr.layout.sdc), which release 2.0 added after
+``u_filter.u_vector_backward.u_macro/wd_in[63]`` signed off at +5.1 ps
+(runs 028 and 031). A class margin on all 720 SRAM inputs would charge the
+short ones as well. Releases 1.0 to 2.0 repaired at 15 ps, which left 6,771
+hold buffers in release 1.0 and 6,246 in release 2.0, 3,979 of them on scan
+inputs, where a flop's output drives the next scan input directly.
 
-The long nets into the SRAM data inputs broke the first item in release
-2.0. The placement estimate put 34 ps more wire delay on the net into
-``u_filter.u_vector_backward.u_macro/wd_in[63]`` than extraction found,
-and global routing's estimate at least 10 ps more, so the 1.0 GHz layout
-with spare cells signed off at +5.1 ps there
-(run 028), under the 6 ps that the table keeps. The layout constraints
-therefore halve the early wire delay of every net into an SRAM data input
-for repair alone (constraints/dowagiac_hdr.layout.sdc), and the worst hold
-at FF became +6.6 ps (run 031). Only one SRAM input was under 20 ps before
-the change, so a larger margin for every endpoint was not needed. Speed
-grade 1100 signed off at +9.9 ps without it and keeps release 1.2's
-constraints.
+Two changes of the tree remove the skew that those buffers paid for. The
+scan chains are ordered by clock leaf after the tree (section 6.3), and each
+SRAM's clock buffer hangs one tree level above its nearest leaf
+(``SRAM_CLOCK_LEVELS``), so that the SRAM is clocked before the flops that
+feed it and its 50 ps of hold is partly met by the clock. The own clock
+check counts the SRAM clock pins in the skew limit of 80 ps at SS, so the
+lead is bounded by that limit less the flops' own spread, which the gated
+tree of release 2.1 sets, as the following table derives at SS.
+
+====================================================  ========  ========
+Item, ps at SS                                        1.0 GHz   1100
+====================================================  ========  ========
+skew limit, flops and SRAM clock pins                 80.0      80.0
+flops' own spread in the gated tree                   32.5      30.2
+room for the SRAM lead                                47.5      49.8
+lead of one tree level, earliest SRAM to flop         44.1      39.4
+left as reserve                                       3.4       10.4
+====================================================  ========  ========
+
+A second level would exceed the limit at both levels. At FF the lead is
+about half that at SS (23.4 ps at 1.0 GHz), which is what the SRAM inputs'
+hold gains. The flops' spread and the lead come from the own clock check on
+the layouts of trial f1 (run 044), which the release layouts reproduce.
 
 8 Floorplan
 ===========
@@ -1033,3 +1077,49 @@ the nets into the SRAM data inputs for hold repair (section 7.1, run 031),
 and it takes the grid with the second M5 and M6 straps that the grade
 introduced (sections 9 and 12.5), because release 1.0's grid dropped
 9.67 mV on VSS with the spares in place (runs 032 and 033).
+
+Release 2.1 takes area and power back in both grades with release 2.0's
+RTL, function, outline, pins, supply share and spare clusters (section
+14). Synthesis gates the clocks of register enables (section 6.1), the
+scan chains are ordered by clock leaf after the tree (section 6.3), each
+SRAM is clocked one tree level early and hold is repaired at 10 ps in
+place of 15 ps (section 7.1), the tree's buffers are sized by load, and
+every cell of a port's chain is placed at its pin.
+
+14 Area and power recovery
+==========================
+
+Release 2.0 spent one standard cell in ten on hold repair, and its flops,
+clocked in every cycle, drew 59% of the power outside the SRAMs (run 043).
+Release 2.1 recovers area and power at these causes, as the following table
+gives.
+
+=============================  ===========================================  ======================
+Cause (run 043)                Change                                        Where
+=============================  ===========================================  ======================
+flops clocked every cycle      clock gates on enables of 16 bits or more    section 6.1, Makefile
+skew on scan hops              chains ordered by clock leaf after the tree  section 6.3
+SRAM inputs' 50 ps hold        SRAM clocked one tree level early            section 7.1
+15 ps hold margin              10 ps, from the measured estimate error      section 7.1
+BUFx12 tree behind gates       tree buffers BUFx4 to BUFx12, sized by load  flow/config.mk
+port chains left in the core   every cell of a port's chain at its pin      flow/port_place.tcl
+=============================  ===========================================  ======================
+
+The clock gates also remove the enable multiplexers, which is most of the
+fall in cell count. Power recovery after closure was tried as a downsizing
+pass after global routing's repair, with setup kept at the 10 ps margin and
+no threshold voltage swapped. It resized no cell, since the repairs leave
+every cell with slack at its smallest size, and it is not part of the flow
+(run 044). Threshold voltages follow from repair alone: at TT cell leakage
+is about 1% of the power outside the SRAMs, so a swap would save almost
+nothing there and cost setup at SS (Dowagiac-HDR Design Review, finding
+H4). The kit's hold cells (HB1xp67 to HB4xp67) were tried for hold repair
+alone and left out, because they saved 69 cells and cost 34 ps of setup at
+SS (run 044).
+
+Every standard cell is sorted into one class by
+scripts/reports/cell_classes.py (``make cell-classes``), which also judges
+release 2.1's targets against release 2.0's figures of the same grade
+(runs/043-classes-*.json): at most half the hold buffers, 5% fewer cells
+and 3% less cell area without the spares, and 6% less power at TT without
+the SRAMs, with the SRAMs' own power not higher.
