@@ -301,13 +301,19 @@ check: $(PLACE_DIR)/checks.pass
 	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets.log 2>&1 || { cat $(PLACE_DIR)/targets.log; exit 1; }
 	grep -E "^(Target|Utilization|Chains)" $(PLACE_DIR)/targets.log
 
-# The check must reject settings that break the targets.
+# The check must reject settings that break the targets, and a frozen
+# outline of another size.
 .PHONY: check-bad
 check-bad: $(PLACED_DB)
 	if TARGET_DB=$(PLACED_DB) TARGET_SETTINGS=$(BAD_SETTINGS) \
 	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets_bad.log 2>&1; then \
 	  echo "bad settings passed the target check"; exit 1; fi
 	grep "FAIL" $(PLACE_DIR)/targets_bad.log
+	sed 's/^export FLOORPLAN_FROZEN_STEP *=.*/export FLOORPLAN_FROZEN_STEP  = 180/' $(FLOW_CONFIG) > $(PLACE_DIR)/outline_bad.mk
+	if TARGET_DB=$(PLACED_DB) TARGET_SETTINGS=$(PLACE_DIR)/outline_bad.mk \
+	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets_outline_bad.log 2>&1; then \
+	  echo "another frozen outline passed the target check"; exit 1; fi
+	grep "is not the frozen outline of 180 steps" $(PLACE_DIR)/targets_outline_bad.log
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -77,8 +77,21 @@ puts [format "Utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2
 if {$start != 0.56} {
   lappend problems "starting utilization is $start, not 0.56"
 }
-if {$utilization < $start - 0.01 || $utilization > 0.70} {
-  lappend problems [format "placed utilization %.3f is outside %.2f to 0.70" $utilization $start]
+
+# The outline was fixed at RTL freeze from release 1.0's netlist at the
+# starting utilization. A later netlist keeps that outline, and one with
+# fewer cells places below the starting utilization, so the die itself is
+# held to the frozen outline instead.
+set low [expr {$start - 0.01}]
+if {[dict exists $settings FLOORPLAN_FROZEN_STEP]} {
+  set steps [dict get $settings FLOORPLAN_FROZEN_STEP]
+  if {abs($width - $steps * 1.08) > 0.001 || abs($height - $steps * 0.81) > 0.001} {
+    lappend problems [format "die %.2f x %.2f um is not the frozen outline of %s steps" $width $height $steps]
+  }
+  set low 0.0
+}
+if {$utilization < $low || $utilization > 0.70} {
+  lappend problems [format "placed utilization %.3f is outside %.2f to 0.70" $utilization $low]
 }
 incr fails [report utilization $problems]
 
