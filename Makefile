@@ -309,7 +309,7 @@ check-bad: $(PLACED_DB)
 	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets_bad.log 2>&1; then \
 	  echo "bad settings passed the target check"; exit 1; fi
 	grep "FAIL" $(PLACE_DIR)/targets_bad.log
-	sed 's/^export FLOORPLAN_FROZEN_STEP *=.*/export FLOORPLAN_FROZEN_STEP  = 180/' $(FLOW_CONFIG) > $(PLACE_DIR)/outline_bad.mk
+	printf 'include %s\nexport FLOORPLAN_FROZEN_STEP = 180\n' $(abspath $(FLOW_CONFIG)) > $(PLACE_DIR)/outline_bad.mk
 	if TARGET_DB=$(PLACED_DB) TARGET_SETTINGS=$(PLACE_DIR)/outline_bad.mk \
 	  $(LAYOUT_SCRIPT) $(TARGETS_SCRIPT) > $(PLACE_DIR)/targets_outline_bad.log 2>&1; then \
 	  echo "another frozen outline passed the target check"; exit 1; fi
