@@ -58,15 +58,16 @@ spare_drop = awk -v names='$(1)' '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{i
 # The AO library of RVT, which holds AO21, AO32 and AOI22
 SPARE_AO_LIB = $(filter %/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz,$(SPARE_LIBS))
 
-# Without cluster 0, in the south-west, the cells around its site are
-# farther than the limit from every other cluster, so that copy must fail
-# on reach. The other copies lack one XOR2 and keep only ten clusters. The
+# Without clusters 0 and 4, in the south-west, the cells between their
+# sites are farther than the limit from every other cluster, so that copy
+# must fail on reach. Cluster 0 alone no longer served: in release 2.1's
+# layouts its neighbours still reach every cell around its site. The other copies lack one XOR2 and keep only ten clusters. The
 # libraries miss the AO cells, once by a path that is not there.
 .PHONY: spare-check-bad
 spare-check-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
 	@if [ -z "$(SPARE_AO_LIB)" ]; then echo "Bad input not made: no RVT AO library in SPARE_LIBS"; exit 1; fi
-	@$(call spare_drop,^spare_c00_,$(SPARE_BAD_DIR)/no_cluster.def)
+	@$(call spare_drop,^spare_c0[04]_,$(SPARE_BAD_DIR)/no_cluster.def)
 	@$(call spare_drop,^spare_c05_xor2_,$(SPARE_BAD_DIR)/no_xor2.def)
 	@$(call spare_drop,^spare_c([1-9][0-9]|[0-9][0-9][0-9]+)_,$(SPARE_BAD_DIR)/ten_clusters.def)
 	@status=0; \
