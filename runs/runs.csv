@@ -41,3 +41,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 040,2026-12-25,1e9691f,metal ECO,37.6,0,13.0,,0,9567.6,62291,metal-only ECO demonstration on run 033's layout: two spare inverters of cluster 08 on one load of net _044881_; 4 nets rerouted with 0 router violations; signoff --record SIGNOFF PASS dowagiac_hdr_metal_demo 29 passed with base layers logic and clock tree frozen; ECO netlist proved against rtl/; runs/040-metal-eco.rst
 041,2026-12-25,c0ab528,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after the metal-only ECO stage: pass in 15 min 15 s; runs/038-ci-and-traces.rst
 042,2026-12-25,7d15add,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after equiv and metal-equiv shared one recipe: pass in 15 min 45 s; make metal-demo metal-equiv and metal-equiv-bad (17 min 11 s) passed again in the main build; runs/038-ci-and-traces.rst
+043,2026-12-25,0f0cfa1,baseline,37.6,0,13.0,,0,9567.6,62291,release 2.0 rebuilt from a clean clone of 0f0cfa1: DEF digests 1bb54d36 and 1834e1c5 equal; cell classes of both levels (runs/043-classes-*.json); grade power 86.912 mW (signoff --only parasitics power); hold needs by class; runs/043-baseline.rst
+044,2026-12-25,81fc384,trials,,,,,,8137.2,45180,lever trials of both levels: clock gates (4 and 16 bits) SRAM clock level chain order margins 5 8 10 tree sizes hold cells power recovery tree skew bound port routing; kept gates of 16 bits SRAM level 1 chain order margin 10 tree sizes; trial f1: 1790 hold buffers 20.33 mW without SRAMs (grade f1g 1784 and 22.15 mW); figures of f1 from the flow summary; runs/044-lever-trials.rst
+045,2026-12-25,81fc384,sign-off,40.5,0,8.6,,0,8229.6,45884,release 2.1 1.0 GHz level: signoff --record SIGNOFF PASS dowagiac_hdr 29 passed (a first attempt was killed by the OOM killer beside other runs); DEF 377a8800; class targets met: hold buffers 1790 cells 45180 area 8137.2 um2 power without SRAMs 20.330 mW SRAMs 50.649 mW; port chains 10 ports over the rule; own checks views checks slot IR and spare checks pass; runs/045-signoff.rst
+046,2026-12-25,81fc384,sign-off,38.5,0,9.3,,0,8263.9,47037,release 2.1 speed grade 1100: signoff --record SIGNOFF PASS dowagiac_hdr_1100 29 passed (the first run's routing check was killed by the OOM killer and was run again whole); DEF 801b8aec; class targets met: hold buffers 1784 cells 46333 area 8171.6 um2 power without SRAMs 22.146 mW SRAMs 55.587 mW; port chains 5 ports over the rule; runs/045-signoff.rst

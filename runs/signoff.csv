@@ -1,30 +1,30 @@
 name,figure,value
 dowagiac_hdr,bench_block_cycles,439
-dowagiac_hdr,cell_area_um2,9567.63
+dowagiac_hdr,cell_area_um2,8229.62
 dowagiac_hdr,core_area_um2,27820.7
 dowagiac_hdr,die_area_um2,29296.2
 dowagiac_hdr,excepted_endpoints,0
 dowagiac_hdr,exceptions,2
-dowagiac_hdr,hold_slack_ns,0.013005
+dowagiac_hdr,hold_slack_ns,0.008551
 dowagiac_hdr,period_ns,1
-dowagiac_hdr,power_mw,79.1284
-dowagiac_hdr,setup_slack_ns,0.037567
-dowagiac_hdr,synth_cells,50980
-dowagiac_hdr,timed_endpoints,51618
-dowagiac_hdr,wire_length_um,439844
+dowagiac_hdr,power_mw,70.9792
+dowagiac_hdr,setup_slack_ns,0.040484
+dowagiac_hdr,synth_cells,39156
+dowagiac_hdr,timed_endpoints,52728
+dowagiac_hdr,wire_length_um,400932
 dowagiac_hdr_1100,bench_block_cycles,439
-dowagiac_hdr_1100,cell_area_um2,9563.47
+dowagiac_hdr_1100,cell_area_um2,8263.93
 dowagiac_hdr_1100,core_area_um2,27820.7
 dowagiac_hdr_1100,die_area_um2,29296.2
 dowagiac_hdr_1100,excepted_endpoints,0
 dowagiac_hdr_1100,exceptions,2
-dowagiac_hdr_1100,hold_slack_ns,0.009858
+dowagiac_hdr_1100,hold_slack_ns,0.009255
 dowagiac_hdr_1100,period_ns,0.909
-dowagiac_hdr_1100,power_mw,86.9119
-dowagiac_hdr_1100,setup_slack_ns,0.032537
-dowagiac_hdr_1100,synth_cells,50284
-dowagiac_hdr_1100,timed_endpoints,51618
-dowagiac_hdr_1100,wire_length_um,436050
+dowagiac_hdr_1100,power_mw,77.7328
+dowagiac_hdr_1100,setup_slack_ns,0.038531
+dowagiac_hdr_1100,synth_cells,40483
+dowagiac_hdr_1100,timed_endpoints,52728
+dowagiac_hdr_1100,wire_length_um,392962
 dowagiac_hdr_metal_demo,bench_block_cycles,439
 dowagiac_hdr_metal_demo,cell_area_um2,9567.63
 dowagiac_hdr_metal_demo,core_area_um2,27820.7
