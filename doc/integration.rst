@@ -1088,3 +1088,113 @@ counted without macros, tap, fill and decap cells.
 +----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
 | standard cells without spares          | 62,152                       | 60,604                       | 61,587                         | 60,674                         |
 +----------------------------------------+------------------------------+------------------------------+--------------------------------+--------------------------------+
+
+13 Release 2.1
+==============
+
+Release 2.1 takes area and power back in both speed grades with release
+2.0's RTL, function, outline, pins, pin order, supply share and spare
+clusters, so it is a drop-in for release 2.0 at either grade. Everything
+that section 12.1 lists stays, each level's LEF is byte-identical to
+release 1.0's and its 317 pins equal, and the static drop of each level
+stays within 8.20 mV on VDD and 9.38 mV on VSS. Both levels are built
+again from synthesis, so their netlists, placement, clock trees, scan
+chain order and timing views are new (Dowagiac-HDR Specification,
+section 14).
+
+13.1 What the chip gains
+------------------------
+
+The power and area of both levels, beside release 2.0's, are given in the
+following table (runs 043, 045 and 046; power at TT with the workload
+bench).
+
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| Figure                                 | 2.0, 1.0 GHz         | 2.1, 1.0 GHz         | 2.0, 909 ps          | 2.1, 909 ps          |
++========================================+======================+======================+======================+======================+
+| power at TT, total                     | 79.1 mW              | 71.0 mW              | 86.9 mW              | 77.7 mW              |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| power at TT without the SRAMs          | 28.5 mW              | 20.3 mW              | 31.3 mW              | 22.1 mW              |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| SRAM power at TT                       | 50.7 mW              | 50.6 mW              | 55.6 mW              | 55.6 mW              |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| standard cells without spares          | 61,587               | 45,180               | 60,674               | 46,333               |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| standard-cell area without spares      | 9,475 um2            | 8,137 um2            | 9,471 um2            | 8,172 um2            |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| utilization of the core                | 60.1%                | 55.3%                | 60.1%                | 55.4%                |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| Vt mix of cells, RVT, LVT, SLVT        | 68.0%, 29.9%, 2.2%   | 58.3%, 38.1%, 3.7%   | 67.8%, 29.3%, 2.9%   | 56.8%, 37.1%, 6.1%   |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+| hold buffers                           | 6,246                | 1,790                | 6,037                | 1,784                |
++----------------------------------------+----------------------+----------------------+----------------------+----------------------+
+
+The chip's supply current at TT (0.7 V) falls with the power, by 11.6 mA
+for each instance at 1.0 GHz and 13.1 mA at 909 ps. The flops are a
+smaller share of the cells, so the share of LVT and SLVT cells rises, and
+the leakage at TT stays near 1.09 mW at both grades, almost all of it in
+the SRAMs.
+
+13.2 What the chip changes
+--------------------------
+
+What the chip takes anew from release 2.1 is given in the following table.
+
++------------------------+--------------------------------------+--------------------------------------+
+| Item                   | Release 2.1                          | Change at the chip                   |
++========================+======================================+======================================+
+| Liberty models, hand-  | views/ and views/1100/               | replace those of release 2.0         |
+| off SDC of both modes  |                                      |                                      |
++------------------------+--------------------------------------+--------------------------------------+
+| GDS, routed netlist,   | build/views/ and build/1100/views/   | replace those of release 2.0         |
+| SPEF                   |                                      |                                      |
++------------------------+--------------------------------------+--------------------------------------+
+| clock balancing        | new mean arrival at each speed grade | port registers of the top balanced   |
+|                        |                                      | to the level used                    |
++------------------------+--------------------------------------+--------------------------------------+
+| scan chains            | chains ordered by clock leaf, each   | scan patterns built from the new     |
+|                        | starting at the flop nearest its     | chain record; ports and lengths are  |
+|                        | ``scan_in`` pin                      | unchanged                            |
++------------------------+--------------------------------------+--------------------------------------+
+| clock gates            | 626 more gates inside the macro,     | none: ``scan_en`` opens them in      |
+|                        | each opened by ``scan_en``           | shift, as section 6 requires         |
++------------------------+--------------------------------------+--------------------------------------+
+
+The block's hold at FF is +8.6 ps at 1.0 GHz and +9.3 ps at 909 ps, within
+the 6 ps that a top must leave for its own parasitics on the block's ports
+and clock pin. The SRAMs are clocked one tree level before the flops
+inside the macro; this is internal to the block and its timing views.
+
+13.3 Figures
+------------
+
+The timing, model and abutment figures of release 2.1 are given in the
+following table beside those of release 2.0 (runs 033 and 032).
+
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Figure                                 | 2.0, 1.0 GHz (run 033)       | 2.1, 1.0 GHz (run 045)       | 2.0, 909 ps (run 032)        | 2.1, 909 ps (run 046)        |
++========================================+==============================+==============================+==============================+==============================+
+| setup slack at SS, TT and FF, func     | +37.6, +191.0, +269.1 ps     | +40.5, +231.3, +291.2 ps     | +32.5, +155.9, +216.3 ps     | +38.5, +165.9, +224.5 ps     |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| hold slack at SS, TT and FF            | +30.0, +19.8, +13.0 ps       | +25.5, +16.5, +8.6 ps        | +30.3, +20.2, +9.9 ps        | +28.4, +16.1, +9.3 ps        |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| setup slack at SS, shift               | +6,499 ps                    | +6,539 ps                    | +6,595 ps                    | +6,597 ps                    |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| clock insertion delay and skew at SS   | 268.9 ps, 25.9 ps            | 285.4 ps, 76.7 ps            | 263.9 ps, 17.5 ps            | 269.4 ps, 69.7 ps            |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| static IR drop, VDD and VSS            | 7.22, 8.43 mV                | 7.11, 8.02 mV                | 7.93, 9.27 mV                | 7.82, 8.81 mV                |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| models against flat timing, no driver, | 1.22, 0.59, 0.51 ps          | 1.14, 0.53, 0.49 ps          | 0.85, 0.56, 0.57 ps          | 0.78, 0.48, 0.50 ps          |
+| SS, TT, FF                             |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| models against flat timing, BUFx4      | 5.33, 4.91, 3.46 ps          | 2.57, 1.66, 1.72 ps          | 1.95, 1.46, 1.45 ps          | 1.64, 1.22, 1.20 ps          |
+| driver, SS, TT, FF                     |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| hand-off SDC of func and shift against | 0.21, 0.33, 0.13 ps          | 0.10, 0.22, 0.17 ps          | 0.25, 0.91, 0.14 ps          | 0.30, 0.06, 0.06 ps          |
+| its source, SS, TT, FF                 |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| two abutted instances, setup at SS and | +283.7 ps, +125.8 ps         | +374.8 ps, +119.5 ps         | +313.8 ps, +119.4 ps         | +321.5 ps, +126.8 ps         |
+| hold at FF                             |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| standard cells, with spares            | 62,291                       | 45,884                       | 61,378                       | 47,037                       |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+

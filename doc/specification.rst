@@ -1120,6 +1120,6 @@ SS (run 044).
 Every standard cell is sorted into one class by
 scripts/reports/cell_classes.py (``make cell-classes``), which also judges
 release 2.1's targets against release 2.0's figures of the same grade
-(runs/043-classes-*.json): at most half the hold buffers, 5% fewer cells
+(``runs/043-classes-*.json``): at most half the hold buffers, 5% fewer cells
 and 3% less cell area without the spares, and 6% less power at TT without
 the SRAMs, with the SRAMs' own power not higher.

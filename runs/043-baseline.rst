@@ -1,3 +1,4 @@
+..
    =====================================================================
    043-baseline.rst  Release 2.0 rebuilt, by cell class and hold need
    =====================================================================

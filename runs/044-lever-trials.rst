@@ -1,3 +1,4 @@
+..
    =====================================================================
    044-lever-trials.rst  Hold, area and power levers, judged per trial
    =====================================================================
