@@ -405,7 +405,7 @@ include scripts/reports/hold.mk
 # ----------------------------------------------------------------------------
 
 # Run whose layout the pictures show, named in their titles
-PICTURE_RUN_ID ?= 033
+PICTURE_RUN_ID ?= 045
 PICTURE_DIR    := build/pictures
 PICTURE_LEFS   := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -90,7 +90,7 @@ grade-1100-sdc-bad:
 # ----------------------------------------------------------------------------
 
 # The grade's routed layout and its placement by unit, for the documents
-GRADE_1100_RUN_ID ?= 032
+GRADE_1100_RUN_ID ?= 046
 
 .PHONY: grade-1100-pictures
 grade-1100-pictures: grade-1100-src

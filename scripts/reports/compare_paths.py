@@ -43,8 +43,17 @@ def read_rows(path):
                 fail(f"{path}:{number}: a path without points")
             arrival = float(points[-1].split("=")[1])
             launch = float(fields[5])
+
+            # Wire delay is the time from a driver's output to the next input.
+            wire = 0.0
+            steps = [point.split("=") for point in points]
+            for here, after in zip(steps, steps[1:]):
+                if len(here) != 3 or len(after) != 3:
+                    fail(f"{path}:{number}: unparsed point {here}")
+                if here[2] != "" and after[2] == "":
+                    wire += float(after[1]) - float(here[1])
             rows[endpoint_key(fields[4])] = {
-                "slack": float(fields[2]), "launch": launch, "data": arrival - launch,
+                "slack": float(fields[2]), "launch": launch, "data": arrival - launch, "wire": wire,
                 "required": float(fields[2]) + arrival, "start": fields[3], "depth": len(points) // 2}
     if not rows:
         fail(f"{path}: no setup rows")
@@ -66,13 +75,14 @@ def main():
         fail("no endpoint in both layouts")
 
     print(f"Worst setup endpoints of {arguments.new} against {arguments.base}, ps")
-    print(f"{'Endpoint':<58}{'Base':>8}{'New':>8}{'Change':>8}{'Launch':>8}{'Data':>8}{'Required':>9}")
+    print(f"{'Endpoint':<58}{'Base':>8}{'New':>8}{'Change':>8}{'Launch':>8}{'Data':>8}{'Wire':>8}"
+          f"{'Required':>9}{'Cells':>8}")
     worst = sorted(shared, key=lambda key: new[key]["slack"])[:arguments.count]
     for key in worst:
         b, n = base[key], new[key]
         print(f"{key[:57]:<58}{b['slack']:>8.1f}{n['slack']:>8.1f}{n['slack'] - b['slack']:>+8.1f}"
-              f"{n['launch'] - b['launch']:>+8.1f}{n['data'] - b['data']:>+8.1f}"
-              f"{n['required'] - b['required']:>+9.1f}")
+              f"{n['launch'] - b['launch']:>+8.1f}{n['data'] - b['data']:>+8.1f}{n['wire'] - b['wire']:>+8.1f}"
+              f"{n['required'] - b['required']:>+9.1f}{b['depth']:>4d}/{n['depth']:<3d}")
 
     near = [key for key in shared if new[key]["slack"] < arguments.below]
     if near:
@@ -81,7 +91,8 @@ def main():
         print()
         print(f"Endpoints under {arguments.below:.0f} ps in the new layout: {len(near)}; median change "
               f"of slack {median('slack'):+.1f}, launch {median('launch'):+.1f}, "
-              f"data {median('data'):+.1f}, required {median('required'):+.1f}")
+              f"data {median('data'):+.1f} (wire {median('wire'):+.1f}), required {median('required'):+.1f}, cells on the path "
+              f"{median('depth'):+.1f}")
     print(f"Compare paths: {len(shared)} endpoints in both, {len(new) - len(shared)} only in the new layout")
 
 

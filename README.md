@@ -15,92 +15,115 @@ outline and with one pin order: `dowagiac_hdr` at 1.0 GHz and
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of the 1.0 GHz level of release 2.0
-(run 033) without its supply grid: window banks in the north corners, raw
+The picture shows the routed layout of the 1.0 GHz level of release 2.1
+(run 045) without its supply grid: window banks in the north corners, raw
 SRAMs facing each other across the pixel path in the south, vector SRAMs in
 the south corners, sync pins at mid height on the west and east edges.
 doc/images/placed.png shows the cells coloured by unit with the 44 spare
 clusters ringed, and doc/images/routed_1100.png and placed_1100.png show
-speed grade 1100 (run 032). `make pictures` and `make grade-1100-pictures`
-draw them.
+speed grade 1100 (run 046). `make pictures` and `make grade-1100-pictures`
+draw them, and runs/045-congestion.png is the 1.0 GHz level's global-route
+usage.
 
 ## Status
 
-Release 2.0 is the base that a chip's next tape-out takes. It folds ECO 1's
-black level into rtl/, writes the stream demultiplexer's header table from
-one process, hardens the bench against the faults found since release 1.0,
-places spare-cell clusters for metal-only ECOs, and implements both speed
-grades from that one RTL in release 1.0's outline, pins and supply share. It
-is a drop-in for releases 1.1 and 1.2: same function, abstract, pin order
-and static drop per rail.
+Release 2.1 takes area and power back in both speed grades, with release
+2.0's RTL, function, outline, pins, pin order, supply share and spare
+clusters, so it is a drop-in for release 2.0. Synthesis turns register
+enables shared by 16 bits or more into clock gates, the scan chains are
+ordered by clock leaf once the tree stands, each SRAM is clocked one tree
+level early, hold is repaired at 10 ps in place of 15 ps, the tree's
+buffers are sized by load, and every cell of a port's chain is placed at
+its pin (Dowagiac-HDR Specification, sections 6.1, 6.3, 7.1 and 14). The
+levers were chosen from the baseline of release 2.0 (runs/043-baseline.rst)
+and judged one by one (runs/044-lever-trials.rst).
 
-Both levels are **signed off** at their targets. The 1.0 GHz level's full
-sign-off with --record passed (run 033, `SIGNOFF PASS dowagiac_hdr: 29
-passed`), as did speed grade 1100's (run 032, 28 passed with the rebuilt
-check failing only on release 1.2's views, which that run then replaced).
-The grade's release run passed (run 034, `SIGNOFF PASS dowagiac_hdr_1100:
-30 passed`, record 15 of 15). From a clean clone of ddd2da0 with an empty build folder, `make signoff SIGNOFF_ARGS=--release` ended in `SIGNOFF PASS dowagiac_hdr: 30 passed` and `SIGNOFF PASS dowagiac_hdr_1100: 30 passed`, with every own check passing and all 42 bad inputs failing as expected, in 119 minutes 58 seconds (run 036). The DEF digests equal the main build's, and `make views` then took 8 seconds with the committed views of both levels byte-identical to the build. The RTL is
-release 1.1's patched RTL with the demultiplexer's one-process header table,
-proved equal to it register for register (`make rtl-proof`), and it
-synthesizes at 1.0 GHz to the same netlist as release 1.1's RTL (run 029).
-Any later RTL change needs its reason from a report, a review or a failing
-test, written in its commit message.
+Both levels are **signed off** with --record: `SIGNOFF PASS dowagiac_hdr:
+29 passed` (run 045) and `SIGNOFF PASS dowagiac_hdr_1100: 29 passed` (run
+046). Their layouts are those of commit 81fc384 (DEF digests 377a8800 and
+801b8aec), and the records and views are committed in 9a051a5. Every
+area and power target is met. The port-chain target is missed at both
+levels (10 and 5 ports over the rule), and it is listed under open items.
+Release 2.0 (runs 033 and 032, rebuilt in run 043) stands beside each
+figure.
 
-Each figure below names its run in runs/ and the commit of its layout. The
-1.0 GHz level's layout is that of commit 50ab4bc (DEF digest 1bb54d36, full
-sign-off with --record in run 033), and speed grade 1100's is that of
-commits b52ec40 to 50ab4bc, which give it the same DEF (digest 1834e1c5,
-full sign-off with --record in run 032). The records are committed in
-ddd2da0. Releases 1.1 (run 019) and 1.2 (run 025) stand beside them.
+### Release 2.1 targets
 
-| Target | Limit | 1.0 GHz (`dowagiac_hdr`) | 1100 (`dowagiac_hdr_1100`) | Release 1.1, 1.0 GHz | Release 1.2, 1100 | Runs | State |
-|---|---|---|---|---|---|---|---|
-| Function | release 1.1's, bit-exact | bench, gate simulation 24 of 24, long run with levels: 16,328,607 cycles, 0 errors | the same | the same | the same | 033, 032 | met |
-| RTL against release 1.1's patched RTL | proved | 12,687 register bits matched, 20,790 of 20,790 points proved (`make rtl-proof`) | same RTL | | | CI, 698e81e | met |
-| Lint, multiple drivers fatal | no fatal warning; release 1.1's demux fails | 0 errors, 14 warnings (13 UNUSEDSIGNAL); `make lint-bad` fails release 1.1's demux | same RTL | | | CI, 698e81e | met |
-| Throughput, cycles per block | at most 448 | 439 | 439 | 439 | 439 | 033, 032 | met |
-| Setup at SS, TT, FF, func, extracted, 5% OCV | slack at least 0 | +37.6, +191.0, +269.1 ps | +32.5, +155.9, +216.3 ps | +43.9, +230.2, +295.6 | +62.4, +176.4, +228.1 | 033, 032 | met |
-| Hold at SS, TT, FF | slack at least 0; FF at least 6 ps for a top (specification 7.1) | +30.0, +19.8, +13.0 ps | +30.3, +20.2, +9.9 ps | +29.4, +18.9, +10.2 | +29.8, +19.8, +11.5 | 033, 032 | met |
-| Setup at SS, shift, 100 MHz | slack at least 0 | +6,499 ps | +6,595 ps | +6,550 | +6,611 | 033, 032 | met |
-| Clock insertion and skew at SS, SRAM and spare clock pins included | at most 350 and 80 ps | 268.9, 25.9 ps | 263.9, 17.5 ps | 262.9, 28.3 | 266.6, 24.5 | own clock check, 033, 032 | met |
-| Vt mix (RVT, LVT, SLVT) | SLVT at most 32% | 68.0%, 29.9%, 2.2% | 67.8%, 29.3%, 2.9% | SLVT 2.9% | 67.0%, 27.5%, 5.5% | own Vt check, 033, 032 | met |
-| Utilization of the core | none | 60.1% | 60.1% | 60.2% | 59.8% | own check, 033, 032 | recorded |
-| Standard cells, with and without spares | about 50,000 planned, spares not counted | 62,291 and 61,587 | 61,378 and 60,674 | 62,152 | 60,604 | own spare check, 033, 032 | recorded |
-| Power at TT, workload | recorded | 79.1 mW, 50.7 mW in SRAMs | 86.9 mW, 55.6 mW in SRAMs | 79.3 mW | 86.7 mW | 033, 032 | recorded |
-| Static IR drop, VDD | at most 8.20 mV (release 1.0) | 7.22 mV | 7.93 mV | 8.19 mV | 7.92 mV | `make ir-check`, 033, 032 | met |
-| Static IR drop, VSS | at most 9.38 mV (release 1.0), goal | 8.43 mV | 9.27 mV | 9.38 mV | 9.26 mV | goal, 033, 032 | met |
-| Outline, pins, pin order | equal to release 1.0's (views/slot) | LEF byte-identical, 317 pins equal | the same | the same | the same | `make slot-checks`, 033, 032 | met |
-| DRC, judged rules | no marker | 0 (87,642 stock markers, not judged) | 0 (87,299 stock markers, not judged) | 0 | 0 | 033, 032 | met |
-| LVS | clean | clean | clean | clean | clean | 033, 032 | met |
-| Spare clusters | about 40, every type within 30 um of every standard cell | 44 clusters of 16 cells, worst 26.81 um (TIELO) | 44 clusters, worst 27.51 um (AOI22) | none | none | own spare check, 033, 032 | met |
-| Spare leakage at TT | recorded | 0.302 uW, 0.03% of 1.084 mW | 0.302 uW, 0.03% of 1.089 mW | | | own spare check, 033, 032 | recorded |
-| Liberty against flat timing, no driver, SS, TT, FF | within 10 ps | 1.22, 0.59, 0.51 ps | 0.85, 0.56, 0.57 ps | 1.05, 0.50, 0.49 | 0.70, 0.41, 0.47 | views of 033, 032 | met |
-| Liberty against flat timing, BUFx4 driver | within 10 ps | 5.33, 4.91, 3.46 ps | 1.95, 1.46, 1.45 ps | 2.35, 1.48, 1.52 | 1.69, 1.56, 1.44 | views of 033, 032 | met |
-| Hand-off SDC against its source, func and shift, SS, TT, FF | within 2 ps | 0.21, 0.33, 0.13 ps (both modes) | 0.25, 0.91, 0.14 ps (both modes) | 0.09, 0.26, 0.15 (func) | 1.16, 0.29, 0.51 (func) | views of 033, 032 | met |
-| Two abutted instances, sync chain | slack at least 0, slew within the model's limit | setup +283.7 ps at SS, hold +125.8 ps at FF, slew 105.6 of 274.6 ps | setup +313.8 ps, hold +119.4 ps, slew 25.3 of 319.2 ps | +310.2, +147.5 | +265.9, +127.5 | views of 033, 032 | met |
-| Mutants, default draw and seeds 2 and 3 | 26 of 30, 14 of 20 each | 27 and 19; seed 2: 26 and 19; seed 3: 26 and 19 | same bench | 26, 18; seed 2: 22, 17 | 26, 18 | 033, 037 | met |
-| Coverage, lines and branches | 90% | 98.8%, 97.5% | same bench | 98.6%, 97.4% | 98.6%, 97.4% | 033 | met |
-| Level-queue faults | both caught by the bench's own runs | both fail the `levels` run (`make bench-faults`) | same bench | missed | missed | CI, 6be0925 | met |
-| Views equal to the build | byte-identical | rebuilt 7 of 7 | rebuilt 7 of 7 | | | 036, 034 | met |
-| Release run of each configuration | SIGNOFF PASS | 30 passed in the clean clone (run 036); the run in the main build (035) was killed for memory | 30 passed, record 15 of 15 | | | 036, 035, 034 | met |
-| Clean-clone `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS for both | both pass, 119 min 58 s; views equal to views/ and views/1100/ | | | | 036, ddd2da0 | met |
+Each target is judged against release 2.0's figure of the same grade from
+the baseline run 043 (runs/043-classes-*.json), by the class report
+(`make cell-classes`) and the port-chain rule (`make port-chains`).
 
-Hold at FF of the 1.0 GHz level was +5.1 ps with release 1.0's constraints
-(run 028), below the 6 ps that the hold budget keeps. The layout
-constraints now halve the early wire delay of the nets into the SRAM data
-inputs for repair (runs/030-sram-hold.rst). The 1.0 GHz level dropped
-9.67 mV on VSS with release 1.0's grid in run 032, so both levels now take
-the grid with the second M5 and M6 straps that speed grade 1100 had in
-release 1.2, which gave 8.43 mV (run 033). Setup of the grade at SS is
-29.9 ps below release 1.2's; its worst paths are listed in
-runs/032-signoff.rst, and runs/038-ci-and-traces.rst (section 3) sets the
-loss beside the spread of earlier runs.
+| Target | Bound | 1.0 GHz, 2.0 (043) | 1.0 GHz, 2.1 (045) | 1100, 2.0 (043) | 1100, 2.1 (046) | State |
+|---|---|---|---|---|---|---|
+| Hold buffers | at most half of 2.0's | 6,246 | 1,790 (-71.3%) | 6,037 | 1,784 (-70.4%) | met |
+| Standard cells without spares | 5% fewer | 61,587 | 45,180 (-26.6%) | 60,674 | 46,333 (-23.6%) | met |
+| Standard-cell area without spares | 3% less | 9,475.3 um2 | 8,137.2 um2 (-14.1%) | 9,471.1 um2 | 8,171.6 um2 (-13.7%) | met |
+| Power at TT without the SRAMs, workload | 6% lower | 28.463 mW | 20.330 mW (-28.6%) | 31.303 mW | 22.146 mW (-29.3%) | met |
+| SRAM power at TT | not higher | 50.666 mW | 50.649 mW | 55.609 mW | 55.587 mW | met |
+| Port chains, routed path from pin to register | at most Manhattan plus 20 um, clk and scan_en left out | 19 ports over | 10 ports over, worst 66.7 um (`s_axis_tvalid`) | 18 ports over | 5 ports over, worst 48.7 um (`m_axis_tready`) | **missed** |
+| Liberty against flat timing, BUFx4 driver, SS, TT, FF | within 3.0 ps | 5.33, 4.91, 3.46 ps | 2.57, 1.66, 1.72 ps | 1.95, 1.46, 1.45 ps | 1.64, 1.22, 1.20 ps | met |
+| Hold at FF | at least 6 ps (specification 7.1) | +13.0 ps | +8.6 ps | +9.9 ps | +9.3 ps | met |
 
-The DRC deck of the kit runs on a sample of windows, and its markers in the
-15 rules that stock blocks also break are counted but not judged. The IR
-drop rests on an assumed bump plan (specification, section 9), and the SRAM
-power and timing on typical-only models, so they are estimates. The block
-is a single level, so flat timing across a hierarchy does not apply.
+### Every other figure
+
+| Figure | Limit | 1.0 GHz, 2.0 (033) | 1.0 GHz, 2.1 (045) | 1100, 2.0 (032) | 1100, 2.1 (046) | State |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 28 passed, 30 at release | 29 passed | met |
+| Function | release 2.0's, bit-exact | bench, gate simulation 24 of 24, long run 16,328,607 cycles | the same, RTL unchanged | the same | the same | met |
+| Setup at SS, TT, FF, func | at least 0 | +37.6, +191.0, +269.1 ps | +40.5, +231.3, +291.2 ps | +32.5, +155.9, +216.3 ps | +38.5, +165.9, +224.5 ps | met |
+| Hold at SS, TT, FF | at least 0 | +30.0, +19.8, +13.0 ps | +25.5, +16.5, +8.6 ps | +30.3, +20.2, +9.9 ps | +28.4, +16.1, +9.3 ps | met |
+| Setup at SS, shift, 100 MHz | at least 0 | +6,499 ps | +6,539 ps | +6,595 ps | +6,597 ps | met |
+| Clock insertion and skew at SS, SRAM and spare clock pins included | at most 350 and 80 ps | 268.9, 25.9 ps | 285.4, 76.7 ps | 263.9, 17.5 ps | 269.4, 69.7 ps | met |
+| Static drop, VDD and VSS | at most 8.20 mV (own check) and 9.38 mV (goal) | 7.22, 8.43 mV | 7.11, 8.02 mV | 7.93, 9.27 mV | 7.82, 8.81 mV | met |
+| Vt mix, RVT, LVT, SLVT | SLVT at most 32% | 68.0, 29.9, 2.2% | 58.3, 38.1, 3.7% | 67.8, 29.3, 2.9% | 56.8, 37.1, 6.1% | met |
+| Utilization of the core | at most 70% | 60.1% | 55.3% | 60.1% | 55.4% | recorded |
+| Standard cells with spares | recorded | 62,291 | 45,884 | 61,378 | 47,037 | recorded |
+| Outline, LEF, pin order | equal to release 1.0's (views/slot) | byte-identical, 317 pins equal | the same | the same | the same | met |
+| Spare clusters and reach | 44 clusters, every type within 30 um | worst 26.81 um | worst 27.54 um (AO32) | worst 27.51 um | worst 27.35 um (AOI22) | met |
+| Liberty against flat timing, no driver | within 10 ps | 1.22, 0.59, 0.51 ps | 1.14, 0.53, 0.49 ps | 0.85, 0.56, 0.57 ps | 0.78, 0.48, 0.50 ps | met |
+| Hand-off SDC against its source, func and shift | within 2 ps | 0.21, 0.33, 0.13 ps | 0.10, 0.22, 0.17 ps | 0.25, 0.91, 0.14 ps | 0.30, 0.06, 0.06 ps | met |
+| Two abutted instances, setup at SS and hold at FF | at least 0 | +283.7, +125.8 ps | +374.8, +119.5 ps | +313.8, +119.4 ps | +321.5, +126.8 ps | met |
+| Mutants, default draw | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 27, 19 | 27, 19 | met |
+| Mutants, seeds 2 and 3 | 26 of 30, 14 of 20 each | 26 and 19 each (run 037) | not run again: RTL and bench unchanged | same bench | same bench | met by run 037 |
+| Coverage, lines and branches | 90% | 98.8%, 97.5% | 98.8%, 97.5% | the same | the same | met |
+| DRC, judged rules, and LVS | no marker, clean | 0, clean | 0 (92,165 stock markers, not judged), clean | 0, clean | 0 (90,190 stock markers, not judged), clean | met |
+
+### Cells and power by class
+
+The class report sorts every standard cell of a layout into one class,
+with its area and its share of sign-off's per-instance power at TT with
+the workload. Its families are given in the following table (cells, area
+in um2, power in mW; runs 043, 045 and 046).
+
+| Family | 1.0 GHz, 2.0 | 1.0 GHz, 2.1 | 1100, 2.0 | 1100, 2.1 |
+|---|---|---|---|---|
+| Flops | 12,443, 4,537, 16.661 | 12,443, 4,536, 10.364 | 12,443, 4,536, 18.478 | 12,443, 4,536, 11.023 |
+| Logic | 38,294, 4,038, 4.194 | 25,877, 2,869, 3.371 | 37,599, 4,025, 4.356 | 27,334, 2,923, 4.060 |
+| Clock tree | 343, 80.0, 5.979 | 1,046, 132.6, 4.831 | 371, 86.5, 6.758 | 1,018, 135.0, 5.171 |
+| Clock gates | 3, 0.8, 0.005 | 629, 165.1, 0.516 | 3, 0.8, 0.005 | 629, 165.1, 0.604 |
+| Hold buffers (scan, SRAM, register, port) | 6,246 (3,979, 2,041, 226, 0) | 1,790 (632, 690, 421, 47) | 6,037 (3,998, 1,782, 257, 0) | 1,784 (785, 588, 399, 12) |
+| Repair, scan enable tree | 771, 61.3, 0.000 | 472, 55.1, 0.000 | 789, 70.1, 0.000 | 700, 69.4, 0.000 |
+| Repair, setup and design rules | 3,153, 213.2, 0.817 | 2,584, 193.7, 0.734 | 3,101, 224.1, 0.923 | 2,097, 162.0, 0.745 |
+| Port and sync | 334, 37.9, 0.203 | 339, 37.7, 0.222 | 331, 37.4, 0.217 | 328, 36.9, 0.215 |
+| Hold buffers after the tree, at global routing | 4,858, 1,388 | 1,272, 518 | 4,751, 1,286 | 1,249, 535 |
+
+Sign-off's power groups at TT are given in the following table (mW).
+
+| Group | 1.0 GHz, 2.0 | 1.0 GHz, 2.1 | 1100, 2.0 | 1100, 2.1 |
+|---|---|---|---|---|
+| Clock | 5.984 | 5.346 | 6.763 | 5.775 |
+| Sequential | 16.862 | 10.576 | 18.698 | 11.237 |
+| Combinational | 5.617 | 4.408 | 5.842 | 5.134 |
+| Macro (SRAMs) | 50.666 | 50.649 | 55.609 | 55.587 |
+| Total | 79.128 | 70.979 | 86.912 | 77.733 |
+| Workload energy | 3,673.9 nJ in 46,430 ns | 3,295.6 nJ | 3,672.1 nJ in 42,251 ns | 3,284.3 nJ |
+
+Of the levers tried, the kit's hold cells (HB1xp67 to HB4xp67), a
+downsizing pass after global routing's repair, a tighter tree skew bound
+and a length bound on the port chains' nets were dropped, each with its
+figure in runs/044-lever-trials.rst. The DRC deck of the kit runs on a
+sample of windows, and the IR drop rests on an assumed bump plan and the
+SRAM power and timing on typical-only models, so they are estimates.
 
 ## Releases
 
@@ -108,26 +131,64 @@ Every release is a commit of main. The following table names them. A
 release's sign-off compared the limits and bench of its time with the lock
 beside the checkout, so a rebuild of an earlier release is judged in a clone
 with no newer lock folder beside it, where the sign-off command reports its
-lock check as not applicable (Dowagiac-HDR Design Review, finding B4). Rerunning earlier releases is not part of
-release 2.0.
+lock check as not applicable (Dowagiac-HDR Design Review, finding B4).
+Release 2.0's bench is the one that release 2.1 locks, and a clone of
+ddd2da0 beside release 2.1's lock passed the sign-off command's lock check
+(3 of 3 items). Rerunning earlier releases is not part of release 2.1.
 
 | Release | Commit | Levels | What it is | Rebuild |
 |---|---|---|---|---|
 | 1.0 | 754f9dd | `dowagiac_hdr` | the block at 1.0 GHz | `git clone REPO r10 && cd r10 && git checkout 754f9dd && make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | 8c09d45 | `dowagiac_hdr`, `dowagiac_hdr_eco1` | ECO 1, the black level, on release 1.0's routed database | the same with 8c09d45 |
 | 1.2 | 9ed2abc | the two above and `dowagiac_hdr_1100` | speed grade 1100 of release 1.1 at 909 ps | the same with 9ed2abc |
-| 2.0 | ddd2da0, documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | black level in the RTL, demux fix, hardened bench, spare cells, both grades from one RTL | `make signoff SIGNOFF_ARGS=--release` |
+| 2.0 | ddd2da0, documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | black level in the RTL, demux fix, hardened bench, spare cells, both grades from one RTL | the same with ddd2da0 |
+| 2.1 | 9a051a5 (layouts of 81fc384), documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | area and power recovery: clock gates, chain order, early SRAM clock, 10 ps hold margin, sized tree, port chains at their pins | `make signoff SIGNOFF_ARGS=--release` |
 
-Cloned beside release 2.0's lock, an earlier release fails its lock check,
-because releases 1.0 and 1.1 lack the limits file of speed grade 1100 that
-it holds. The release runs of the earlier releases are runs 015 (1.0), 020
-(1.1) and 027 (1.2).
+Cloned beside a newer lock, releases 1.0 and 1.1 fail their lock check,
+because they lack the limits file of speed grade 1100. The release runs of
+the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
+(2.0).
 
 ## Open items
 
-- The mutant draws of seeds 2 and 3 reach exactly 26 of 30, with no margin.
-  Every survivor of the three draws that no short test reaches is listed
-  with its reason in tb/README.rst, section 7.
+- The port-chain target is missed: 10 ports at 1.0 GHz and 5 in the grade
+  run more than 20 um over Manhattan from pin to register (runs 045 and
+  046). Most are `sync_out` nets that the router takes around the raw SRAMs
+  between the west edge's sync registers and the east edge's pins; the rest
+  pass through gates that other logic shares (the demultiplexer's input
+  selects, and a clock gate's enable cone behind `m_axis_tready`). Two
+  attempts were made: every cell of a port's own chain placed at its pin
+  (kept: 19 to 10 and 18 to 5 ports over, and the two `sync_in` detours of
+  release 2.0 gone), and a length bound on the chain nets at global routing
+  (dropped: 9 and 3 ports over with one router violation left, run 044). A
+  third, such as routing layers kept for the `sync_out` nets or the shared
+  gates placed at their pins, was not made. `make signoff` ends with this
+  failure, and the BUFx4-driven model difference it was meant for is
+  within its 3.0 ps at both levels.
+- The SRAM clock level uses most of the skew limit: the own clock check
+  reads 76.7 ps at 1.0 GHz and 69.7 ps in the grade at SS against 80 ps,
+  with the SRAMs clocked 44.1 and 39.4 ps before the earliest flop. Release
+  2.0 read 25.9 and 17.5 ps. A top that balances its own registers to the
+  block's mean arrival is not affected, but any later tree change has
+  3.3 ps of room at 1.0 GHz.
+- Hold at FF is +8.6 ps at 1.0 GHz and +9.3 ps in the grade, 2.6 and 3.3 ps
+  above the 6 ps budget for a top (release 2.0: +13.0 and +9.9 ps). The
+  10 ps margin covers nine short endpoints in ten of release 2.0's
+  measured estimate error; the SRAM data nets of the 1.0 GHz level keep
+  their layout-only early derate for the rest.
+- The mutant draws of seeds 2 and 3 were not run again for release 2.1;
+  the RTL and the bench are those of run 037, which drew 26 of 30 in each,
+  with no margin. Every survivor that no short test reaches is listed in
+  tb/README.rst, section 7.
+- Setup of speed grade 1100 at SS stands 23.9 ps below release 1.2's
+  (+38.5 against +62.4 ps; release 2.0 stood 29.9 ps below). The trace on
+  the rebuilt release 1.2 (runs/045-signoff.rst, section 5) puts the loss
+  in the cells of the data paths, at equal depth and wire delay, and not in
+  the clock. No single change between the releases was isolated.
+- The metal-only ECO demonstration (eco/metal_demo.txt) names a net and a
+  spare cluster of release 2.0's 1.0 GHz layout (run 040), and the ECO dry
+  run hooks up a register of it. Neither was ported to release 2.1's
+  layouts or run on them; both stay outside CI and `make signoff`.
 - Both level-queue faults are caught by one run, `levels` at seed 2; the
   other eleven runs pass with either fault.
 - No source order of the interface reaches a header that waits with three
@@ -140,37 +201,14 @@ it holds. The release runs of the earlier releases are runs 015 (1.0), 020
 - The RTL proof matches registers by name and proves their next states
   (equiv_simple); clocks are compared by net name and edge, assertions are
   left out, and 16 unused register bits drop out on both sides alike. A
-  whole-design induction did not finish in 30 minutes and is not run.
-- Hold at FF into the SRAM data inputs of the 1.0 GHz level relies on a
-  layout-only early net derate (runs/030-sram-hold.rst). Speed grade 1100
-  holds +9.9 ps at FF, 3.9 ps above the 6 ps budget for a top.
-- Setup at SS of speed grade 1100 is +32.5 ps, 29.9 ps below release 1.2's.
-  No run traced the cause. Runs 022 and 025 differed only in the grid and
-  spread by 24 to 85 ps per class, so the loss lies within what a changed
-  placement input has given (runs/038-ci-and-traces.rst, section 3).
-- In the 1.0 GHz layout, `sync_in[9]` and `sync_in[11]` run about 115 um
-  out and back to first synchronizer stages 8.5 um from their pins. The
-  stitch hook moves only a port net's first cell to its pin, and it left a
-  second inverter of each net where global placement had put it, about
-  85 um in, where repair later built on it (`make port-nets`,
-  runs/038-ci-and-traces.rst, section 2). This gives the level's
-  BUFx4-driven model difference of 5.33 ps at SS. Every limit holds, and
-  the released layout was not changed. Moving the whole chain to the pin
-  is left to the next release. The scan inputs' nets reach 92.2 um and
-  79.0 um to their first registers in the two levels, not traced.
+  whole-design induction did not finish in 30 minutes and is not run. The
+  clock gates of release 2.1 come from synthesis, so the RTL proof does not
+  see them; the equivalence check of every placed netlist against the RTL
+  does, with the synthesis hints.
 - With the kit's own Liberty, whose clock-gate arcs carry a condition, the
   hand-off shift SDC times no port, because its reference register sits
   behind a clock gate. The shift comparison uses sign-off's copy of the
   libraries, which drops the condition (flow/views.mk).
-- The metal-only ECO stage (eco/metal.tcl, eco/README.rst section 4) was
-  run on one small demonstration change of the 1.0 GHz layout, two spare
-  inverters on one net, whose sign-off passed with its base layers, logic
-  and clock tree frozen (run 040). A larger change may need antenna repair,
-  which the stage cannot make without new cells. One of its two bad
-  netlists fails the equivalence by an undecided proof (13 minutes), not by
-  a difference found.
-- The ECO dry run and the metal-only stage need a routed database, so they
-  run neither in CI nor in `make signoff`.
 - The items of earlier releases stand: the assumed bump plan, typical-only
   SRAM views, DRC judged on a sample with the stock rules not judged,
   abutted instances not run through DRC or LVS, and the long run at full
@@ -191,8 +229,9 @@ placement with its stage checks (unconstrained endpoints, constraints that
 match nothing, macro legality, supply connections, the period of every
 constraint file a stage wrote), the floorplan and scan target check with its
 bad inputs and the spare name rule's bad inputs (`check check-bad
-spare-targets-bad`), the equivalence proof of the placed netlist against the
-RTL and the early sign-off of the placed design. The proof runs beside its
+spare-targets-bad`), the class report's bad input on the placed DEF
+(`cell-classes-bad`), the equivalence proof of the placed netlist against
+the RTL and the early sign-off of the placed design. The proof runs beside its
 bad inputs, and the two levels' early sign-offs run side by side. From a
 clean clone it took 15 min 45 s (run 042).
 
@@ -206,8 +245,10 @@ model comparisons with and without the BUFx4 driver and the hand-off SDC
 comparisons of both modes at SS, TT and FF; the abutment check; the check
 that the views carry the signed-off digests; the VDD drop (`make
 ir-check`); the LEF and pin-order comparisons with release 1.0's
-(`make slot-checks`); and the spare checks (`make spare-checks`). Each own
-check also runs on a bad input that must fail. The 1.0 GHz level comes
+(`make slot-checks`); the spare checks (`make spare-checks`); the class
+report against release 2.0's figures (`make cell-classes`, which fails if a
+target is missed or a cell has no class) and the port-chain rule (`make
+port-chains`). Each own check also runs on a bad input that must fail. The 1.0 GHz level comes
 first, then speed grade 1100 (`make grade-1100-signoff`). Add
 `SIGNOFF_ARGS=--release` for the release bars. Any flow, check or view
 target runs for the grade as `make grade-1100-TARGET`.
@@ -220,7 +261,12 @@ sign-off (`metal-signoff`), its proof and the bad inputs
 (`metal-equiv metal-stage-bad metal-equiv-bad`),
 `make placed-paths` and `make worst-paths` list the worst paths by class
 after placement and after sign-off, `make port-nets` lists the longest
-routed port nets with their cells, and `make pictures` draws the layout.
+routed port nets with their cells, `make hold-needs` gives what every
+hold-buffered endpoint needs by class at FF with the estimate's error
+against extraction, `make cell-classes-figures` writes a layout's class
+figures without targets (as for runs/043-classes-*.json),
+scripts/reports/compare_paths.py sets the worst setup endpoints of two
+layouts side by side, and `make pictures` draws the layout.
 
 `make views` writes into build/views and build/1100/views the GDS, the LEF
 abstract, the Liberty models at SS, TT and FF, the routed netlist, one SPEF
