@@ -116,6 +116,11 @@ pr1g   as pr1                                          1784         -       -   
   plus 15 um at global routing (through the layout tool's own net routing
   command) left 9 ports over the rule at 1.0 GHz (f1: 10) and 3 in the
   grade (f1g: 5), with one router violation left at 1.0 GHz. Dropped.
+* Port chain layers (pl1). The same nets held to M5 to M7, over the raw
+  SRAMs' M1 to M4 blockage, left 16 ports over the rule at 1.0 GHz (DEF
+  eac81b73, no router violation): the ``sync_out`` nets then detour around
+  the dense M5 and M6 straps over the SRAMs (specification, section 9) by
+  up to 77.6 um. Dropped, and the grade was not run.
 
 4 Power
 =======

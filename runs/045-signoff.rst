@@ -96,7 +96,8 @@ gates that other logic shares (the demultiplexer's input selects, and the
 enable cone of a clock gate behind ``m_axis_tready``), which the port hook
 leaves where placement put them. A length bound on the chain nets at global
 routing (trial pr1 of run 044) left 9 and 3 ports over and one router
-violation, and was dropped.
+violation, and holding them to M5 to M7 (trial pl1) left 16 ports over at
+1.0 GHz; both were dropped.
 
 3 Figures
 =========

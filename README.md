@@ -156,15 +156,18 @@ the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
   046). Most are `sync_out` nets that the router takes around the raw SRAMs
   between the west edge's sync registers and the east edge's pins; the rest
   pass through gates that other logic shares (the demultiplexer's input
-  selects, and a clock gate's enable cone behind `m_axis_tready`). Two
-  attempts were made: every cell of a port's own chain placed at its pin
-  (kept: 19 to 10 and 18 to 5 ports over, and the two `sync_in` detours of
-  release 2.0 gone), and a length bound on the chain nets at global routing
-  (dropped: 9 and 3 ports over with one router violation left, run 044). A
-  third, such as routing layers kept for the `sync_out` nets or the shared
-  gates placed at their pins, was not made. `make signoff` ends with this
-  failure, and the BUFx4-driven model difference it was meant for is
-  within its 3.0 ps at both levels.
+  selects, and a clock gate's enable cone behind `m_axis_tready`). Three
+  attempts were made (run 044): every cell of a port's own chain placed at
+  its pin (kept: 19 to 10 and 18 to 5 ports over, and the two `sync_in`
+  detours of release 2.0 gone), a length bound on the chain nets at global
+  routing (dropped: 9 and 3 ports over with one router violation left), and
+  the chain nets held to M5 to M7 over the SRAMs (dropped: 16 ports over at
+  1.0 GHz, since the dense M5 and M6 straps over the SRAMs make the same
+  detours). The best figure is the released one, and what limits it is the
+  SRAM rows between the west sync registers and the east pins, and the
+  shared gates, which the port hook does not move. `make signoff` ends with
+  this failure; the BUFx4-driven model difference that the target serves
+  is within its 3.0 ps at both levels.
 - The SRAM clock level uses most of the skew limit: the own clock check
   reads 76.7 ps at 1.0 GHz and 69.7 ps in the grade at SS against 80 ps,
   with the SRAMs clocked 44.1 and 39.4 ps before the earliest flop. Release
