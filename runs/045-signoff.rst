@@ -135,6 +135,29 @@ which the SRAM level clocks 44.1 ps (1.0 GHz) and 39.4 ps (1100) before
 the earliest flop at SS (specification, section 7.1). Sign-off's own
 clocks check, which times the registers on port paths, passed.
 
+4 Worst paths by class
+======================
+
+``make worst-paths`` and ``make grade-1100-worst-paths`` timed both final
+DEFs with sign-off's extraction. The worst setup path of each class at SS
+is given in the following table (ps; release 2.0's from runs 033 and 032).
+
+==========================  ============  ============  ============  ============
+Class                       2.0, 1.0 GHz  2.1, 1.0 GHz  2.0, 1100     2.1, 1100
+==========================  ============  ============  ============  ============
+merge                       +39.8         +40.5         +32.5         +38.5
+SAD engine                  +56.9         +44.9         +42.9         +38.8
+window broadcast            +67.2         +67.6         +50.6         +44.3
+vector filter               +37.6         +53.5         +39.0         +58.0
+port                        +49.4         +116.7        +41.7         +55.8
+window SRAM wrapper         +63.7         +66.6         +42.6         +123.1
+motion search               +91.0         +71.5         +88.7         +100.0
+best update                 +87.6         +86.7         +78.5         +90.7
+stream demux                +99.1         +83.0         +110.7        +118.4
+window read                 +103.1        +120.4        +87.8         +102.7
+interpolator                +123.5        +133.8        +118.8        +70.7
+==========================  ============  ============  ============  ============
+
 5 Setup of speed grade 1100 against release 1.2
 ================================================
 
