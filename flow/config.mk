@@ -103,8 +103,8 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Each SRAM has a clock buffer of its own, hung this many tree levels above
-# its nearest leaf, which clocks it about 25 ps early at SS within the skew
-# limit (specification 7.1).
+# its nearest leaf, which clocks it about 40 ps before the earliest flop at
+# SS, within the skew limit (specification 7.1).
 export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS ?= 1
 
