@@ -45,3 +45,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 044,2026-12-25,81fc384,trials,,,,,,8137.2,45180,lever trials of both levels: clock gates (4 and 16 bits) SRAM clock level chain order margins 5 8 10 tree sizes hold cells power recovery tree skew bound port routing; kept gates of 16 bits SRAM level 1 chain order margin 10 tree sizes; trial f1: 1790 hold buffers 20.33 mW without SRAMs (grade f1g 1784 and 22.15 mW); figures of f1 from the flow summary; runs/044-lever-trials.rst
 045,2026-12-25,81fc384,sign-off,40.5,0,8.6,,0,8229.6,45884,release 2.1 1.0 GHz level: signoff --record SIGNOFF PASS dowagiac_hdr 29 passed (a first attempt was killed by the OOM killer beside other runs); DEF 377a8800; class targets met: hold buffers 1790 cells 45180 area 8137.2 um2 power without SRAMs 20.330 mW SRAMs 50.649 mW; port chains 10 ports over the rule; own checks views checks slot IR and spare checks pass; runs/045-signoff.rst
 046,2026-12-25,81fc384,sign-off,38.5,0,9.3,,0,8263.9,47037,release 2.1 speed grade 1100: signoff --record SIGNOFF PASS dowagiac_hdr_1100 29 passed (the first run's routing check was killed by the OOM killer and was run again whole); DEF 801b8aec; class targets met: hold buffers 1784 cells 46333 area 8171.6 um2 power without SRAMs 22.146 mW SRAMs 55.587 mW; port chains 5 ports over the rule; runs/045-signoff.rst
+047,2026-12-25,9a051a5,release,40.5,0,8.6,,0,8229.6,45884,release 2.1: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 and dowagiac_hdr_1100 30 passed; record 15 of 15 each; DEF digests 377a8800 and 801b8aec; own checks pass but the port-chain rule (10 and 5 ports over) so make signoff ended with status 1; 44 bad inputs fail as expected; 88 min 17 s; runs/047-release.rst
+048,2026-12-25,7cc20b4,ci,,,,,,,,.ci/run from a clean clone with an empty HOME: pass in 17 min 48 s beside the release run; runs/047-release.rst

@@ -38,14 +38,19 @@ its pin (Dowagiac-HDR Specification, sections 6.1, 6.3, 7.1 and 14). The
 levers were chosen from the baseline of release 2.0 (runs/043-baseline.rst)
 and judged one by one (runs/044-lever-trials.rst).
 
-Both levels are **signed off** with --record: `SIGNOFF PASS dowagiac_hdr:
-29 passed` (run 045) and `SIGNOFF PASS dowagiac_hdr_1100: 29 passed` (run
-046). Their layouts are those of commit 81fc384 (DEF digests 377a8800 and
-801b8aec), and the records and views are committed in 9a051a5. Every
-area and power target is met. The port-chain target is missed at both
-levels (10 and 5 ports over the rule), and it is listed under open items.
-Release 2.0 (runs 033 and 032, rebuilt in run 043) stands beside each
-figure.
+Both levels are **signed off**. Their full sign-off with --record passed
+(`SIGNOFF PASS dowagiac_hdr: 29 passed`, run 045, and `SIGNOFF PASS
+dowagiac_hdr_1100: 29 passed`, run 046) on the layouts of commit 81fc384
+(DEF digests 377a8800 and 801b8aec), and the records and views are
+committed in 9a051a5. From a clean clone of 9a051a5, `make signoff
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS dowagiac_hdr: 30 passed` and
+`SIGNOFF PASS dowagiac_hdr_1100: 30 passed`, with the same DEF digests,
+record 15 of 15 at each level and the committed views equal to the build,
+in 88 minutes 17 seconds (run 047). Every area and power target is met.
+The port-chain target is missed at both levels (10 and 5 ports over the
+rule), so that run's `make signoff` ended with status 1 on this one own
+check; it is listed under open items. Release 2.0 (runs 033 and 032,
+rebuilt in run 043) stands beside each figure.
 
 ### Release 2.1 targets
 
@@ -68,7 +73,9 @@ the baseline run 043 (runs/043-classes-*.json), by the class report
 
 | Figure | Limit | 1.0 GHz, 2.0 (033) | 1.0 GHz, 2.1 (045) | 1100, 2.0 (032) | 1100, 2.1 (046) | State |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 28 passed, 30 at release | 29 passed | met |
+| Sign-off with --record | SIGNOFF PASS | 29 passed | 29 passed | 28 passed, 30 at release | 29 passed | met |
+| Clean-clone `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS for both | 30 passed (run 036) | 30 passed, record 15 of 15 (run 047) | 30 passed (run 036) | 30 passed, record 15 of 15 (run 047) | met |
+| Views equal to the build | byte-identical | rebuilt 7 of 7 | rebuilt 7 of 7 (run 047) | rebuilt 7 of 7 | rebuilt 7 of 7 (run 047) | met |
 | Function | release 2.0's, bit-exact | bench, gate simulation 24 of 24, long run 16,328,607 cycles | the same, RTL unchanged | the same | the same | met |
 | Setup at SS, TT, FF, func | at least 0 | +37.6, +191.0, +269.1 ps | +40.5, +231.3, +291.2 ps | +32.5, +155.9, +216.3 ps | +38.5, +165.9, +224.5 ps | met |
 | Hold at SS, TT, FF | at least 0 | +30.0, +19.8, +13.0 ps | +25.5, +16.5, +8.6 ps | +30.3, +20.2, +9.9 ps | +28.4, +16.1, +9.3 ps | met |
@@ -236,7 +243,7 @@ spare-targets-bad`), the class report's bad input on the placed DEF
 (`cell-classes-bad`), the equivalence proof of the placed netlist against
 the RTL and the early sign-off of the placed design. The proof runs beside its
 bad inputs, and the two levels' early sign-offs run side by side. From a
-clean clone it took 15 min 45 s (run 042).
+clean clone it took 17 min 48 s (run 048).
 
 `make signoff` builds each level from synthesis to GDS, extracts it with the
 sign-off command's parasitics check, builds the hand-off views from that
