@@ -150,5 +150,4 @@ clock, which draws 2.1 mW less.
 
 The trials were judged by the flow's own summary and partial sign-off
 runs (parasitics and power). Only the release settings went through the
-whole sign-off (runs 045 and 046). Seeds 2 and 3 of the mutant draw were
-not run again: the RTL and the bench are those of run 037.
+whole sign-off (runs 045 and 046).

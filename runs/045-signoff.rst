@@ -193,6 +193,6 @@ was isolated by a run.
 6 Not checked here
 ==================
 
-The mutant draws of seeds 2 and 3 were not run again, since the RTL and
-the bench are those of run 037. The release runs of both configurations
-are run 047.
+The mutant draws of seeds 2 and 3 ran afterwards (run 049, ``make
+mutant-draws``, 883 s): 26 of 30 and 19 of 20 at each seed, as in run 037.
+The release runs of both configurations are run 047.

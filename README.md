@@ -91,7 +91,7 @@ the baseline run 043 (runs/043-classes-*.json), by the class report
 | Hand-off SDC against its source, func and shift | within 2 ps | 0.21, 0.33, 0.13 ps | 0.10, 0.22, 0.17 ps | 0.25, 0.91, 0.14 ps | 0.30, 0.06, 0.06 ps | met |
 | Two abutted instances, setup at SS and hold at FF | at least 0 | +283.7, +125.8 ps | +374.8, +119.5 ps | +313.8, +119.4 ps | +321.5, +126.8 ps | met |
 | Mutants, default draw | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 27, 19 | 27, 19 | met |
-| Mutants, seeds 2 and 3 | 26 of 30, 14 of 20 each | 26 and 19 each (run 037) | not run again: RTL and bench unchanged | same bench | same bench | met by run 037 |
+| Mutants, seeds 2 and 3 | 26 of 30, 14 of 20 each | 26 and 19 each (run 037) | 26 and 19 each (run 049, `make mutant-draws`) | same bench | same bench | met |
 | Coverage, lines and branches | 90% | 98.8%, 97.5% | 98.8%, 97.5% | the same | the same | met |
 | DRC, judged rules, and LVS | no marker, clean | 0, clean | 0 (92,165 stock markers, not judged), clean | 0, clean | 0 (90,190 stock markers, not judged), clean | met |
 
@@ -186,10 +186,9 @@ the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
   10 ps margin covers nine short endpoints in ten of release 2.0's
   measured estimate error; the SRAM data nets of the 1.0 GHz level keep
   their layout-only early derate for the rest.
-- The mutant draws of seeds 2 and 3 were not run again for release 2.1;
-  the RTL and the bench are those of run 037, which drew 26 of 30 in each,
-  with no margin. Every survivor that no short test reaches is listed in
-  tb/README.rst, section 7.
+- The mutant draws of seeds 2 and 3 reach exactly 26 of 30 (run 049, as
+  run 037), with no margin. Every survivor that no short test reaches is
+  listed in tb/README.rst, section 7.
 - Setup of speed grade 1100 at SS stands 23.9 ps below release 1.2's
   (+38.5 against +62.4 ps; release 2.0 stood 29.9 ps below). The trace on
   the rebuilt release 1.2 (runs/045-signoff.rst, section 5) puts the loss
