@@ -61,8 +61,9 @@ SPARE_AO_LIB = $(filter %/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz,$(SPARE_LIBS)
 # Without clusters 0 and 4, in the south-west, the cells between their
 # sites are farther than the limit from every other cluster, so that copy
 # must fail on reach. Cluster 0 alone no longer served: in release 2.1's
-# layouts its neighbours still reach every cell around its site. The other copies lack one XOR2 and keep only ten clusters. The
-# libraries miss the AO cells, once by a path that is not there.
+# layouts its neighbours still reach every cell around its site. The other
+# copies lack one XOR2 and keep only ten clusters. The libraries miss the AO
+# cells, once by a path that is not there.
 .PHONY: spare-check-bad
 spare-check-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
