@@ -172,19 +172,21 @@ Its output, in ps at SS, reads:
 ::
 
     Endpoint                                                      Base     New  Change  Launch    Data    Wire Required   Cells
-    u_merge.scaled_high_2[17]/D                                   88.0    38.5   -49.5    +2.8   +50.4    -0.1     +3.7  24/20
-    u_search.gen_engine[1].u_engine.row_sum[20]/D                127.1    38.8   -88.2    -1.2   +87.9    -1.1     -1.6  13/16
-    u_search.gen_engine[0].u_engine.s3_cost[13]/D                 73.6    43.3   -30.4   -10.3   +27.3    -0.2    -13.3  20/17
-    u_merge.blend_high_4[26]/D                                   134.4    44.1   -90.2    +1.7   +92.1    +0.4     +3.6  22/26
-    u_search.gen_engine[0].u_engine.difference[135]/D            133.4    44.3   -89.1   -11.5   +91.0    +1.4     -9.7  18/19
+    u_merge.scaled_high_2[17]/D                                   88.0    38.5   -49.5    +2.8   +50.4    -0.1     +3.7  23/19
+    u_search.gen_engine[1].u_engine.row_sum[20]/D                127.1    38.8   -88.2    -1.2   +87.9    -1.1     -1.6  11/14
+    u_search.gen_engine[0].u_engine.s3_cost[13]/D                 73.6    43.3   -30.4   -10.3   +27.3    -0.2    -13.3  18/16
+    u_merge.blend_high_4[26]/D                                   134.4    44.1   -90.2    +1.7   +92.1    +0.4     +3.6  21/25
+    u_search.gen_engine[0].u_engine.difference[135]/D            133.4    44.3   -89.1   -11.5   +91.0    +1.4     -9.7  17/18
 
-    Endpoints under 80 ps in the new layout: 60; median change of slack -70.6, launch +1.7, data +57.8 (wire +0.2), required -8.2, cells on the path +0.5
+    Endpoints under 80 ps in the new layout: 60; median change of slack -70.6, launch +1.7, data +57.8 (wire +0.2), required -8.2, cells on the path +1.0
 
 The loss lies in the cells of the data paths: the same registers are
-reached through about as many cells, their wire delay is unchanged, and the
-clock arrives within a few picoseconds of release 1.2's at both ends. The
+reached through about as many cells (one more at the median), their wire
+delay is unchanged, and the clock arrives within a few picoseconds of
+release 1.2's at both ends. The
 cells on these paths are slower, which follows from how the repair sized
-them in each build, and not from logic depth, wiring or the clock tree.
+them in each build, and not mainly from logic depth, wiring or the clock
+tree.
 Release 2.0 stood 29.9 ps below release 1.2 and release 2.1 stands 23.9 ps
 below it (+38.5 against +62.4 ps). The worst paths of both releases are
 the merge and SAD engine arithmetic; no single change between the releases

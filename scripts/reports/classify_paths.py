@@ -100,7 +100,7 @@ def read_rows(path):
         except ValueError:
             raise Fault(f"{path}:{number}: unparsed point")
         row.update(delay=delay, set=kind, slack=float(slack), start=start, end=end, check=float(check),
-                   kind=classify(start, end))
+                   launch=float(launch), kind=classify(start, end))
         rows.append(row)
     for note in ("sram_inputs", "hold_buffers", "worst"):
         if note not in notes:

@@ -8,9 +8,7 @@ import re
 import statistics
 import sys
 
-
-def fail(message):
-    sys.exit(f"Compare paths: FAIL, {message}")
+from classify_paths import Fault, instance, read_rows
 
 
 # Register names keep the RTL's, but the cell suffix follows the flop's
@@ -20,44 +18,21 @@ def endpoint_key(pin):
     return re.sub(r"\$_\w+?_$", "", name) + "/" + port
 
 
-def read_rows(path):
-    rows = {}
-    with open(path) as handle:
-        head = None
-        for number, line in enumerate(handle, 1):
-            if line.startswith("#"):
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if head is None:
-                head = fields
-                if head[:8] != ["delay", "set", "slack", "startpoint", "endpoint", "launch_ps",
-                                "check_ps", "points"]:
-                    fail(f"{path}: unexpected head {head}")
-                continue
-            if len(fields) != len(head):
-                fail(f"{path}:{number}: unparsed line")
-            if fields[0] != "max":
-                continue
-            points = fields[7].split()
-            if not points:
-                fail(f"{path}:{number}: a path without points")
-            arrival = float(points[-1].split("=")[1])
-            launch = float(fields[5])
-
-            # Wire delay is the time from a driver's output to the next input.
-            wire = 0.0
-            steps = [point.split("=") for point in points]
-            for here, after in zip(steps, steps[1:]):
-                if len(here) != 3 or len(after) != 3:
-                    fail(f"{path}:{number}: unparsed point {here}")
-                if here[2] != "" and after[2] == "":
-                    wire += float(after[1]) - float(here[1])
-            rows[endpoint_key(fields[4])] = {
-                "slack": float(fields[2]), "launch": launch, "data": arrival - launch, "wire": wire,
-                "required": float(fields[2]) + arrival, "start": fields[3], "depth": len(points) // 2}
-    if not rows:
-        fail(f"{path}: no setup rows")
-    return rows
+# Setup rows by endpoint. A path from a port is measured from its first
+# cell input, so launch is that arrival, as classify_paths.py measures it.
+def setup_rows(path):
+    rows, _ = read_rows(path)
+    setup = {}
+    for row in rows:
+        if row["delay"] != "max":
+            continue
+        launch = row["launch"] + row["access"] if instance(row["start"]) is None else row["launch"]
+        setup[endpoint_key(row["end"])] = {
+            "slack": row["slack"], "launch": launch, "data": row["total"], "wire": row["wire"],
+            "required": row["slack"] + launch + row["total"], "depth": row["depth"]}
+    if not setup:
+        raise Fault(f"{path}: no setup rows")
+    return setup
 
 
 def main():
@@ -68,17 +43,19 @@ def main():
     parser.add_argument("--below", type=float, default=100.0, help="new slack bound of the summary, ps")
     arguments = parser.parse_args()
 
-    base = read_rows(arguments.base)
-    new = read_rows(arguments.new)
+    try:
+        base = setup_rows(arguments.base)
+        new = setup_rows(arguments.new)
+    except Fault as fault:
+        sys.exit(f"Compare paths: FAIL, {fault}")
     shared = [key for key in new if key in base]
     if not shared:
-        fail("no endpoint in both layouts")
+        sys.exit("Compare paths: FAIL, no endpoint in both layouts")
 
     print(f"Worst setup endpoints of {arguments.new} against {arguments.base}, ps")
     print(f"{'Endpoint':<58}{'Base':>8}{'New':>8}{'Change':>8}{'Launch':>8}{'Data':>8}{'Wire':>8}"
           f"{'Required':>9}{'Cells':>8}")
-    worst = sorted(shared, key=lambda key: new[key]["slack"])[:arguments.count]
-    for key in worst:
+    for key in sorted(shared, key=lambda key: new[key]["slack"])[:arguments.count]:
         b, n = base[key], new[key]
         print(f"{key[:57]:<58}{b['slack']:>8.1f}{n['slack']:>8.1f}{n['slack'] - b['slack']:>+8.1f}"
               f"{n['launch'] - b['launch']:>+8.1f}{n['data'] - b['data']:>+8.1f}{n['wire'] - b['wire']:>+8.1f}"
@@ -91,8 +68,8 @@ def main():
         print()
         print(f"Endpoints under {arguments.below:.0f} ps in the new layout: {len(near)}; median change "
               f"of slack {median('slack'):+.1f}, launch {median('launch'):+.1f}, "
-              f"data {median('data'):+.1f} (wire {median('wire'):+.1f}), required {median('required'):+.1f}, cells on the path "
-              f"{median('depth'):+.1f}")
+              f"data {median('data'):+.1f} (wire {median('wire'):+.1f}), required {median('required'):+.1f}, "
+              f"cells on the path {median('depth'):+.1f}")
     print(f"Compare paths: {len(shared)} endpoints in both, {len(new) - len(shared)} only in the new layout")
 
 

@@ -192,8 +192,9 @@ the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
 - Setup of speed grade 1100 at SS stands 23.9 ps below release 1.2's
   (+38.5 against +62.4 ps; release 2.0 stood 29.9 ps below). The trace on
   the rebuilt release 1.2 (runs/045-signoff.rst, section 5) puts the loss
-  in the cells of the data paths, at equal depth and wire delay, and not in
-  the clock. No single change between the releases was isolated.
+  in the cells of the data paths, at about equal depth (one cell more at
+  the median) and equal wire delay, and not in the clock. No single change
+  between the releases was isolated.
 - The metal-only ECO demonstration (eco/metal_demo.txt) names a net and a
   spare cluster of release 2.0's 1.0 GHz layout (run 040), and the ECO dry
   run hooks up a register of it. Neither was ported to release 2.1's
