@@ -49,3 +49,6 @@ digests.
 17 min 48 s (run 048), beside the release run. It adds the class report's
 bad input on the placed DEF and the frozen-outline bad input of the target
 check to release 2.0's steps.
+
+After the final review, ``.ci/run`` passed again from a clean clone of
+281fa78 with an empty HOME in 14 min 46 s (run 050).

@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 047,2026-12-25,9a051a5,release,40.5,0,8.6,,0,8229.6,45884,release 2.1: make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 and dowagiac_hdr_1100 30 passed; record 15 of 15 each; DEF digests 377a8800 and 801b8aec; own checks pass but the port-chain rule (10 and 5 ports over) so make signoff ended with status 1; 44 bad inputs fail as expected; 88 min 17 s; runs/047-release.rst
 048,2026-12-25,7cc20b4,ci,,,,,,,,.ci/run from a clean clone with an empty HOME: pass in 17 min 48 s beside the release run; runs/047-release.rst
 049,2026-12-25,114ab8f,mutants,,,,,,,,make mutant-draws on release 2.1 (RTL and bench of run 037): seeds 2 and 3 each 26 of 30 and 19 of 20; PASS in 883 s; runs/045-signoff.rst
+050,2026-12-25,281fa78,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after compare_paths.py took its rows from classify_paths.py: pass in 14 min 46 s; runs/047-release.rst

@@ -243,7 +243,7 @@ spare-targets-bad`), the class report's bad input on the placed DEF
 (`cell-classes-bad`), the equivalence proof of the placed netlist against
 the RTL and the early sign-off of the placed design. The proof runs beside its
 bad inputs, and the two levels' early sign-offs run side by side. From a
-clean clone it took 17 min 48 s (run 048).
+clean clone it took 14 min 46 s (run 050; 17 min 48 s beside the release run in run 048).
 
 `make signoff` builds each level from synthesis to GDS, extracts it with the
 sign-off command's parasitics check, builds the hand-off views from that
