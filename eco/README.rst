@@ -14,7 +14,7 @@ fan-in cones of the added and changed registers are copied from the new
 netlist into the database, the new cells are placed around their logic
 with the start cells locked, and only the change is repaired and routed
 again. Release 1.1 (ECO 1, black level) was made in this way on release
-1.0.
+1.0. Release 2.2 (ECO 2) is metal-only and is described in section 4.
 
 1 Running an ECO
 ================
@@ -23,7 +23,7 @@ The ECO is named by ``ECO_NAME``, which is also the prefix of every copied
 gate and new net and the flow variant of its layout. With the changed RTL in rtl/,
 or listed in ``ECO_RTL``, one command runs the whole ECO::
 
-   make eco ECO_NAME=eco2
+   make eco ECO_NAME=eco3
 
 The targets run in the order of the following table, and each one makes
 those above it.
@@ -43,7 +43,7 @@ main build of the 1.0 GHz level.
 ====================  =========================================  ==========================================
 Variable              Default                                    Meaning
 ====================  =========================================  ==========================================
-``ECO_NAME``          ``eco2``                                   ECO name and prefix of new names
+``ECO_NAME``          ``eco3``         ECO name and prefix of new names
 ``ECO_RTL``           the files of design.json                   changed RTL
 ``ECO_BASE_RESULTS``  results of the main build                  folder of the start database
 ``ECO_START_DB``      ``6_final.odb`` of that folder             routed start database
@@ -164,44 +164,104 @@ ECO and not a metal-only one. Section 4 describes the metal-only stage.
 ================
 
 A metal-only ECO rewires spare cells into the routed database of a release
-and routes only the nets it changes. ``metal.tcl`` reads the start
-database, applies an edit list, removes the wires of every changed net,
-routes them again with the flow's router settings and writes
-``6_1_fill.odb`` of a flow variant of its own. It runs no placement
-command and leaves fill as it is. The final report and the GDS of the flow
-then serve the variant unchanged, as for a full ECO.
+and routes only the nets it changes. ECO 2 of release 2.2 (header bit 49,
+``blend_occluded``) is made in this way on release 2.1's routed databases
+of both grades. The change is written once, as spare-type gates between
+registers of the patched RTL and nets found from them by structure. A
+generator maps that description onto each grade's database and writes an
+edit list, and ``metal.tcl`` applies the list, removes the wires of every
+changed net, routes them again with the flow's router settings and writes
+``6_1_fill.odb`` of the flow variant ``eco2``. No placement command runs,
+and fill stays as it is. The final report and the GDS of the flow then
+serve the variant unchanged.
 
 4.1 Running it
 --------------
 
-The targets of the following table are in ``metal.mk``. The stage copies
-the start database, its DEF and its constraints into build/eco/metal/start
-before it reads them.
+The targets of the following table are in eco/eco2/eco2.mk. Each works on
+the level of the make that runs it, so ``make eco2-final`` makes the
+1.0 GHz level's ECO and ``make grade-1100-eco2-final`` the grade's. The
+start database, its DEF, constraints and chain record are copied into
+``BUILD/eco2/start`` before they are read.
 
-========================  =======================================================
-Target                    Result
-========================  =======================================================
-``metal-stage``           ``6_1_fill.odb`` of flow variant ``METAL_NAME``
-``metal-final``           final report, GDS, DEF and netlist in build/eco/metal/final
-``metal-demo``            the two above and the worst slacks of both final reports
-``metal-signoff``         sign-off of the result against the start (section 4.5)
-``metal-equiv``           equivalence of the ECO netlist against the RTL
-``metal-stage-bad``       stage on three bad edit lists
-``metal-equiv-bad``       equivalence of two bad netlists
-========================  =======================================================
+======================  ==============================================================
+Target                  Result
+======================  ==============================================================
+``eco2-src``            patched copy of the sources and its design.json (eco2/src.mk)
+``eco2-synth``          synthesized netlist of the patched RTL for the level's clock
+``eco2-edits``          edit list and spare report from the generator, compared with
+                        the committed eco/eco2/edits_GRADE.txt and spares_GRADE.txt
+``eco2-edits-update``   the generator's list and report copied into eco/eco2/
+``eco2-stage``          ``6_1_fill.odb`` of flow variant ``eco2`` and its chain record
+``eco2-final``          final report, GDS, DEF and netlist in ``BUILD/eco2/final``
+``eco2-signoff``        sign-off of the level and every own check (section 4.6)
+======================  ==============================================================
 
-The inputs are taken from the following variables.
+4.2 Description
+---------------
 
-======================  ============================  =================================
-Variable                Default                       Meaning
-======================  ============================  =================================
-``METAL_NAME``          ``metal_demo``                flow variant of the result
-``METAL_EDITS``         eco/metal_demo.txt            edit list
-``METAL_BASE_RESULTS``  results of the main build     folder of the start database
-``METAL_THREADS``       4                             threads of every tool run
-======================  ============================  =================================
+eco/eco2/blend_occluded.eco holds the change, one statement a line, in the
+forms of the following table. A signal is referred to by its name, by its
+complement with a leading ``~``, or by the constants ``0`` and ``1``,
+which are the cluster's tie nets.
 
-4.2 Edit list
+==========================================  =======================================================
+Statement                                   Meaning
+==========================================  =======================================================
+``signal NAME enable REGISTER``             the enable pin net of the clock gate that clocks
+                                            REGISTER, found through the clock buffers
+``signal NAME output REGISTER``             REGISTER's value; its flop drives the complement at QN
+``signal NAME data REGISTER``               the net at REGISTER's D pin, which must be clock gated
+``group REGISTER...``                       the following cells take spares of the cluster nearest
+                                            to these registers or taken flops
+``gate NAME TYPE PIN=SIGNAL...``            a spare of TYPE whose output is the new net NAME
+``flop NAME REGISTER PIN=SIGNAL...``        a spare flop renamed to the register of the patched
+                                            netlist; NAME is its value, ``~NAME`` its QN
+``drive REGISTER/PIN SIGNAL``               a pin of a start register moved to a new signal
+==========================================  =======================================================
+
+Every register that takes a spare flop has a synchronous reset and a load
+enable in logic, because the spare keeps the leaf of the ungated tree that
+it has. The gates give the patched RTL's next state at every state,
+unreachable ones included, because the equivalence starts from any
+matching state of the paired registers. The header flag and each queue
+flag take one OA332 for the hold multiplexer, with its enable from the tap
+and its complement from an inverter, and a NOR2 with the reset, so that
+``D = ~reset & (en ? new : held)``. The gate on the occlusion flag follows
+the queue's read select, which reads entry 0 at head 0 and at the
+unreachable head 3.
+
+4.3 Generator
+-------------
+
+eco/eco2/spare_map.py reads the description, the start DEF, its chain
+record and the synthesized netlist of the patched RTL. It resolves each
+tap by structure and stops (``Spare map: STOP``) where a register has no
+clock gate on its clock: synthesis merges hold multiplexers into and-or
+cells, so a select cannot be read from them. A tap with several copies
+through buffers and inverters gives each gate the copy of the wanted
+polarity whose driver is nearest. Each gate takes a free spare of its type
+from the cluster nearest to its group, and each taken flop is renamed to
+the register's name in the synthesized patched netlist, which must hold it
+exactly once.
+
+Each taken flop joins a chain of the shortest length, so the 16 chains stay
+within one flop of each other. It goes between two neighbours whose link
+runs from QN to SI through buffers alone, on the clock leaf of one of them.
+On the leaf of the flop before it, it takes the head of the link and keeps
+the old link's hold buffers behind it, and on the leaf of the flop after
+it, it takes the tail. Where no neighbour on a short chain shares its leaf,
+the new flop's SI takes a spare buffer for hold. Its SE joins the
+neighbour's scan enable net.
+
+The generator writes the edit list with the resolved taps and the scan
+positions at its top, the spare report (cells taken by type and cluster)
+and the chain record after the change. The list and the report are
+generated files, committed as eco/eco2/edits_1000.txt, edits_1100.txt,
+spares_1000.txt and spares_1100.txt. ``eco2-edits`` fails when the
+generator's output differs from them.
+
+4.4 Edit list
 -------------
 
 An edit list holds one edit a line, in the forms of the following table.
@@ -223,19 +283,13 @@ spare in use leaves the rule as section 3.2 requires. A pin is connected
 only once its cell is out of the rule, so every spare is taken before its
 first ``connect``. A tie net counts as the old net of a spare input, and it
 keeps its tie cell and the remaining spare inputs. Instance and net names
-are written as in the DEF, with brackets escaped or not.
+are written as in the DEF, with brackets escaped or not. ECO 2's first
+lines take the header flag's inverter into use::
 
-The demonstration list eco/metal_demo.txt inserts the two inverters of
-cluster 08 in series between the driver of net ``_044881_`` and one of its
-two loads, which leaves the function unchanged. Its first lines take the
-first inverter into use and drive it from the net::
+   take spare_c29_inv_0 eco2_c29_inv_0
+   take spare_c29_oa332_0 eco2_c29_oa332_0
 
-   take spare_c08_inv_0 metal_demo_c08_inv_0
-   net metal_demo_n0
-   connect metal_demo_c08_inv_0/A _044881_
-   connect metal_demo_c08_inv_0/Y metal_demo_n0
-
-4.3 Stage
+4.5 Stage
 ---------
 
 The stage starts an incremental global route with the layers and
@@ -256,14 +310,8 @@ Antenna faults are not repaired, because a diode is a new cell. The stage
 stops on them instead, and on any violation that the router leaves. The
 log lines that begin with ``ECO metal`` give the counts of edits, taken
 spares, new and changed nets, rerouted nets, router violations and antenna
-faults.
-
-4.4 Messages
-------------
-
-The stage stops with one of the following messages, which follow
-ECO-0012 of section 2. Each message of an edit names its line in the
-list.
+faults. The stage stops with one of the following messages, which follow
+ECO-0012 of section 2. Each message of an edit names its line in the list.
 
 ============  ================================================================
 Message       Cause
@@ -284,36 +332,49 @@ ECO-0023      violations left by the router, no violation report, or a
 ECO-0024      antenna faults after routing
 ============  ================================================================
 
-4.5 Checks and bad inputs
--------------------------
+4.6 Checks, mask list and bad inputs
+------------------------------------
 
-The result is judged by the sign-off command with its own configuration,
-signoff/dowagiac_hdr_metal_demo.toml, which names the ECO's DEF and GDS and
-the block's limits. Its ``[frozen]`` entry holds the ports, pins, pin
-order, outline, logic, base layers and clock tree to the start copy of the
-DEF. ``base_layers`` then requires the same cells in the same places, fill
-included, and ``logic`` allows the inverter pair of the demonstration. A
-later ECO gives its own configuration in the same form.
+Each ECO level is signed off with its own configuration,
+signoff/dowagiac_hdr_eco2.toml and signoff/dowagiac_hdr_1100_eco2.toml,
+which include the grade's limits and name the patched design. Its
+``[frozen]`` entry holds the ports, pins, pin order, outline, base layers
+and clock tree to the start copy of the grade's DEF. ``base_layers``
+requires the same cells in the same places, fill included, and goals hold
+cells added, removed, resized and moved at 0. The clock tree keys its sinks
+by instance name, so each renamed spare flop shows as one sink removed and
+one added, and ``except`` lists them with the reason.
 
-The equivalence target follows the recipe of the Makefile's ``equiv``
-target with the routed netlist of the ECO in place of the placed one, and
-works in build/eco/metal/equiv. It reads the synthesis stages of the main
-build and never remakes them. Only a proof (exit 0) passes.
+``eco2-signoff`` then runs every own check of the release on the ECO's
+files, views included, and the checks of the following table.
 
-The bad inputs of the following table must fail. ``metal-stage-bad``
-writes the three edit lists and passes only when each one stops the stage
-with its message, and ``metal-equiv-bad`` makes the two bad copies of the
-ECO netlist. A bad netlist counts as caught when the checker ends with
-exit 1 (a difference) or 2 (no answer).
+=======================  ==============================================================
+Target                   Check
+=======================  ==============================================================
+``eco2-checks``          LEF byte-identical and pin order equal to the base level's,
+                         the committed edit list current, and the mask list
+``eco2-mask-list``       the GDS compared with the base level's by layer; the layers
+                         that differ are the mask list, and a base layer fails it
+``eco2-equiv``           the routed netlist proved against the patched RTL by the
+                         Makefile's equivalence recipe; only a proof passes
+=======================  ==============================================================
+
+The bad inputs of the following table must fail. The edit lists are
+written from the taps at the top of ECO 2's list, and a bad netlist counts
+as caught only when the checker ends with exit 1, a difference.
 
 =======================  ======================================================  ==============
 Bad input                Change                                                  Failure
 =======================  ======================================================  ==============
-``take_functional``      ``take`` of the functional cell ``_084852_``            ECO-0017
-``driver_left``          driver ``_084852_/Y`` moved to a new net                ECO-0022
-``driven_output``        a taken spare's output moved onto net ``_044881_``      ECO-0021
-``one_inverter``         ``_084854_/A2`` fed from the first inverter alone       no proof
-``inverted_output``      buffer of port ``m_axis_tvalid`` swapped for INVx2      no proof
+``take_functional``      ``take`` of the clock gate of the header flag's enable  ECO-0017
+``driver_left``          QN of ``u_demux.head_data[49]`` moved to a new net      ECO-0022
+``driven_output``        a free spare inverter's output moved onto that QN net   ECO-0021
+``eco2-map-bad``         the header flag's enable asked of ``u_demux.hunting``,  Spare map: STOP
+                         which has no clock gate
+``eco2-equiv-bad``       ``u_merge.occluded_1/D`` back on the occlusion flag,    difference
+                         the gate taken out
+``eco2-mask-list-bad``   a copy of the GDS with a shape added on a base layer    mask list FAIL
+``eco2-checks-bad``      a copy of the LEF with one pin moved by a grid step     LEF FAIL
 =======================  ======================================================  ==============
 
 5 Dry run

@@ -9,7 +9,7 @@
 # ECO settings
 # ----------------------------------------------------------------------------
 
-ECO_NAME         ?= eco2
+ECO_NAME         ?= eco3
 ECO_DIR          := build/eco/$(ECO_NAME)
 ECO_RTL          ?= $(RTL_FILES)
 ECO_BASE_RESULTS ?= $(ORFS_RESULTS)
@@ -102,7 +102,7 @@ eco: $(ECO_DIR)/final.stamp
 # One register is added beside a spare flop of a routed database, and the
 # hook-up must stitch it behind a functional flop. The database and its
 # chain record are copied first, because a build may replace them.
-ECO_DRY_DIR    := build/eco/dry_run
+ECO_DRY_DIR    ?= build/eco/dry_run
 ECO_DRY_SOURCE ?= $(ORFS_RESULTS)
 ECO_DRY_START  := $(ECO_DRY_DIR)/start
 ECO_DRY_FILES  := $(ECO_DRY_START)/6_final.odb $(ECO_DRY_START)/scan_chains.txt
@@ -157,4 +157,4 @@ eco-dry-run-bad-chains: $(ECO_DRY_FILES)
 dry_run_case = if $(call dry_run,$(1),$(ECO_SPARE_RULE),$(1)); then echo "ECO dry run: fault $(1) passed"; status=1; fi; \
   $(call dry_run_error,$(1),$(2));
 
-include eco/metal.mk
+

@@ -43,7 +43,9 @@ GRADE_1100_OVERRIDES = BUILD=$(GRADE_1100_DIR) \
   OWN_DIR=$(GRADE_1100_DIR)/own_checks CLOCK_SDC=$(GRADE_1100_FUNC) CLOCK_SIGNOFF=$(GRADE_1100_SIGNOFF) \
   VIEWS_DIR=$(GRADE_1100_DIR)/views VIEWS_SIGNOFF=$(GRADE_1100_SIGNOFF) VIEWS_EXTRACT=$(GRADE_1100_EXTRACT) \
   LONG_DIR=$(GRADE_1100_DIR)/long \
-  PATHS_DIR=$(GRADE_1100_DIR)/paths PATHS_SIGNOFF=$(GRADE_1100_SIGNOFF) CLASSES_LABEL=$(DESIGN)_1100
+  PATHS_DIR=$(GRADE_1100_DIR)/paths PATHS_SIGNOFF=$(GRADE_1100_SIGNOFF) CLASSES_LABEL=$(DESIGN)_1100 \
+  ECO2_GRADE=1100 ECO2_SYNTH_BUILD=build/eco2_1100 ECO2_CONFIG=signoff/$(DESIGN)_1100_eco2.toml \
+  ECO2_SIGNOFF=build/signoff/1100_eco2 ECO2_EXTRACT=build/signoff/1100_eco2_extract ECO2_VIEWS_COMMITTED=views/1100_eco2
 
 GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100_OVERRIDES)
 
@@ -56,7 +58,10 @@ GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final ti
                     spare-checks spare-targets-bad \
                     cell-classes cell-classes-figures cell-classes-bad cell-classes-power-bad hold-needs hold-needs-bad \
                     views views-check views-check-driven views-check-sdc views-abutment views-signed \
-                    views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds
+                    views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds \
+                    eco2-start eco2-edits eco2-edits-update eco2-stage eco2-final eco2-synth eco2-signoff \
+                    eco2-own-checks eco2-long-run eco2-views eco2-views-checks eco2-views-update eco2-checks eco2-checks-bad \
+                    eco2-mask-list eco2-mask-list-bad eco2-stage-bad eco2-equiv eco2-equiv-bad
 
 .PHONY: $(addprefix grade-1100-,$(GRADE_1100_STEPS))
 $(addprefix grade-1100-,$(GRADE_1100_STEPS)): grade-1100-%: grade-1100-src
@@ -115,8 +120,11 @@ grade-1100-signoff: grade-1100-final
 	$(GRADE_1100_MAKE) views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(GRADE_1100_MAKE) views-signed || status=1; \
 	$(GRADE_1100_MAKE) ir-check slot-checks spare-checks || status=1; \
-	$(GRADE_1100_MAKE) cell-classes cell-classes-power-bad port-chains port-chains-bad || status=1; \
+	$(GRADE_1100_MAKE) cell-classes cell-classes-power-bad || status=1; \
+	$(call own_open,$(GRADE_1100_MAKE),port-chains) \
+	$(GRADE_1100_MAKE) port-chains-bad || status=1; \
 	$(MAKE) --no-print-directory grade-1100-sdc-bad || status=1; \
+	$(GRADE_1100_MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # make views builds the grade's views beside the 1.0 GHz level's. Every

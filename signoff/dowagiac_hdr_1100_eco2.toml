@@ -1,18 +1,19 @@
 # ============================================================================
-# dowagiac_hdr_metal_demo.toml  Sign-off of the metal-only ECO demonstration
+# dowagiac_hdr_1100_eco2.toml  Sign-off of ECO 2 on speed grade 1100
 # ============================================================================
 
-# The block's limits hold unchanged. The layout is the metal-only ECO that
-# make metal-demo writes from a copy of the 1.0 GHz level's routed database.
-# Modes, macros, power sources and scan are those of the block.
-include = "signoff/dowagiac_hdr.limits.toml"
-name    = "dowagiac_hdr_metal_demo"
-design  = "design.json"
+# Release 2.1's limits of the grade hold unchanged. The design is the
+# patched copy that make eco2-src writes, and the layout is the metal-only
+# change on release 2.1's routed database of the grade. Modes, macros,
+# power sources and scan follow the base level's configuration.
+include = "signoff/dowagiac_hdr_1100.limits.toml"
+name    = "dowagiac_hdr_1100_eco2"
+design  = "build/eco2_1100/design.json"
 
 [files]
-synth = "build/flow/synth/dowagiac_hdr.synth.v"
-def   = "build/eco/metal/final/dowagiac_hdr.def"
-gds   = "build/eco/metal/final/dowagiac_hdr.gds"
+synth = "build/eco2_1100/synth/dowagiac_hdr.synth.v"
+def   = "build/1100/eco2/final/dowagiac_hdr.def"
+gds   = "build/1100/eco2/final/dowagiac_hdr.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -20,7 +21,7 @@ gds   = "build/eco/metal/final/dowagiac_hdr.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/dowagiac_hdr.func.sdc"]
+sdc  = ["constraints/dowagiac_hdr_1100.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -102,20 +103,79 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Supply share of the chip
 # ----------------------------------------------------------------------------
 
-# Release 1.0's static drop (9.38 mV on VSS, the worse rail) is the block's
-# share of the chip's supply. The VDD rail is held to its 8.20 mV by an own
-# check of the same run's report.
+# The grade keeps the static drop of release 1.0 (9.38 mV on VSS, the worse
+# rail), so that a chip built to release 1.0's share holds with either grade.
+# The VDD rail is held to its 8.20 mV by an own check of the same run's
+# report.
 [[goal]]
 figure = "ir_drop_mv"
 max = 9.38
 
 # ----------------------------------------------------------------------------
-# Frozen from the start layout
+# Frozen from release 2.1
 # ----------------------------------------------------------------------------
 
-# A metal-only change keeps every cell in its place, fill included. The two
-# inverters of cluster 08 that the ECO takes into use keep their places
-# under new names, and logic allows the inverter pair that they form.
+# A metal-only change keeps every cell of release 2.1 in its place and
+# size, fill and taps included. The clock tree keys its sinks by instance
+# name, so each spare flop that takes a register's name shows as one sink
+# removed and one added on the leaf that it already had. The four spares
+# are those of eco/eco2/spares_1100.txt, which the generator wrote.
 [frozen]
-start = "build/eco/metal/start/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "logic", "base_layers", "clock_tree"]
+start  = "build/1100/eco2/start/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "the spare flops of clusters taken by ECO 2 are renamed to the registers of the patched netlist and stay on their clock leaves"
+except = [
+    "spare_c11_sdfh_0", "spare_c11_sdfh_1", "spare_c05_sdfh_0", "spare_c05_sdfh_1",
+    "u_demux.header_blend*", "u_merge.queue_blend*",
+]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes the text views of the ECO into build/1100/eco2/views, and
+# the copies that integration reads are committed in views/1100_eco2/.
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr.lef"
+built     = "build/1100/eco2/views/dowagiac_hdr.lef"
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr_SS.lib"
+built     = "build/1100/eco2/views/dowagiac_hdr_SS.lib"
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr_TT.lib"
+built     = "build/1100/eco2/views/dowagiac_hdr_TT.lib"
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr_FF.lib"
+built     = "build/1100/eco2/views/dowagiac_hdr_FF.lib"
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr.pin_order.txt"
+built     = "build/1100/eco2/views/dowagiac_hdr.pin_order.txt"
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr.func.sdc"
+built     = "build/1100/eco2/views/dowagiac_hdr.func.sdc"
+
+[[rebuilt]]
+committed = "views/1100_eco2/dowagiac_hdr.shift.sdc"
+built     = "build/1100/eco2/views/dowagiac_hdr.shift.sdc"
