@@ -473,4 +473,5 @@ include flow/grade_1100.mk
 include eco/eco.mk
 
 # ECO 2, metal-only on both grades
+include eco/eco2/src.mk
 include eco/eco2/eco2.mk

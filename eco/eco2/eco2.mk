@@ -140,7 +140,7 @@ eco2-synth: eco2-src
 ECO2_CONFIG  ?= signoff/$(DESIGN)_eco2.toml
 ECO2_SIGNOFF ?= build/signoff/eco2
 ECO2_EXTRACT ?= build/signoff/eco2_extract
-ECO2_BENCH_F := $(ECO2_DIR)/bench.f
+ECO2_BENCH_F  = $(ECO2_BENCH_LIST)
 ECO2_SRC     := build/eco2/src
 
 # Release 2.1's targets run again with the ECO's files. Overrides on the
@@ -157,9 +157,6 @@ ECO2_OVERRIDES = FINAL_DIR=$(ECO2_FINAL) FINAL_NETLIST=$(ECO2_FINAL)/$(DESIGN).v
 
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_OVERRIDES)
 
-$(ECO2_BENCH_F): eco2-src
-	mkdir -p $(dir $@)
-	sed -E 's|^([^-[:space:]])|$(ECO2_SRC)/\1|' $(ECO2_SRC)/tb/bench.f > $@
 
 .PHONY: eco2-own-checks eco2-long-run eco2-views eco2-views-checks eco2-views-update
 eco2-own-checks: eco2-src
