@@ -8,8 +8,9 @@ import collections
 import fnmatch
 import re
 import sys
+import textwrap
 
-from drawing import OUTLINE, Canvas
+from drawing import BACKGROUND, OUTLINE, Canvas
 
 UNITS = [
     ("demux", "Stream demultiplexer (u_demux)", "#4daf4a", r"u_demux\."),
@@ -26,6 +27,11 @@ SPARE = ("Spare cells, each cluster ringed", "#39ff14")
 # Clusters are about 2 um across, so a ring marks each one.
 SPARE_RING = 3.0
 UNATTRIBUTED = ("Unattributed", "#ffffff")
+TAKEN = ("ECO 2 cells taken from spares", "#ff00ff")
+# Taken cells sit a fraction of a micron apart, so each gets a ring of its
+# own and its cluster a second ring outside the spare ring.
+TAKEN_RING = 0.8
+TAKEN_CLUSTER_RING = 6.0
 MACRO_FILL = "#2c2c2c"
 
 # Inserted by the layout flow, named by their purpose
@@ -45,6 +51,10 @@ WIDE_TREE = 256
 
 def fail(message):
     sys.exit(f"placed_units.py: {message}")
+
+
+def cluster_of(spare):
+    return spare.rsplit("_", 2)[0]
 
 
 # ----------------------------------------------------------------------------
@@ -157,6 +167,50 @@ def read_def(path):
     if design["units"] is None or design["die"] is None or not design["nets"]:
         fail(f"{path}: no units, die area or nets")
     return design
+
+
+# ----------------------------------------------------------------------------
+# Spares report
+# ----------------------------------------------------------------------------
+
+STATED_TOTALS = re.compile(r"#\s*(\d+) taken, (\d+) spare cells left")
+# Synthesis names a register after its signal and its cell function.
+REGISTER_NAME = re.compile(r"(.+)\$_\w+_")
+
+
+def read_taken(path):
+    """Rows of type, cluster, spare name and new name, and the stated totals."""
+    rows = []
+    stated = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] == "type":
+                continue
+            if line.startswith("#"):
+                totals = STATED_TOTALS.match(line)
+                if totals:
+                    stated = (int(totals.group(1)), int(totals.group(2)))
+                continue
+            if len(words) != 4:
+                fail(f"{path}:{number}: not a row of type, cluster, spare and new name: {line.strip()[:80]}")
+            kind, cluster, spare, name = words
+            if not fnmatch.fnmatchcase(spare, SPARE_PATTERN) or cluster_of(spare) != f"spare_{cluster}":
+                fail(f"{path}:{number}: {spare} is no spare of cluster {cluster}")
+            rows.append({"type": kind, "cluster": cluster, "spare": spare, "name": plain(name)})
+    if not rows:
+        fail(f"{path}: no spares taken")
+    if stated is None:
+        fail(f"{path}: no line with the totals taken and left")
+    if stated[0] != len(rows):
+        fail(f"{path}: {len(rows)} rows, but {stated[0]} taken stated")
+    return rows, stated[1]
+
+
+def register_of(row):
+    """Register name of a taken flop without its unit, or None for a gate."""
+    register = REGISTER_NAME.fullmatch(row["name"])
+    return register and register.group(1).rsplit(".", 1)[-1]
 
 
 # ----------------------------------------------------------------------------
@@ -304,7 +358,7 @@ def bus_names(names):
                      for base in sorted(bits))
 
 
-def draw(design, masters, cells, colour_of, counts, arguments):
+def draw(design, masters, cells, colour_of, counts, taken, arguments):
     scale = design["units"]
     die = [value / scale for value in design["die"]]
     canvas = Canvas()
@@ -316,14 +370,15 @@ def draw(design, masters, cells, colour_of, counts, arguments):
     layers["spare"] = canvas.layer(SPARE[1])
     layers[None] = canvas.layer(UNATTRIBUTED[1])
     for name in cells:
-        canvas.box(layers[colour_of[name]], *footprint(design["components"][name], masters, scale))
+        if colour_of[name] != "taken":
+            canvas.box(layers[colour_of[name]], *footprint(design["components"][name], masters, scale))
 
     # Spare clusters
     ring = canvas.layer(SPARE[1], fill=False, width=2)
     clusters = collections.defaultdict(list)
     for name in cells:
         if colour_of[name] == "spare":
-            clusters[name.rsplit("_", 2)[0]].append(footprint(design["components"][name], masters, scale))
+            clusters[cluster_of(name)].append(footprint(design["components"][name], masters, scale))
     for boxes in clusters.values():
         canvas.box(ring, min(box[0] for box in boxes) - SPARE_RING, min(box[1] for box in boxes) - SPARE_RING,
                    max(box[2] for box in boxes) + SPARE_RING, max(box[3] for box in boxes) + SPARE_RING)
@@ -365,19 +420,45 @@ def draw(design, masters, cells, colour_of, counts, arguments):
         x, y, rotate = places[edge]
         canvas.text(bus_names(names), x, y, 2.2, "centre", rotate=rotate)
 
+    # Taken cells, their clusters and the cluster names, over the macros
+    taken_clusters = collections.defaultdict(list)
+    if taken:
+        label_cover = canvas.layer(BACKGROUND)
+        taken_fill = canvas.layer(TAKEN[1])
+        taken_ring = canvas.layer(TAKEN[1], fill=False, width=2)
+        cluster_ring = canvas.layer(TAKEN[1], fill=False, width=3)
+        for name, row in taken.items():
+            left, bottom, right, top = footprint(design["components"][name], masters, scale)
+            canvas.box(taken_fill, left, bottom, right, top)
+            canvas.box(taken_ring, left - TAKEN_RING, bottom - TAKEN_RING, right + TAKEN_RING, top + TAKEN_RING)
+            taken_clusters[row["cluster"]].append(row)
+        for cluster in sorted(taken_clusters):
+            boxes = clusters[f"spare_{cluster}"] + [
+                footprint(design["components"][row["name"]], masters, scale) for row in taken_clusters[cluster]]
+            left = min(box[0] for box in boxes) - TAKEN_CLUSTER_RING
+            top = max(box[3] for box in boxes) + TAKEN_CLUSTER_RING
+            canvas.box(cluster_ring, left, min(box[1] for box in boxes) - TAKEN_CLUSTER_RING,
+                       max(box[2] for box in boxes) + TAKEN_CLUSTER_RING, top)
+            # A patch of background keeps the name legible over the cells.
+            canvas.box(label_cover, left - 0.3, top + 0.6, left + 2.2 * len(cluster) + 0.8, top + 4.4)
+            canvas.text(cluster, left + 0.3, top + 2.5, 2.8)
+
     # Title and legend
     canvas.text(arguments.title, die[0], die[3] + 12.0, 4.4)
     entries = [(colour, label, counts[key]) for key, label, colour, _ in UNITS]
     entries += [(NEUTRAL[1], NEUTRAL[0], counts["neutral"]),
-                (SPARE[1], SPARE[0], counts["spare"]),
-                (UNATTRIBUTED[1], UNATTRIBUTED[0], counts[None])]
+                (SPARE[1], SPARE[0], counts["spare"])]
+    if taken:
+        entries += [(TAKEN[1], f"{TAKEN[0]} ({len(taken)})", None)]
+    entries += [(UNATTRIBUTED[1], UNATTRIBUTED[0], counts[None])]
     legend_x = die[2] + 12.0
     y = die[3] - 2.0
     canvas.text("Standard cells by unit", legend_x, y, 3.6)
     y -= 6.5
     for colour, label, count in entries:
         canvas.swatch(colour, label, legend_x, y, 3.2)
-        canvas.text(f"{count:,}", legend_x + 142.0, y, 3.2, "right")
+        if count is not None:
+            canvas.text(f"{count:,}", legend_x + 142.0, y, 3.2, "right")
         y -= 5.4
     y -= 1.0
     notes = [f"{sum(counts.values()):,} cells, without fill, decap and tap cells.",
@@ -387,8 +468,29 @@ def draw(design, masters, cells, colour_of, counts, arguments):
         canvas.text(note, legend_x, y, 2.8)
         y -= 4.2
     canvas.swatch(MACRO_FILL, "SRAM macro, named by its wrapper", legend_x, y - 3.0, 3.2)
-    canvas.text(f"Drawn from {arguments.def_file}", legend_x, die[1] + 6.5, 2.8)
-    canvas.text("by scripts/pictures/placed_units.py", legend_x, die[1] + 2.3, 2.8)
+
+    # Taken cells by cluster, registers by name and gates by type
+    if taken:
+        y -= 12.0
+        canvas.text("ECO 2 cells by cluster", legend_x, y, 3.2)
+        y -= 5.0
+        for cluster in sorted(taken_clusters):
+            rows = taken_clusters[cluster]
+            registers = sorted(register_of(row) for row in rows if register_of(row))
+            gates = collections.Counter(row["type"] for row in rows if not register_of(row))
+            words = registers + [f"{gates[gate]} {gate}" if gates[gate] > 1 else gate for gate in sorted(gates)]
+            canvas.text(cluster, legend_x, y, 2.8)
+            for line in textwrap.wrap(", ".join(words), 60):
+                canvas.text(line, legend_x + 10.0, y, 2.8)
+                y -= 4.2
+
+    sources = [f"Drawn from {arguments.def_file}", "by scripts/pictures/placed_units.py"]
+    if taken:
+        sources.insert(1, f"with the spares taken in {arguments.taken}")
+    y = die[1] + 2.3 + 4.2 * (len(sources) - 1)
+    for text in sources:
+        canvas.text(text, legend_x, y, 2.8)
+        y -= 4.2
     canvas.save(arguments.out, (die[0] - 9.0, die[1] - 9.0, legend_x + 146.0, die[3] + 18.0),
                 arguments.width)
 
@@ -405,6 +507,7 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--spare-pattern", default="spare_c*", help="name rule of the spare cells")
+    parser.add_argument("--taken", help="spares report of an ECO, whose cells are marked")
     arguments = parser.parse_args()
     global SPARE_PATTERN
     SPARE_PATTERN = arguments.spare_pattern
@@ -415,20 +518,32 @@ def main():
         if component["master"] not in masters:
             fail(f"no LEF master {component['master']} for {name}")
 
+    # Spares taken by an ECO, under their new names
+    taken = {}
+    if arguments.taken:
+        rows, stated_left = read_taken(arguments.taken)
+        for row in rows:
+            if row["name"] not in design["components"] or row["name"] in taken:
+                fail(f"{arguments.taken}: {row['name']} is not in {arguments.def_file} or is listed twice")
+            if row["spare"] in design["components"]:
+                fail(f"{arguments.taken}: {row['spare']} is still a spare in {arguments.def_file}")
+            taken[row["name"]] = row
+
+    # Taken cells seed no unit, because most of them carry the ECO's names.
     kinds = {}
     for name, component in design["components"].items():
-        kind = classify(name, component["master"])
+        kind = "taken" if name in taken else classify(name, component["master"])
         if kind is not None:
             kinds[name] = kind
     seeds = {name: kind.split(":")[-1] for name, kind in kinds.items()
-             if kind not in ("neutral", "anonymous", "spare")}
+             if kind not in ("neutral", "anonymous", "spare", "taken")}
     edges, wide_nets = build_edges(design, masters)
     unit, ties = walk(seeds, edges)
 
     cells = {name: kind for name, kind in kinds.items() if not kind.startswith("macro:")}
     colour_of = {}
     for name, kind in cells.items():
-        colour_of[name] = kind if kind in ("neutral", "spare") else unit.get(name)
+        colour_of[name] = kind if kind in ("neutral", "spare", "taken") else unit.get(name)
 
     # Shares over the drawn standard cells
     counts = collections.Counter(colour_of.values())
@@ -441,12 +556,17 @@ def main():
               f"{100.0 * counts[key] / total:>7.1f}%")
     print(f"{NEUTRAL[0]:<42}{'':>8}{'':>8}{counts['neutral']:>8}{100.0 * counts['neutral'] / total:>7.1f}%")
     print(f"{SPARE[0]:<42}{'':>8}{'':>8}{counts['spare']:>8}{100.0 * counts['spare'] / total:>7.1f}%")
+    if taken:
+        print(f"{TAKEN[0]:<42}{'':>8}{'':>8}{counts['taken']:>8}{100.0 * counts['taken'] / total:>7.1f}%")
     print(f"{UNATTRIBUTED[0]:<42}{'':>8}{'':>8}{counts[None]:>8}{100.0 * counts[None] / total:>7.1f}%")
     print(f"Standard cells {total}, anonymous {anonymous}, unattributed {counts[None]} "
           f"({100.0 * counts[None] / anonymous:.2f}% of the anonymous ones)")
     print(f"Nets in wide trees {wide_nets}, cells placed by an even vote {ties}")
 
-    draw(design, masters, cells, colour_of, counts, arguments)
+    if taken and counts["spare"] != stated_left:
+        fail(f"{arguments.taken} states {stated_left} spare cells left, {arguments.def_file} has {counts['spare']}")
+
+    draw(design, masters, cells, colour_of, counts, taken, arguments)
     print(f"wrote {arguments.out}")
 
 

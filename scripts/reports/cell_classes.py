@@ -12,7 +12,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "pictures"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff_checks"))
 import placed_units  # noqa: E402
+from spare_cells import read_taken  # noqa: E402
 
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC_DFF)")
@@ -165,7 +167,21 @@ def classify(design, masters, arguments):
         return placed_units.ANONYMOUS_NAME.match(name) is not None or \
             any(re.match(pattern, name) for _, _, _, pattern in placed_units.UNITS)
 
+    # Spares that a metal-only ECO took into use keep their place and cell
+    # under a new name, which the ECO's spares report lists.
+    taken = set()
+    if arguments.taken:
+        try:
+            _, rows = read_taken(arguments.taken)
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the taken spares: {error}")
+        taken = {row["new"] for row in rows}
+        missing = sorted(taken - set(cells))
+        if missing:
+            fail(f"{len(missing)} taken cells of {arguments.taken} are not in the layout, such as {missing[0]}")
+
     rules = [
+        ("taken spares", lambda name, master: name in taken),
         ("spare", lambda name, master: fnmatch.fnmatchcase(name, arguments.spare_pattern)),
         ("hold", lambda name, master: HOLD_NAME.match(name) is not None),
         ("clock tree", lambda name, master: CLOCK_NAME.match(name) is not None),
@@ -194,7 +210,9 @@ def classify(design, masters, arguments):
         if len(claims) > 1:
             fail(f"{name} ({master}) is claimed by {', '.join(claims)}")
         label = claims[0]
-        if label == "hold":
+        if label == "taken spares":
+            label = f"{label}, {'flops' if SEQUENTIAL.match(master) else 'logic'}"
+        elif label == "hold":
             kind, several = hold_kind(name, fanout, components)
             label = f"hold, {kind}"
             mixed[kind] += several
@@ -282,6 +300,7 @@ def main():
     parser.add_argument("--stage", action="append", default=[], help="NAME=DEF of an earlier stage")
     parser.add_argument("--spare-pattern", default="spare_c*")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--taken", help="spares report of a metal-only ECO on this layout")
     parser.add_argument("--baseline", help="figures of the release to judge against")
     parser.add_argument("--label", required=True)
     parser.add_argument("--json", required=True)
@@ -399,7 +418,11 @@ def main():
 
     status = 0
     if arguments.baseline:
-        baseline = json.load(open(arguments.baseline))
+        try:
+            with open(arguments.baseline) as handle:
+                baseline = json.load(handle)
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the baseline {arguments.baseline} ({error})")
         print()
         print(f"Targets against {baseline['label']} ({arguments.baseline})")
         result["targets"] = []

@@ -16,7 +16,7 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "pictures"))
-from placed_units import footprint, read_def, read_lef  # noqa: E402
+from placed_units import footprint, plain, read_def, read_lef  # noqa: E402
 
 # Contents of one cluster: type, cells per cluster, master
 CLUSTER = [
@@ -45,6 +45,9 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 POWER_UNITS = {"W": 1.0, "mW": 1e-3, "uW": 1e-6, "nW": 1e-9, "pW": 1e-12, "fW": 1e-15}
 
+TAKEN_ROW = re.compile(r"^([A-Z0-9]+)\s+(c\d+)\s+(\S+)\s+(\S+)$")
+TAKEN_DIGEST = re.compile(r"DEF digest ([0-9a-f]{8,64})\b")
+
 
 def verdict(name, problems, passed):
     for problem in problems[1:10]:
@@ -60,6 +63,83 @@ def verdict(name, problems, passed):
 def centre(component, masters, scale):
     left, bottom, right, top = footprint(component, masters, scale)
     return (left + right) / 2, (bottom + top) / 2
+
+
+def worst_reach(targets, places):
+    """Index and distance of the cell farthest from its nearest target."""
+    nearest = numpy.full(len(places), numpy.inf)
+    for x, y in targets:
+        nearest = numpy.minimum(nearest, numpy.abs(places[:, 0] - x) + numpy.abs(places[:, 1] - y))
+    worst = int(numpy.argmax(nearest))
+    return worst, nearest[worst]
+
+
+def type_table(title, counts, total=None):
+    rows = [(prefix, counts[prefix]) for prefix in sorted(counts)] + ([total] if total else [])
+    print(f"{title:<12}" + "".join(f"{kind:>6}" for kind in TYPES) + f"{'Cells':>7}")
+    for prefix, row in rows:
+        print(f"{prefix:<12}" + "".join(f"{row[kind]:>6}" for kind in TYPES) + f"{sum(row.values()):>7}")
+
+
+# ----------------------------------------------------------------------------
+# Spares taken by a metal-only ECO
+# ----------------------------------------------------------------------------
+
+def read_taken(path):
+    """Rows of a spares report (type, cluster, spare, new name) and the digest
+    of the layout that the spares were taken from."""
+    digest = None
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith("#"):
+                match = TAKEN_DIGEST.search(text)
+                if match and digest is None:
+                    digest = match.group(1)
+                continue
+            if text.split()[:2] == ["type", "cluster"]:
+                continue
+            match = TAKEN_ROW.match(text)
+            if not match:
+                raise ValueError(f"{path}:{number}: unparsed line: {text}")
+            kind, cluster, spare, new = match.groups()
+            rows.append({"line": number, "type": kind.lower(), "cluster": cluster,
+                         "spare": plain(spare), "new": plain(new)})
+    if digest is None:
+        raise ValueError(f"{path}: no DEF digest of the layout the spares were taken from")
+    if not rows:
+        raise ValueError(f"{path}: no taken cell")
+    return digest, rows
+
+
+def taken_problem(row, start, components, pattern, scale, seen):
+    """Why a taken cell cannot count for its cluster, or None."""
+    spare, new = row["spare"], row["new"]
+    match = SPARE_NAME.match(spare)
+    if spare in seen or new in seen:
+        return f"line {row['line']}: {spare if spare in seen else new} is listed twice"
+    seen.update((spare, new))
+    if not fnmatch.fnmatchcase(spare, pattern) or not match or match.group(2) != row["type"] \
+            or not match.group(1).endswith(f"_{row['cluster']}"):
+        return f"line {row['line']}: {spare} is no spare {row['type']} of cluster {row['cluster']}"
+    if fnmatch.fnmatchcase(new, pattern):
+        return f"{new}, taken from {spare}, still matches the spare name rule"
+    if spare not in start:
+        return f"{spare} is not in the start layout"
+    if spare in components:
+        return f"{spare} is still in the layout under its spare name"
+    if new not in components:
+        return f"{new}, taken from {spare}, is not in the layout"
+    before, after = start[spare], components[new]
+    if after["master"] != before["master"]:
+        return f"{new} is {after['master']}, {spare} was {before['master']}"
+    if (after["x"], after["y"], after["orient"]) != (before["x"], before["y"], before["orient"]):
+        return (f"{new} is at ({after['x'] / scale:.3f}, {after['y'] / scale:.3f}) {after['orient']}, "
+                f"{spare} was at ({before['x'] / scale:.3f}, {before['y'] / scale:.3f}) {before['orient']}")
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -173,6 +253,8 @@ def main():
     parser.add_argument("--clusters", type=int, nargs=2, required=True, metavar=("FEWEST", "MOST"))
     parser.add_argument("--reach", type=float, required=True, help="largest distance to a spare, um")
     parser.add_argument("--signoff-report", help="report.json of a sign-off run")
+    parser.add_argument("--taken", help="spares report of a metal-only ECO on this layout")
+    parser.add_argument("--start", help="layout the ECO started from, with every spare")
     args = parser.parse_args()
 
     if not args.pattern:
@@ -198,6 +280,37 @@ def main():
               if fnmatch.fnmatchcase(name, args.pattern)}
     fails = 0
 
+    # A metal-only ECO renames the spares it takes, so each one is looked up
+    # under its new name at the place that the start layout gives it.
+    rows = []
+    start = {}
+    if args.taken:
+        if not args.start:
+            print("Spare cells: FAIL, --taken needs --start")
+            return 1
+        try:
+            listed, rows = read_taken(args.taken)
+            start_design = read_def(args.start)
+            start_digest = digest(args.start)
+        except OSError as error:
+            print(f"Spare cells: FAIL, cannot read {error.filename} ({error.strerror})")
+            return 1
+        except ValueError as error:
+            print(f"Spare cells: FAIL, {error}")
+            return 1
+        except SystemExit as error:
+            print(f"Spare cells: FAIL, {error.code}")
+            return 1
+        if not start_digest.startswith(listed):
+            print(f"Spare cells: FAIL, {args.taken} was taken from layout {listed}, "
+                  f"{args.start} is {start_digest[:8]}")
+            return 1
+        if start_design["units"] != scale:
+            print(f"Spare cells: FAIL, {args.start} has {start_design['units']} units per um, not {scale}")
+            return 1
+        start = start_design["components"]
+        print(f"Taken cells from {args.taken}: {len(rows)}, start layout {args.start} ({start_digest[:8]})")
+
     # ------------------------------------------------------------------------
     # Clusters
     # ------------------------------------------------------------------------
@@ -216,21 +329,46 @@ def main():
         if component["master"] != MASTER[kind]:
             problems.append(f"{name} is {component['master']}, not {MASTER[kind]}")
 
+    # A taken cell counts for its cluster only where the layout has it under
+    # its new name, as the same cell and at the same place as the spare.
+    taken = {}
+    taken_clusters = collections.defaultdict(collections.Counter)
+    taken_problems = []
+    seen = set()
+    for row in rows:
+        problem = taken_problem(row, start, components, args.pattern, scale, seen)
+        if problem:
+            taken_problems.append(problem)
+            continue
+        prefix, kind, _ = SPARE_NAME.match(row["spare"]).groups()
+        clusters[prefix][kind] += 1
+        taken_clusters[prefix][kind] += 1
+        taken[row["new"]] = row
+    problems = taken_problems + problems
+
     fewest, most = args.clusters
     if not fewest <= len(clusters) <= most:
         problems.insert(0, f"{len(clusters)} clusters, outside {fewest} to {most}")
-    print(f"{'Cluster':<12}" + "".join(f"{kind:>6}" for kind in TYPES) + f"{'Cells':>7}")
+    type_table("Cluster", clusters)
     for prefix in sorted(clusters):
         counts = clusters[prefix]
-        print(f"{prefix:<12}" + "".join(f"{counts[kind]:>6}" for kind in TYPES) + f"{sum(counts.values()):>7}")
         for kind in TYPES:
             if counts[kind] < WANTED[kind]:
                 problems.append(f"{prefix} lacks {kind} ({counts[kind]} of {WANTED[kind]})")
             elif counts[kind] > WANTED[kind]:
                 problems.append(f"{prefix} has {counts[kind]} {kind}, not {WANTED[kind]}")
     per_cluster = sum(WANTED.values())
-    fails += verdict("Spare clusters", problems,
-                     f"{len(clusters)} clusters of {per_cluster} cells (range {fewest} to {most})")
+    passed = f"{len(clusters)} clusters of {per_cluster} cells (range {fewest} to {most})"
+    if args.taken:
+        print()
+        print(f"Taken cells by cluster and type, {len(taken)} of {len(rows)} listed found in place")
+        total = collections.Counter()
+        for counts in taken_clusters.values():
+            total.update(counts)
+        type_table("Taken", taken_clusters, ("all", total))
+        print()
+        passed += f", {len(spares)} spares left and {len(taken)} taken"
+    fails += verdict("Spare clusters", problems, passed)
 
     # ------------------------------------------------------------------------
     # Reach
@@ -242,7 +380,7 @@ def main():
     cells = []
     for name, component in components.items():
         master = component["master"]
-        if name in spares:
+        if name in spares or name in taken:
             continue
         if not FLAVOUR.search(master):
             left_out["macros"] += 1
@@ -251,32 +389,57 @@ def main():
         else:
             cells.append(name)
     print(f"Reach measured from {len(cells)} standard cells; left out: {len(spares)} spares, "
+          + (f"{len(taken)} taken, " if args.taken else "")
           + ", ".join(f"{count} {kind}" for kind, count in sorted(left_out.items())))
 
     problems = []
     if not cells:
         problems.append("no standard cells to measure from")
+    # The limit holds for the clusters as built, so taken cells still count
+    # as spares here, at their start places.
     places = numpy.array([centre(components[name], masters, scale) for name in cells]).reshape(-1, 2)
+    built = {}
     print(f"{'Type':<8}{'Spares':>7}{'Worst um':>10}  Worst cell and its centre (um)")
     for kind in TYPES:
         names = [name for name in spares if kinds.get(name) == kind]
-        if not names:
+        targets = [centre(components[name], masters, scale) for name in names]
+        targets += [centre(start[row["spare"]], masters, scale) for row in taken.values() if row["type"] == kind]
+        if not targets:
             print(f"{kind:<8}{0:>7}{'-':>10}")
             problems.append(f"{kind} has no spare in the layout")
             continue
         if not cells:
             continue
-        targets = numpy.array([centre(components[name], masters, scale) for name in names])
-        nearest = numpy.full(len(cells), numpy.inf)
-        for x, y in targets:
-            nearest = numpy.minimum(nearest, numpy.abs(places[:, 0] - x) + numpy.abs(places[:, 1] - y))
-        worst = int(numpy.argmax(nearest))
+        worst, distance = worst_reach(targets, places)
+        built[kind] = distance
         x, y = places[worst]
         where = f"{cells[worst]} at ({x:.2f}, {y:.2f})"
-        print(f"{kind:<8}{len(names):>7}{nearest[worst]:>10.2f}  {where}")
-        if nearest[worst] > args.reach:
-            problems.append(f"{kind} {nearest[worst]:.2f} um from {where}, over {args.reach:g} um")
-    fails += verdict("Spare reach", problems, f"every type within {args.reach:g} um of every standard cell")
+        print(f"{kind:<8}{len(targets):>7}{distance:>10.2f}  {where}")
+        if distance > args.reach:
+            problems.append(f"{kind} {distance:.2f} um from {where}, over {args.reach:g} um")
+    passed = f"every type within {args.reach:g} um of every standard cell"
+    fails += verdict("Spare reach", problems, passed + (", clusters as built" if args.taken else ""))
+
+    # Reach of what the ECO left, from every standard cell that is no spare
+    if args.taken and cells:
+        functional = cells + sorted(taken)
+        places = numpy.array([centre(components[name], masters, scale) for name in functional])
+        print()
+        print(f"Reach of the spares left, from {len(functional)} standard cells with the taken ones; "
+              f"a figure, not judged")
+        print(f"{'Type':<8}{'Left':>7}{'Taken':>7}{'Worst um':>10}{'Built um':>10}  Worst cell and its centre (um)")
+        for kind in TYPES:
+            names = [name for name in spares if kinds.get(name) == kind]
+            count = sum(1 for row in taken.values() if row["type"] == kind)
+            before = f"{built[kind]:>10.2f}" if kind in built else f"{'-':>10}"
+            if not names:
+                print(f"{kind:<8}{0:>7}{count:>7}{'-':>10}{before}  none left")
+                continue
+            worst, distance = worst_reach([centre(components[name], masters, scale) for name in names], places)
+            x, y = places[worst]
+            print(f"{kind:<8}{len(names):>7}{count:>7}{distance:>10.2f}{before}  "
+                  f"{functional[worst]} at ({x:.2f}, {y:.2f})")
+        print()
 
     # ------------------------------------------------------------------------
     # Leakage at TT
@@ -317,7 +480,9 @@ def main():
             share = f"{100.0 * total * 1e3 / block:.2f}% of the block's {block:.3f} mW ({source})"
         else:
             share = source
-    fails += verdict("Spare leakage", problems, f"{total * 1e6:.3f} uW at TT in {sum(used.values())} spares, {share}")
+    left = " left" if args.taken else ""
+    fails += verdict("Spare leakage", problems,
+                     f"{total * 1e6:.3f} uW at TT in {sum(used.values())} spares{left}, {share}")
 
     # ------------------------------------------------------------------------
     # Cell counts
@@ -325,13 +490,14 @@ def main():
 
     # The README counts standard cells without macros, taps, fill and decap.
     everything = len(components)
-    standard = len(cells) + len(spares)
+    standard = len(cells) + len(taken) + len(spares)
     print(f"{'Cells':<44}{'With spares':>12}{'Without':>12}")
     print(f"{'Every cell of the layout':<44}{everything:>12,}{everything - len(spares):>12,}")
-    print(f"{'Standard cells (no macro, tap, fill, decap)':<44}{standard:>12,}{len(cells):>12,}")
+    print(f"{'Standard cells (no macro, tap, fill, decap)':<44}{standard:>12,}{standard - len(spares):>12,}")
 
-    print(f"Spare cells: {'FAIL' if fails else 'PASS'}, {len(spares)} spares in {len(clusters)} clusters, "
-          f"{fails} of 3 checks failed")
+    taken_cells = f" and {len(taken)} taken cells" if args.taken else ""
+    print(f"Spare cells: {'FAIL' if fails else 'PASS'}, {len(spares)} spares{taken_cells} in {len(clusters)} "
+          f"clusters, {fails} of 3 checks failed")
     return 1 if fails else 0
 
 

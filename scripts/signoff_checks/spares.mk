@@ -23,22 +23,30 @@ SPARE_MAX_DISTANCE ?= 30
 # The block's leakage comes from the power report of this sign-off run.
 SPARE_SIGNOFF ?= $(CLOCK_SIGNOFF)
 
+# After a metal-only ECO, SPARE_TAKEN names its committed spares report.
+# Each taken cell is then looked up under its new name at the place that
+# the release's own layout of the level gives its spare.
+SPARE_TAKEN ?=
+SPARE_START ?= $(BUILD)/final/$(DESIGN).def
+
 spare-targets-bad: TOOL_THREADS = $(OWN_THREADS)
 
 # ----------------------------------------------------------------------------
 # Clusters, reach and leakage
 # ----------------------------------------------------------------------------
 
-# $(call spare_run,DEF,LIBS,LOG)
+# $(call spare_run,DEF,LIBS,LOG[,TAKEN])
 spare_run = $(PYTHON) $(OWN_SCRIPTS)/spare_cells.py --def $(1) $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
   $(foreach lib,$(2),--liberty $(lib)) --pattern '$(SPARE_NAME_PATTERN)' --clusters $(SPARE_CLUSTERS) \
-  --reach $(SPARE_MAX_DISTANCE) --signoff-report $(SPARE_SIGNOFF)/report.json > $(3) 2>&1
+  --reach $(SPARE_MAX_DISTANCE) --signoff-report $(SPARE_SIGNOFF)/report.json \
+  $(if $(or $(4),$(SPARE_TAKEN)),--taken $(or $(4),$(SPARE_TAKEN)) --start $(SPARE_START)) > $(3) 2>&1
 
 .PHONY: spare-check
 spare-check:
 	@mkdir -p $(SPARE_DIR)
 	@$(call spare_run,$(SPARE_DEF),$(SPARE_LIBS),$(SPARE_DIR)/spares.log); \
-	  status=0; sed -n '/^Cells /,/^Standard cells/p' $(SPARE_DIR)/spares.log; \
+	  status=0; sed -n '/^Taken cells by/,/^$$/p; /^Reach of the spares left/,/^$$/p' $(SPARE_DIR)/spares.log; \
+	  sed -n '/^Cells /,/^Standard cells/p' $(SPARE_DIR)/spares.log; \
 	  $(call verdict,$(SPARE_DIR)/spares.log,Spare clusters); \
 	  $(call verdict,$(SPARE_DIR)/spares.log,Spare reach); \
 	  $(call verdict,$(SPARE_DIR)/spares.log,Spare leakage); exit $$status
@@ -50,9 +58,13 @@ spare-check:
 SPARE_BAD_DIR = $(SPARE_DIR)/bad
 
 # $(call spare_drop,NAMES,OUT) copies the layout without the components
-# whose names match the regular expression NAMES.
-spare_drop = awk -v names='$(1)' '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
-  inside && $$1 == "-" && $$2 ~ names {next} {print}' $(SPARE_DEF) > $(2); \
+# whose names match the regular expression NAMES. With SPARE_TAKEN, a
+# taken cell whose spare name matches goes too.
+spare_drop = awk -v names='$(1)' -v taken='$(SPARE_TAKEN)' \
+  'BEGIN { while (taken != "" && (getline line < taken) > 0) { split(line, field); \
+    if (field[1] !~ /^\#/ && field[3] ~ names) dropped[field[4]] = 1 } } \
+  /^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+  inside && $$1 == "-" && ($$2 ~ names || $$2 in dropped) {next} {print}' $(SPARE_DEF) > $(2); \
   if cmp -s $(SPARE_DEF) $(2); then echo "Bad input not made: no component matches $(1)"; exit 1; fi
 
 # The AO library of RVT, which holds AO21, AO32 and AOI22
@@ -63,7 +75,8 @@ SPARE_AO_LIB = $(filter %/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz,$(SPARE_LIBS)
 # must fail on reach. Cluster 0 alone no longer served: in release 2.1's
 # layouts its neighbours still reach every cell around its site. The other
 # copies lack one XOR2 and keep only ten clusters. The libraries miss the AO
-# cells, once by a path that is not there.
+# cells, once by a path that is not there. After an ECO that took the XOR2
+# of cluster 05, its copy fails on the taken cell that is gone.
 .PHONY: spare-check-bad
 spare-check-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
@@ -75,13 +88,45 @@ spare-check-bad:
 	$(call spare_run,$(SPARE_BAD_DIR)/no_cluster.def,$(SPARE_LIBS),$(SPARE_BAD_DIR)/no_cluster.log); \
 	$(call expect_fail,$(SPARE_BAD_DIR)/no_cluster.log,Spare reach,[a-z0-9]+ [0-9.]+ um from); \
 	$(call spare_run,$(SPARE_BAD_DIR)/no_xor2.def,$(SPARE_LIBS),$(SPARE_BAD_DIR)/no_xor2.log); \
-	$(call expect_fail,$(SPARE_BAD_DIR)/no_xor2.log,Spare clusters,spare_c05 lacks xor2); \
+	$(call expect_fail,$(SPARE_BAD_DIR)/no_xor2.log,Spare clusters,$(if $(SPARE_TAKEN),(spare_c05 lacks xor2|[^ ]+$(comma) taken from spare_c05_xor2_0$(comma) is not in the layout),spare_c05 lacks xor2)); \
 	$(call spare_run,$(SPARE_BAD_DIR)/ten_clusters.def,$(SPARE_LIBS),$(SPARE_BAD_DIR)/ten_clusters.log); \
 	$(call expect_fail,$(SPARE_BAD_DIR)/ten_clusters.log,Spare clusters,10 clusters$(comma) outside); \
 	$(call spare_run,$(SPARE_DEF),$(filter-out $(SPARE_AO_LIB),$(SPARE_LIBS)) $(SPARE_BAD_DIR)/missing.lib.gz,$(SPARE_BAD_DIR)/missing_lib.log); \
 	$(call expect_fail,$(SPARE_BAD_DIR)/missing_lib.log,Spare leakage,cannot read); \
 	$(call spare_run,$(SPARE_DEF),$(filter-out $(SPARE_AO_LIB),$(SPARE_LIBS)),$(SPARE_BAD_DIR)/no_ao.log); \
 	$(call expect_fail,$(SPARE_BAD_DIR)/no_ao.log,Spare leakage,no TT Liberty model of AO); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Taken cells of a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The first taken cell of the report is moved by one site (54 nm) in one
+# copy and made SLVT in another, and a copy of the report names another
+# start layout. Each must fail.
+SPARE_TAKEN_FIRST = $(if $(SPARE_TAKEN),$(shell awk '$$1 !~ /^\#/ && $$1 != "type" && NF == 4 { print $$4; exit }' $(SPARE_TAKEN)))
+
+.PHONY: spare-taken-bad
+spare-taken-bad:
+	@if [ -z "$(SPARE_TAKEN)" ] || [ -z "$(SPARE_TAKEN_FIRST)" ]; then \
+	  echo "Bad input not made: no taken cell, SPARE_TAKEN is '$(SPARE_TAKEN)'"; exit 1; fi
+	@mkdir -p $(SPARE_BAD_DIR)
+	@awk -v name='$(SPARE_TAKEN_FIRST)' '$$1 == "-" && $$2 == name && $$6 == "(" { $$7 += 54 } { print }' \
+	  $(SPARE_DEF) > $(SPARE_BAD_DIR)/taken_moved.def
+	@awk -v name='$(SPARE_TAKEN_FIRST)' '$$1 == "-" && $$2 == name { sub(/_ASAP7_75t_[A-Z]+$$/, "_ASAP7_75t_SL", $$3) } { print }' \
+	  $(SPARE_DEF) > $(SPARE_BAD_DIR)/taken_slvt.def
+	@sed -E 's/DEF digest [0-9a-f]+/DEF digest 00000000/' $(SPARE_TAKEN) > $(SPARE_BAD_DIR)/taken_other_start.txt
+	@for copy in taken_moved.def taken_slvt.def; do if cmp -s $(SPARE_DEF) $(SPARE_BAD_DIR)/$$copy; then \
+	  echo "Bad input not made: $$copy"; exit 1; fi; done
+	@if cmp -s $(SPARE_TAKEN) $(SPARE_BAD_DIR)/taken_other_start.txt; then \
+	  echo "Bad input not made: taken_other_start.txt"; exit 1; fi
+	@status=0; \
+	$(call spare_run,$(SPARE_BAD_DIR)/taken_moved.def,$(SPARE_LIBS),$(SPARE_BAD_DIR)/taken_moved.log); \
+	$(call expect_fail,$(SPARE_BAD_DIR)/taken_moved.log,Spare clusters,[^ ]+ is at \([0-9.]+$(comma) [0-9.]+\) [A-Z]+$(comma) spare_c); \
+	$(call spare_run,$(SPARE_BAD_DIR)/taken_slvt.def,$(SPARE_LIBS),$(SPARE_BAD_DIR)/taken_slvt.log); \
+	$(call expect_fail,$(SPARE_BAD_DIR)/taken_slvt.log,Spare clusters,[^ ]+ is [A-Za-z0-9]+_ASAP7_75t_SL$(comma) spare_c); \
+	$(call spare_run,$(SPARE_DEF),$(SPARE_LIBS),$(SPARE_BAD_DIR)/taken_other_start.log,$(SPARE_BAD_DIR)/taken_other_start.txt); \
+	$(call expect_fail,$(SPARE_BAD_DIR)/taken_other_start.log,Spare cells,[^ ]+ was taken from layout 00000000); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -145,6 +190,6 @@ spare-scan-bad: $(CELL_MODELS)
 .PHONY: spare-checks
 spare-checks:
 	@status=0; \
-	for check in spare-check spare-check-bad spare-targets-bad spare-scan-bad; do \
+	for check in spare-check spare-check-bad $(if $(SPARE_TAKEN),spare-taken-bad) spare-targets-bad spare-scan-bad; do \
 	  $(OWN_MAKE) $$check || status=1; done; \
 	exit $$status
