@@ -372,7 +372,8 @@ early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def
 
 # Lint, sources, bench and the RTL proof first, then for each level the flow
-# through placement with its checks and the proof of the placed netlist, and
+# through placement with its checks and the proof of the placed netlist (at
+# 1.0 GHz also ECO 2's patched bench and its generator on the placed layout), and
 # last the two levels' early sign-off side by side. The proof and its bad
 # inputs also run side by side; each is one Yosys process.
 .PHONY: ci
@@ -386,6 +387,8 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check check-bad spare-targets-bad cell-classes-bad
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory eco2-src eco2-bench eco2-bench-faults
+	$(MAKE) --no-print-directory eco2-synth eco2-map-placed eco2-map-bad
 	$(MAKE) --no-print-directory grade-1100-place grade-1100-sdc-bad
 	$(MAKE) --no-print-directory grade-1100-check grade-1100-check-bad grade-1100-spare-targets-bad
 	$(MAKE) --no-print-directory grade-1100-equiv
@@ -459,6 +462,9 @@ congestion:
 	  --title "Dowagiac-HDR, run $(PICTURE_RUN_ID): global-route usage per gcell" \
 	  > $(PICTURE_DIR)/congestion.log 2>&1 || { cat $(PICTURE_DIR)/congestion.log; exit 1; }
 	cat $(PICTURE_DIR)/congestion.log
+
+# Pictures of the ECO 2 layouts with the spares they took
+include scripts/pictures/eco2_pictures.mk
 
 # Hand-off views
 include flow/views.mk
