@@ -19,7 +19,9 @@ those of the review of the plan of speed grade 1100 (specification, section
 12), findings B1 to B5 those of the review of the release 2.0 plan
 (specification, sections 11 and 13), and findings H1 to H5 those of the
 review of the release 2.1 plan (area and power recovery, specification,
-sections 6.1, 6.3, 7.1 and 14). Each finding is a failing case worked
+sections 6.1, 6.3, 7.1 and 14), and findings K1 to K4 those of the
+review of the release 2.2 plan (ECO 2, header bit 49, metal-only on both
+grades, eco/README.rst, section 4). Each finding is a failing case worked
 through the plan or the block. The following table gives every finding, its
 fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (tb/hdr_tb.sv), and the ``levels`` run came with release
@@ -411,3 +413,54 @@ fix and the test or run that covers it. Bench runs are named by their
        is 3.0 ps at SS, TT and FF.
      - ``make port-chains`` and ``make port-chains-bad`` on both final
        layouts, and the views' driven comparison (runs 045 and 046)
+   * - K1
+     - A case of the bench already sets bit 49. The generator builds the
+       third header of ``malformed`` with reserved bits 49, 55, 70, 87 and
+       127 set, so with ECO 2 that frame is blended, and the expected
+       output of release 2.1's model no longer holds for it.
+     - high
+     - The patched copy writes ``malformed`` again with the patched model,
+       and the case ``blend_frames`` keeps the other reserved bits set with
+       bit 49 clear in one frame and set in the next. Written again,
+       ``malformed`` came out byte-identical, because its third frame has
+       no occluded block, and the other twelve cases of release 2.1 are
+       held byte-identical by ``make eco2-src``.
+     - ``make eco2-src`` and ``make eco2-bench`` (the patched bench on the
+       patched RTL), and sign-off's bench and gate-level runs on both ECO
+       netlists (runs 052 and 053)
+   * - K2
+     - The new registers' load enables have no name to map by. The header
+       flag loads with ``u_demux.header_long``, whose enable is more than
+       40 two-input gates, and the queue entries' enables sit at clock
+       gates under names that the tools made and that differ between the
+       grades.
+     - high
+     - The change is written once (eco/eco2/blend_occluded.eco) with each
+       enable found by walking back from the register's clock to its clock
+       gate, and a stop where none is there. The gates give the patched
+       RTL's next state at every state, the read select at head 3
+       included.
+     - the generator on both grades (eco/eco2/edits_1000.txt and
+       edits_1100.txt, with the resolved taps at their top), its stop on
+       ``make eco2-map-bad``, and sign-off's equivalence of both ECO
+       netlists (runs 052 and 053)
+   * - K3
+     - The frozen clock tree keys its sinks by instance name, so each
+       spare flop renamed to its register shows as one sink removed and
+       one added, 8 changes per grade.
+     - medium
+     - Both ECO configurations list the four spare flops and the two
+       register patterns under ``except``, with the reason.
+     - sign-off's frozen check on both ECO levels (run 051 showed the 8
+       changes before the list, runs 052 and 053 pass with it)
+   * - K4
+     - ``make signoff`` runs the port-chain rule at each base level, which
+       release 2.1 misses after three attempts (10 and 5 ports over), and a
+       metal-only change moves no cell, so no release run of four levels
+       could end with status 0.
+     - medium
+     - The miss stands in signoff/pending under the own check's key
+       ``port-chains``, with its figures and cause, and ``make signoff``
+       reports a listed own miss as open. A listed check that passes fails,
+       so the row cannot outlive the miss.
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone (run 054)

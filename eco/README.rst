@@ -355,13 +355,20 @@ Target                   Check
                          the committed edit list current, and the mask list
 ``eco2-mask-list``       the GDS compared with the base level's by layer; the layers
                          that differ are the mask list, and a base layer fails it
-``eco2-equiv``           the routed netlist proved against the patched RTL by the
-                         Makefile's equivalence recipe; only a proof passes
 =======================  ==============================================================
 
+The routed netlist is proved against the patched RTL by sign-off's own
+equivalence checks, ``equiv`` against the patched synthesized netlist and
+``rtl`` against the patched RTL. The Makefile's equivalence recipe, which
+proves the placed netlist, paired no register of 7,876 in ECO 2's routed
+netlist and ended with no answer (exit 2 after 18 minutes, run 051). The
+cause was not isolated, and the recipe is not used for the ECO. The bad
+netlist is therefore a ``[[fault]]`` of each ECO configuration
+(eco/eco2/no_gate_fault.py), which sign-off plants in a copy and whose
+``equiv`` must fail.
+
 The bad inputs of the following table must fail. The edit lists are
-written from the taps at the top of ECO 2's list, and a bad netlist counts
-as caught only when the checker ends with exit 1, a difference.
+written from the taps at the top of ECO 2's list.
 
 =======================  ======================================================  ==============
 Bad input                Change                                                  Failure
@@ -371,8 +378,8 @@ Bad input                Change                                                 
 ``driven_output``        a free spare inverter's output moved onto that QN net   ECO-0021
 ``eco2-map-bad``         the header flag's enable asked of ``u_demux.hunting``,  Spare map: STOP
                          which has no clock gate
-``eco2-equiv-bad``       ``u_merge.occluded_1/D`` back on the occlusion flag,    difference
-                         the gate taken out
+``no_occlusion_gate``    ``u_merge.occluded_1/D`` back on the occlusion flag,    ``equiv`` fails
+                         the gate taken out (sign-off fault)
 ``eco2-mask-list-bad``   a copy of the GDS with a shape added on a base layer    mask list FAIL
 ``eco2-checks-bad``      a copy of the LEF with one pin moved by a grid step     LEF FAIL
 =======================  ======================================================  ==============

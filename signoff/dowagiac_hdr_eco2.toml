@@ -145,6 +145,18 @@ figure = "cells_moved"
 max = 0
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The occlusion gate taken out: u_merge.occluded_1's D back on the flag that
+# the edit list's taps name. The equivalence against the patched RTL must
+# fail on it.
+[[fault]]
+name  = "no_occlusion_gate"
+build = "python3 eco/eco2/no_gate_fault.py --def build/flow/eco2/final/dowagiac_hdr.def --edits eco/eco2/edits_1000.txt"
+fails = "equiv"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

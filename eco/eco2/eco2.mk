@@ -153,7 +153,7 @@ ECO2_OVERRIDES = FINAL_DIR=$(ECO2_FINAL) FINAL_NETLIST=$(ECO2_FINAL)/$(DESIGN).v
   LONG_DIR=$(ECO2_DIR)/long LONG_BENCH=$(ECO2_BENCH_F) \
   LONG_GENERATOR=$(ECO2_SRC)/model/make_long_case.py LONG_MODEL=$(ECO2_SRC)/model/hdr_model.py \
   PATHS_DIR=$(ECO2_DIR)/paths PATHS_SIGNOFF=$(ECO2_SIGNOFF) SPARE_TAKEN=$(ECO2_SPARES) \
-  CLASSES_DEF=$(ECO2_FINAL)/$(DESIGN).def CLASSES_LABEL=$(notdir $(basename $(ECO2_CONFIG)))
+  SPARE_START=$(ECO2_START)/6_final.def
 
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_OVERRIDES)
 
@@ -228,44 +228,6 @@ eco2-checks-bad:
 	  > $(ECO2_CHECK_DIR)/bad/$(DESIGN).lef
 	@$(call eco2_same,LEF,$(VIEWS_DIR)/$(DESIGN).lef,$(ECO2_CHECK_DIR)/bad/$(DESIGN).lef,$(ECO2_CHECK_DIR)/bad/lef.log)
 	@status=0; $(call expect_fail,$(ECO2_CHECK_DIR)/bad/lef.log,ECO 2 LEF,); exit $$status
-
-# ----------------------------------------------------------------------------
-# Own equivalence of the ECO netlist against the patched RTL
-# ----------------------------------------------------------------------------
-
-# The Makefile's equiv_proof with the patched sources and their synthesis
-# stages, on the ECO's routed netlist. Only a proof (exit 0) passes.
-ECO2_EQUIV_DIR = $(abspath $(ECO2_DIR))/equiv
-
-.PHONY: eco2-equiv eco2-equiv-bad eco2-equiv-proof eco2-equiv-bad-proof
-eco2-equiv: eco2-final
-	$(MAKE) --no-print-directory eco2-equiv-proof SYNTH_DIR=$(ECO2_SYNTH_BUILD)/synth RTL_FILES="$(ECO2_RTL)"
-
-eco2-equiv-proof:
-	@$(call equiv_proof,$(ECO2_FINAL)/$(DESIGN).v,$(ECO2_EQUIV_DIR)); \
-	if [ $$status -eq 0 ]; then echo "ECO 2 equivalence: PASS, proved"; \
-	else echo "ECO 2 equivalence: FAIL, exit $$status (see $(ECO2_EQUIV_DIR)/run.log)"; fi; exit $$status
-
-# The gate on the occlusion flag taken out: occluded_1's D goes back to the
-# net that the edit list's taps name. The proof must end in a difference
-# (exit 1); no answer (exit 2) is not a catch.
-ECO2_BAD_NETLIST := $(ECO2_DIR)/bad/no_gate.v
-
-eco2-equiv-bad: eco2-final
-	@mkdir -p $(dir $(ECO2_BAD_NETLIST))
-	@old=$$(sed -n 's/^#   occluded: data of .*, net \([^ ]*\) at D.*/\1/p' $(ECO2_EDITS)); \
-	[ -n "$$old" ] || { echo "Bad input not made: no occluded tap in $(ECO2_EDITS)"; exit 1; }; \
-	sed "s/\.D(eco2_occluded_kept)/.D($$old)/" $(ECO2_FINAL)/$(DESIGN).v > $(ECO2_BAD_NETLIST); \
-	if cmp -s $(ECO2_FINAL)/$(DESIGN).v $(ECO2_BAD_NETLIST); then echo "Bad input not made: no D pin on eco2_occluded_kept"; exit 1; fi
-	$(MAKE) --no-print-directory eco2-equiv-bad-proof SYNTH_DIR=$(ECO2_SYNTH_BUILD)/synth RTL_FILES="$(ECO2_RTL)"
-
-eco2-equiv-bad-proof:
-	@( $(call equiv_proof,$(ECO2_BAD_NETLIST),$(ECO2_EQUIV_DIR)_bad) > /dev/null; exit $$status ); code=$$?; \
-	[ -s $(ECO2_EQUIV_DIR)_bad/run.log ] || code="$$code, no log"; \
-	case $$code in \
-	  1) echo "Expected failure: the netlist without the gate differs from the patched RTL (exit 1)" ;; \
-	  *) echo "Bad input not caught: the netlist without the gate ended with exit $$code, not a difference (see $(ECO2_EQUIV_DIR)_bad/run.log)"; exit 1 ;; \
-	esac
 
 # ----------------------------------------------------------------------------
 # Bad edit lists
