@@ -405,6 +405,7 @@ include scripts/rtl_checks/rtl_checks.mk
 # Own sign-off scripts
 include scripts/signoff_checks/checks.mk
 include scripts/signoff_checks/spares.mk
+include scripts/signoff_checks/mask_list.mk
 
 # Long back-to-back frame run, outside CI
 include tb/long_run.mk

@@ -102,10 +102,11 @@ eco: $(ECO_DIR)/final.stamp
 # One register is added beside a spare flop of a routed database, and the
 # hook-up must stitch it behind a functional flop. The database and its
 # chain record are copied first, because a build may replace them.
-ECO_DRY_DIR    ?= build/eco/dry_run
-ECO_DRY_SOURCE ?= $(ORFS_RESULTS)
-ECO_DRY_START  := $(ECO_DRY_DIR)/start
-ECO_DRY_FILES  := $(ECO_DRY_START)/6_final.odb $(ECO_DRY_START)/scan_chains.txt
+ECO_DRY_DIR     ?= build/eco/dry_run
+ECO_DRY_SOURCE  ?= $(ORFS_RESULTS)
+ECO_DRY_THREADS ?= 4
+ECO_DRY_START   := $(ECO_DRY_DIR)/start
+ECO_DRY_FILES   := $(ECO_DRY_START)/6_final.odb $(ECO_DRY_START)/scan_chains.txt
 
 # The flow's naming rule, and a rule that matches no cell
 ECO_SPARE_RULE := $(shell sed -n 's/^export SPARE_NAME_PATTERN *= *//p' flow/config.mk)
@@ -131,7 +132,10 @@ dry_run_error = line=$$(grep -m1 -F "[ERROR $(2)]" $(ECO_DRY_DIR)/$(1)/run.log);
   if [ -n "$$line" ]; then echo "Expected failure: $$line"; \
   else tail -15 $(ECO_DRY_DIR)/$(1)/run.log; echo "Bad input not caught: $(1) (see $(ECO_DRY_DIR)/$(1)/run.log)"; status=1; fi
 
-.PHONY: eco-dry-run eco-dry-run-bad eco-dry-run-bad-chains
+ECO_DRY_TARGETS := eco-dry-run eco-dry-run-bad eco-dry-run-bad-chains eco-dry-run-grades
+$(ECO_DRY_TARGETS): TOOL_THREADS = $(ECO_DRY_THREADS)
+
+.PHONY: $(ECO_DRY_TARGETS)
 eco-dry-run: $(ECO_DRY_FILES)
 	@status=0; $(call dry_run,good,$(ECO_SPARE_RULE),none) || status=1; \
 	grep "^ECO" $(ECO_DRY_DIR)/good/run.log | grep -v "PASS\|FAIL"; \
@@ -156,5 +160,15 @@ eco-dry-run-bad-chains: $(ECO_DRY_FILES)
 
 dry_run_case = if $(call dry_run,$(1),$(ECO_SPARE_RULE),$(1)); then echo "ECO dry run: fault $(1) passed"; status=1; fi; \
   $(call dry_run_error,$(1),$(2));
+
+# The release databases of both grades, each run in a folder of its own
+ECO_DRY_GRADES = $(ORFS_RESULTS):build/eco/dry_run $(GRADE_1100_RESULTS):build/eco/dry_run_1100
+
+eco-dry-run-grades:
+	@status=0; \
+	$(foreach grade,$(ECO_DRY_GRADES),echo "ECO dry run on $(word 1,$(subst :, ,$(grade)))"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(filter-out $@,$(ECO_DRY_TARGETS)) \
+	    ECO_DRY_SOURCE=$(word 1,$(subst :, ,$(grade))) ECO_DRY_DIR=$(word 2,$(subst :, ,$(grade))) || status=1;) \
+	exit $$status
 
 

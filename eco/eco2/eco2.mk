@@ -165,8 +165,11 @@ eco2-own-checks: eco2-src
 eco2-long-run: $(ECO2_BENCH_F)
 	$(ECO2_MAKE) long-run long-run-bad
 
+# Views come from the extraction run, as in eco2-signoff.
+ECO2_VIEWS_FROM = VIEWS_SIGNOFF=$(ECO2_EXTRACT) VIEWS_SIGNED=$(ECO2_FINAL)/$(DESIGN).def
+
 eco2-views: eco2-src
-	$(ECO2_MAKE) views
+	$(ECO2_MAKE) views $(ECO2_VIEWS_FROM)
 
 eco2-views-checks: eco2-src
 	$(ECO2_MAKE) views-check views-check-driven views-check-sdc views-abutment views-signed
@@ -175,7 +178,7 @@ eco2-views-checks: eco2-src
 ECO2_VIEWS_COMMITTED ?= views/eco2
 
 eco2-views-update: eco2-src
-	$(ECO2_MAKE) views-update VIEWS_COMMITTED_DIR=$(ECO2_VIEWS_COMMITTED)
+	$(ECO2_MAKE) views-update VIEWS_COMMITTED_DIR=$(ECO2_VIEWS_COMMITTED) $(ECO2_VIEWS_FROM)
 
 # The base's order: extraction, views, the whole sign-off, then the own
 # checks and the view checks against its report, and last the checks that
@@ -184,7 +187,7 @@ eco2-views-update: eco2-src
 eco2-signoff: eco2-final $(ECO2_BENCH_F)
 	@status=0; \
 	signoff run $(ECO2_CONFIG) --only parasitics --out $(ECO2_EXTRACT) || status=1; \
-	$(ECO2_MAKE) views VIEWS_SIGNOFF=$(ECO2_EXTRACT) VIEWS_SIGNED=$(ECO2_FINAL)/$(DESIGN).def || status=1; \
+	$(ECO2_MAKE) views $(ECO2_VIEWS_FROM) || status=1; \
 	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(ECO2_MAKE) own-checks || status=1; \
 	$(ECO2_MAKE) long-run long-run-bad || status=1; \
@@ -217,9 +220,22 @@ eco2-checks:
 	$(call verdict,$(ECO2_CHECK_DIR)/lef.log,ECO 2 LEF); \
 	$(call verdict,$(ECO2_CHECK_DIR)/pin_order.log,ECO 2 pin order); \
 	$(MAKE) --no-print-directory eco2-edits || status=1; \
-	$(MAKE) --no-print-directory eco2-mask-list || status=1; \
+	$(MAKE) --no-print-directory eco2-mask-list eco2-mask-list-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-stage-bad eco2-map-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-checks-bad || status=1; \
 	exit $$status
+
+# The mask list: the ECO's GDS against the base level's, layer by layer.
+# The bad copies of the base GDS (a poly square, a removed OA332, an
+# unknown layer, a missing file) must each fail it.
+.PHONY: eco2-mask-list eco2-mask-list-bad
+eco2-mask-list:
+	@$(MAKE) --no-print-directory mask-list MASK_START=$(FINAL_DIR)/$(DESIGN).gds \
+	  MASK_ECO=$(ECO2_FINAL)/$(DESIGN).gds MASK_OUT=$(ECO2_CHECK_DIR)/mask
+
+eco2-mask-list-bad:
+	@$(MAKE) --no-print-directory mask-list-bad MASK_START=$(FINAL_DIR)/$(DESIGN).gds \
+	  MASK_WORK=$(ECO2_CHECK_DIR)/mask_bad
 
 # A copy of the ECO's abstract with one pin moved by a grid step must fail.
 eco2-checks-bad:
