@@ -213,9 +213,16 @@ eco2_same = mkdir -p $(dir $(4)); \
   else echo "ECO 2 $(1): FAIL, $$result" > $(4); fi
 
 .PHONY: eco2-checks eco2-checks-bad
-eco2-checks:
+# The pin order files differ in their first comment line, which names the
+# DEF they were written from, so comment lines are left out.
+$(ECO2_CHECK_DIR)/pin_order.%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@grep -v '^#' $(if $(filter base,$*),$(VIEWS_DIR),$(ECO2_DIR)/views)/$(DESIGN).pin_order.txt > $@ || true
+
+eco2-checks: $(ECO2_CHECK_DIR)/pin_order.base.txt $(ECO2_CHECK_DIR)/pin_order.eco.txt
 	@$(call eco2_same,LEF,$(VIEWS_DIR)/$(DESIGN).lef,$(ECO2_DIR)/views/$(DESIGN).lef,$(ECO2_CHECK_DIR)/lef.log)
-	@$(call eco2_same,pin order,$(VIEWS_DIR)/$(DESIGN).pin_order.txt,$(ECO2_DIR)/views/$(DESIGN).pin_order.txt,$(ECO2_CHECK_DIR)/pin_order.log)
+	@if [ ! -s $(ECO2_CHECK_DIR)/pin_order.base.txt ]; then echo "ECO 2 pin order: FAIL, no pins in $(VIEWS_DIR)" > $(ECO2_CHECK_DIR)/pin_order.log; \
+	else $(call eco2_same,pin order,$(ECO2_CHECK_DIR)/pin_order.base.txt,$(ECO2_CHECK_DIR)/pin_order.eco.txt,$(ECO2_CHECK_DIR)/pin_order.log); fi
 	@status=0; \
 	$(call verdict,$(ECO2_CHECK_DIR)/lef.log,ECO 2 LEF); \
 	$(call verdict,$(ECO2_CHECK_DIR)/pin_order.log,ECO 2 pin order); \
@@ -237,13 +244,18 @@ eco2-mask-list-bad:
 	@$(MAKE) --no-print-directory mask-list-bad MASK_START=$(FINAL_DIR)/$(DESIGN).gds \
 	  MASK_WORK=$(ECO2_CHECK_DIR)/mask_bad
 
-# A copy of the ECO's abstract with one pin moved by a grid step must fail.
-eco2-checks-bad:
+# A copy of the ECO's abstract with one pin moved by a grid step, and its
+# pin order with two pins swapped, must fail.
+eco2-checks-bad: $(ECO2_CHECK_DIR)/pin_order.eco.txt
 	@mkdir -p $(ECO2_CHECK_DIR)/bad
 	@awk '/^ *RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(ECO2_DIR)/views/$(DESIGN).lef \
 	  > $(ECO2_CHECK_DIR)/bad/$(DESIGN).lef
 	@$(call eco2_same,LEF,$(VIEWS_DIR)/$(DESIGN).lef,$(ECO2_CHECK_DIR)/bad/$(DESIGN).lef,$(ECO2_CHECK_DIR)/bad/lef.log)
-	@status=0; $(call expect_fail,$(ECO2_CHECK_DIR)/bad/lef.log,ECO 2 LEF,); exit $$status
+	@awk 'NR == 4 { held = $$0; next } NR == 5 { print; print held; next } { print }' \
+	  $(ECO2_CHECK_DIR)/pin_order.eco.txt > $(ECO2_CHECK_DIR)/bad/pin_order.txt
+	@$(call eco2_same,pin order,$(ECO2_CHECK_DIR)/pin_order.base.txt,$(ECO2_CHECK_DIR)/bad/pin_order.txt,$(ECO2_CHECK_DIR)/bad/pin_order.log)
+	@status=0; $(call expect_fail,$(ECO2_CHECK_DIR)/bad/lef.log,ECO 2 LEF,); \
+	$(call expect_fail,$(ECO2_CHECK_DIR)/bad/pin_order.log,ECO 2 pin order,); exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad edit lists
