@@ -427,7 +427,7 @@ fix and the test or run that covers it. Bench runs are named by their
        held byte-identical by ``make eco2-src``.
      - ``make eco2-src`` and ``make eco2-bench`` (the patched bench on the
        patched RTL), and sign-off's bench and gate-level runs on both ECO
-       netlists (runs 052 and 053)
+       netlists (runs 054 and 055)
    * - K2
      - The new registers' load enables have no name to map by. The header
        flag loads with ``u_demux.header_long``, whose enable is more than
@@ -443,7 +443,7 @@ fix and the test or run that covers it. Bench runs are named by their
      - the generator on both grades (eco/eco2/edits_1000.txt and
        edits_1100.txt, with the resolved taps at their top), its stop on
        ``make eco2-map-bad``, and sign-off's equivalence of both ECO
-       netlists (runs 052 and 053)
+       netlists (runs 054 and 055)
    * - K3
      - The frozen clock tree keys its sinks by instance name, so each
        spare flop renamed to its register shows as one sink removed and
@@ -452,7 +452,7 @@ fix and the test or run that covers it. Bench runs are named by their
      - Both ECO configurations list the four spare flops and the two
        register patterns under ``except``, with the reason.
      - sign-off's frozen check on both ECO levels (run 051 showed the 8
-       changes before the list, runs 052 and 053 pass with it)
+       changes before the list, runs 054 and 055 pass with it)
    * - K4
      - ``make signoff`` runs the port-chain rule at each base level, which
        release 2.1 misses after three attempts (10 and 5 ports over), and a
@@ -463,4 +463,4 @@ fix and the test or run that covers it. Bench runs are named by their
        ``port-chains``, with its figures and cause, and ``make signoff``
        reports a listed own miss as open. A listed check that passes fails,
        so the row cannot outlive the miss.
-     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone (run 054)
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone (run 056)

@@ -130,3 +130,13 @@ the same areas. ``make eco-dry-run-grades`` ran the ECO dry run on release
 2.1's databases of both grades: both passed, and the six bad inputs
 stopped with ECO-0007 to ECO-0012. The mask list's bad inputs (a poly
 square, a removed OA332, an unknown layer, a missing file) each failed.
+
+7 Later finding
+===============
+
+The layouts of this run took the reset with the wrong polarity: the
+description named ``rst_n_q``'s value where the block's reset is its
+complement, so every flag was held clear outside reset. Sign-off's
+equivalence found it in run 053 (runs/054-eco2-signoff.rst). The figures
+above are of those layouts; the corrected layouts differ in the four NOR2
+inputs and their routes, and runs 054 and 055 give their figures.

@@ -50,3 +50,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 049,2026-12-25,114ab8f,mutants,,,,,,,,make mutant-draws on release 2.1 (RTL and bench of run 037): seeds 2 and 3 each 26 of 30 and 19 of 20; PASS in 883 s; runs/045-signoff.rst
 050,2026-12-25,281fa78,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after compare_paths.py took its rows from classify_paths.py: pass in 14 min 46 s; runs/047-release.rst
 051,2026-12-25,a2d74cc,eco,40.3,0,8.6,,0,,,ECO 2 mapped onto release 2.1 of both grades (22 spares each) and routed metal only: 0 router violations and 0 antenna faults; first scan link gave hold +5.9 ps at 1.0 GHz and was mended; final 1.0 GHz +40.3/+8.6 ps and 1100 +38.5/+9.3 ps; mask list M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7; own eqcheck recipe no answer; runs/051-eco2-layout.rst
+052,2026-12-25,49e51ab,ci,,,,,,,,.ci/run from a clean clone with an empty HOME with ECO 2's patched bench and generator stop added: pass in 19 min 50 s (1190 s) beside two ECO sign-offs; runs/054-eco2-signoff.rst
+053,2026-12-25,1c3eb3b,signoff,,,,,,,,first full sign-off of dowagiac_hdr_eco2: equiv FAIL (4 registers' next states differ: header_blend and queue_blend[0..2]) because the description took rst_n_q for the reset; the grade's run was stopped; runs/054-eco2-signoff.rst

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Runs whose layouts the pictures show, named in their titles
-ECO2_PICTURE_RUN_ID      ?= 051
-ECO2_1100_PICTURE_RUN_ID ?= 052
+ECO2_PICTURE_RUN_ID      ?= 054
+ECO2_1100_PICTURE_RUN_ID ?= 055
 ECO2_PICTURE_DIR         := build/pictures_eco2
 
 # Both levels' ECO layouts lie at fixed paths, so one make draws the two.

@@ -50,9 +50,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Budgets count from the mean clock arrival at the registers of the routed
 # tree, which is 245.4, 176.8 and 138.2 ps at SS, TT and FF.
-# The clock pin of the register below comes within 0.04 ps of that mean at
+# The clock pin of the register below comes within 0.03 ps of that mean at
 # every corner and stands for it as the reference pin.
-#   u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK
+#   u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK
 
 # Every interface has the same budget here, but each gets its own lines as in
 # functional mode. Sign-off traces the ports of one command together and then
@@ -60,25 +60,25 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # North edge, input stream, reset and scan
 # Reference pin: mean clock arrival at the registers, 245/177/138 ps at SS/TT/FF
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports s_axis_tready]
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports s_axis_tready]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports {rst_n scan_en scan_in[*]}]
 
 # South edge, output stream and scan
 # Reference pin: mean clock arrival at the registers, 245/177/138 ps at SS/TT/FF
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports m_axis_tready]
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports m_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports {scan_out[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports m_axis_tready]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports m_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports {scan_out[*]}]
 
 # West and east edges, frame sync chain
 # Reference pin: mean clock arrival at the registers, 245/177/138 ps at SS/TT/FF
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports {sync_in[*]}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports {sync_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -max 3000 [get_ports {sync_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[156]$_DFFE_PP_/CLK}] -min 0    [get_ports {sync_out[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports {sync_in[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports {sync_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -max 3000 [get_ports {sync_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_search.gen_engine[1].u_engine.strip[289]$_DFFE_PP_/CLK}] -min 0    [get_ports {sync_out[*]}]
