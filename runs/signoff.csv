@@ -25,16 +25,29 @@ dowagiac_hdr_1100,setup_slack_ns,0.038531
 dowagiac_hdr_1100,synth_cells,40483
 dowagiac_hdr_1100,timed_endpoints,52728
 dowagiac_hdr_1100,wire_length_um,392962
-dowagiac_hdr_metal_demo,bench_block_cycles,439
-dowagiac_hdr_metal_demo,cell_area_um2,9567.63
-dowagiac_hdr_metal_demo,core_area_um2,27820.7
-dowagiac_hdr_metal_demo,die_area_um2,29296.2
-dowagiac_hdr_metal_demo,excepted_endpoints,0
-dowagiac_hdr_metal_demo,exceptions,2
-dowagiac_hdr_metal_demo,hold_slack_ns,0.013005
-dowagiac_hdr_metal_demo,period_ns,1
-dowagiac_hdr_metal_demo,power_mw,79.1286
-dowagiac_hdr_metal_demo,setup_slack_ns,0.037567
-dowagiac_hdr_metal_demo,synth_cells,50980
-dowagiac_hdr_metal_demo,timed_endpoints,51618
-dowagiac_hdr_metal_demo,wire_length_um,439848
+dowagiac_hdr_1100_eco2,bench_block_cycles,439
+dowagiac_hdr_1100_eco2,cell_area_um2,8263.93
+dowagiac_hdr_1100_eco2,core_area_um2,27820.7
+dowagiac_hdr_1100_eco2,die_area_um2,29296.2
+dowagiac_hdr_1100_eco2,excepted_endpoints,0
+dowagiac_hdr_1100_eco2,exceptions,2
+dowagiac_hdr_1100_eco2,hold_slack_ns,0.009251
+dowagiac_hdr_1100_eco2,period_ns,0.909
+dowagiac_hdr_1100_eco2,power_mw,77.7344
+dowagiac_hdr_1100_eco2,setup_slack_ns,0.038569
+dowagiac_hdr_1100_eco2,synth_cells,40527
+dowagiac_hdr_1100_eco2,timed_endpoints,52744
+dowagiac_hdr_1100_eco2,wire_length_um,393901
+dowagiac_hdr_eco2,bench_block_cycles,439
+dowagiac_hdr_eco2,cell_area_um2,8229.62
+dowagiac_hdr_eco2,core_area_um2,27820.7
+dowagiac_hdr_eco2,die_area_um2,29296.2
+dowagiac_hdr_eco2,excepted_endpoints,0
+dowagiac_hdr_eco2,exceptions,2
+dowagiac_hdr_eco2,hold_slack_ns,0.008551
+dowagiac_hdr_eco2,period_ns,1
+dowagiac_hdr_eco2,power_mw,70.9803
+dowagiac_hdr_eco2,setup_slack_ns,0.040404
+dowagiac_hdr_eco2,synth_cells,39177
+dowagiac_hdr_eco2,timed_endpoints,52744
+dowagiac_hdr_eco2,wire_length_um,401822

@@ -129,13 +129,19 @@ except = [
     "u_demux.header_blend*", "u_merge.queue_blend*",
 ]
 
+# The frozen check counts cells by instance name, so each of the 22 spares
+# that the ECO takes, renamed at its place (eco/eco2/spares_1100.txt), is one cell
+# removed and one added. base_layers holds that no cell moved, changed or
+# came or went, so both counts are bound to exactly the renames.
 [[goal]]
 figure = "cells_added"
-max = 0
+min = 22
+max = 22
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+min = 22
+max = 22
 
 [[goal]]
 figure = "cells_resized"

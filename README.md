@@ -195,10 +195,6 @@ the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
   in the cells of the data paths, at about equal depth (one cell more at
   the median) and equal wire delay, and not in the clock. No single change
   between the releases was isolated.
-- The metal-only ECO demonstration (eco/metal_demo.txt) names a net and a
-  spare cluster of release 2.0's 1.0 GHz layout (run 040), and the ECO dry
-  run hooks up a register of it. Neither was ported to release 2.1's
-  layouts or run on them; both stay outside CI and `make signoff`.
 - Both level-queue faults are caught by one run, `levels` at seed 2; the
   other eleven runs pass with either fault.
 - No source order of the interface reaches a header that waits with three
@@ -241,9 +237,14 @@ constraint file a stage wrote), the floorplan and scan target check with its
 bad inputs and the spare name rule's bad inputs (`check check-bad
 spare-targets-bad`), the class report's bad input on the placed DEF
 (`cell-classes-bad`), the equivalence proof of the placed netlist against
-the RTL and the early sign-off of the placed design. The proof runs beside its
+the RTL and the early sign-off of the placed design. At 1.0 GHz it also
+builds ECO 2's patched sources and runs the patched bench on the patched
+RTL with its three faults (`make eco2-src eco2-bench eco2-bench-faults`),
+and the edit-list generator on the placed layout with its stop on a
+register without a clock gate (`make eco2-map-placed eco2-map-bad`). The proof runs beside its
 bad inputs, and the two levels' early sign-offs run side by side. From a
-clean clone it took 14 min 46 s (run 050; 17 min 48 s beside the release run in run 048).
+clean clone it took 19 min 50 s beside two sign-offs (run 052, with ECO 2's
+steps; 14 min 46 s without them in run 050).
 
 `make signoff` builds each level from synthesis to GDS, extracts it with the
 sign-off command's parasitics check, builds the hand-off views from that
@@ -258,17 +259,23 @@ ir-check`); the LEF and pin-order comparisons with release 1.0's
 (`make slot-checks`); the spare checks (`make spare-checks`); the class
 report against release 2.0's figures (`make cell-classes`, which fails if a
 target is missed or a cell has no class) and the port-chain rule (`make
-port-chains`). Each own check also runs on a bad input that must fail. The 1.0 GHz level comes
-first, then speed grade 1100 (`make grade-1100-signoff`). Add
+port-chains`). Each own check also runs on a bad input that must fail. A
+failed own check whose target is listed in signoff/pending is reported as
+open, and a listed one that passes fails. The 1.0 GHz level comes first,
+then its ECO 2 level (`make eco2-signoff`), speed grade 1100 and its ECO 2
+level (`make grade-1100-signoff`). Each ECO level builds the patched
+sources (`make eco2-src`), maps the change onto its base's routed database
+and routes it metal only (`make eco2-final`), and runs release 2.1's own
+checks on its files, views included, then the LEF, pin-order and
+edit-list comparisons, the mask list and their bad inputs (`make
+eco2-checks`, eco/README.rst, section 4.6). Add
 `SIGNOFF_ARGS=--release` for the release bars. Any flow, check or view
 target runs for the grade as `make grade-1100-TARGET`.
 
 Outside CI: `make mutant-draws` runs the mutant draws of seeds 2 and 3
-(about 16 minutes), `make eco-dry-run eco-dry-run-bad` hooks one register
-up beside a spare cluster on a routed database, `make metal-demo` runs the
-metal-only ECO stage's demonstration on the 1.0 GHz layout, with its
-sign-off (`metal-signoff`), its proof and the bad inputs
-(`metal-equiv metal-stage-bad metal-equiv-bad`),
+(about 16 minutes), `make eco-dry-run-grades` hooks one register up beside
+a spare cluster on each grade's routed database with the hook-up's bad
+inputs, `make eco2-pictures` draws both ECO 2 layouts with the spares taken,
 `make placed-paths` and `make worst-paths` list the worst paths by class
 after placement and after sign-off, `make port-nets` lists the longest
 routed port nets with their cells, `make hold-needs` gives what every
@@ -282,9 +289,10 @@ layouts side by side, and `make pictures` draws the layout.
 abstract, the Liberty models at SS, TT and FF, the routed netlist, one SPEF
 for all three corners (the kit has one set of extraction rules), the
 hand-off SDC of each mode and the pin-order file. The text views are
-committed in views/ and views/1100/, and sign-off holds them equal to the
-build. doc/integration.rst is the datasheet for chip integration, and
-eco/README.rst describes how a later ECO takes the spare cells.
+committed in views/ and views/1100/, and those of the ECO 2 levels in
+views/eco2/ and views/1100_eco2/; sign-off holds them equal to the build.
+doc/integration.rst is the datasheet for chip integration, and
+eco/README.rst describes the block's functional and metal-only ECOs.
 
 ## Layout of the repository
 
@@ -298,9 +306,9 @@ eco/README.rst describes how a later ECO takes the spare cells.
 | constraints/ | SDC for the `func` and `shift` modes and for the layout, of both levels |
 | flow/ | flow settings, layout hooks, spare clusters, view writers, slot checks, and the settings of speed grade 1100 |
 | scripts/ | own sign-off scripts, spare checks, RTL lint and proof, view checks, path reports, pictures, the floorplan target check |
-| signoff/ | sign-off configurations of both levels and of the metal-only ECO demonstration, and the locked limits of both levels |
-| views/ | committed text views for integration (speed grade 1100's in views/1100/, release 1.0's LEF and pin order in views/slot/) |
-| eco/ | cone copy, scripted ECO stage, clock and scan hook-up with the spare rule, ECO dry run, metal-only ECO stage with spares |
+| signoff/ | sign-off configurations of both levels and their ECO 2 levels, the locked limits of both levels, and the pending list |
+| views/ | committed text views for integration (speed grade 1100's in views/1100/, the ECO 2 levels' in views/eco2/ and views/1100_eco2/, release 1.0's LEF and pin order in views/slot/) |
+| eco/ | cone copy, scripted ECO stage, clock and scan hook-up with the spare rule, ECO dry run, metal-only stage, and ECO 2 (eco2/: source patch, spare-gate description, generator, edit lists) |
 | runs/ | run table, sign-off records and run records |
 | tools/ | tool commands, synthesis script and tool versions |
 
