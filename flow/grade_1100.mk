@@ -61,7 +61,7 @@ GRADE_1100_STEPS := synth floorplan place check check-bad cts grt route final ti
                     views-check-bad views-check-sdc-bad views-abutment-bad views-check-bad-gds \
                     eco2-start eco2-edits eco2-edits-update eco2-stage eco2-final eco2-synth eco2-signoff \
                     eco2-own-checks eco2-long-run eco2-views eco2-views-checks eco2-views-update eco2-checks eco2-checks-bad \
-                    eco2-mask-list eco2-mask-list-bad eco2-stage-bad eco2-map-placed eco2-map-bad
+                    eco2-mask-list eco2-mask-list-bad eco2-stage-bad eco2-map-placed eco2-map-bad eco2-rest
 
 .PHONY: $(addprefix grade-1100-,$(GRADE_1100_STEPS))
 $(addprefix grade-1100-,$(GRADE_1100_STEPS)): grade-1100-%: grade-1100-src

@@ -153,7 +153,7 @@ ECO2_OVERRIDES = FINAL_DIR=$(ECO2_FINAL) FINAL_NETLIST=$(ECO2_FINAL)/$(DESIGN).v
   LONG_DIR=$(ECO2_DIR)/long LONG_BENCH=$(ECO2_BENCH_F) \
   LONG_GENERATOR=$(ECO2_SRC)/model/make_long_case.py LONG_MODEL=$(ECO2_SRC)/model/hdr_model.py \
   PATHS_DIR=$(ECO2_DIR)/paths PATHS_SIGNOFF=$(ECO2_SIGNOFF) SPARE_TAKEN=$(ECO2_SPARES) \
-  SPARE_START=$(ECO2_START)/6_final.def
+  SPARE_START=$(ECO2_START)/6_final.def CLASSES_BUILT=
 
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_OVERRIDES)
 
@@ -180,6 +180,17 @@ ECO2_VIEWS_COMMITTED ?= views/eco2
 eco2-views-update: eco2-src
 	$(ECO2_MAKE) views-update VIEWS_COMMITTED_DIR=$(ECO2_VIEWS_COMMITTED) $(ECO2_VIEWS_FROM)
 
+# Own checks that follow the views in eco2-signoff, for a rerun after it
+.PHONY: eco2-rest
+eco2-rest:
+	@status=0; \
+	$(ECO2_MAKE) ir-check slot-checks spare-checks || status=1; \
+	$(ECO2_MAKE) cell-classes cell-classes-power-bad || status=1; \
+	$(call own_open,$(ECO2_MAKE),port-chains) \
+	$(ECO2_MAKE) port-chains-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	exit $$status
+
 # The base's order: extraction, views, the whole sign-off, then the own
 # checks and the view checks against its report, and last the checks that
 # only a metal-only change has.
@@ -193,11 +204,7 @@ eco2-signoff: eco2-final $(ECO2_BENCH_F)
 	$(ECO2_MAKE) long-run long-run-bad || status=1; \
 	$(ECO2_MAKE) views-check views-check-driven views-check-sdc views-abutment || status=1; \
 	$(ECO2_MAKE) views-signed || status=1; \
-	$(ECO2_MAKE) ir-check slot-checks spare-checks || status=1; \
-	$(ECO2_MAKE) cell-classes cell-classes-power-bad || status=1; \
-	$(call own_open,$(ECO2_MAKE),port-chains) \
-	$(ECO2_MAKE) port-chains-bad || status=1; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-rest || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

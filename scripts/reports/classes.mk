@@ -21,10 +21,18 @@ classes_run = $(PYTHON) $(PATHS_SCRIPTS)/cell_classes.py --def $(1) \
 classes_cells = $(PYTHON) $(PATHS_SCRIPTS)/cell_classes.py --def $(1) $(foreach lef,$(CLASSES_LEFS),--lef $(lef)) \
   --cells-only --spare-pattern '$(SPARE_NAME_PATTERN)' --label "$(CLASSES_LABEL)" --json $(2).json $(3) > $(2).txt 2>&1
 
+# The global-route DEF is made here for a base level. An ECO level's
+# sub-make sets other sources, whose rules would build the base layout
+# again, so it empties CLASSES_BUILT and the DEFs are only read.
+CLASSES_BUILT ?= $(GRT_DIR)/$(DESIGN).def
+classes_stage_defs = for stage in $(CLASSES_STAGES); do [ -r "$${stage\#*=}" ] \
+  || { echo "Cell classes: FAIL, no $${stage\#*=}"; exit 1; }; done
+
 # The sign-off power must be that of this DEF. The release targets are the
 # pass condition, against the committed figures of release 2.0.
 .PHONY: cell-classes
-cell-classes: $(GRT_DIR)/$(DESIGN).def
+cell-classes: $(CLASSES_BUILT)
+	@$(classes_stage_defs)
 	@mkdir -p $(CLASSES_DIR)
 	@$(PYTHON) scripts/views/signed_layout.py $(CLASSES_SIGNOFF)/report.json $(CLASSES_DEF) \
 	  > $(CLASSES_DIR)/layout.log 2>&1 || { cat $(CLASSES_DIR)/layout.log; exit 1; }
@@ -33,7 +41,8 @@ cell-classes: $(GRT_DIR)/$(DESIGN).def
 
 # Figures of the layout as it stands, without targets: the baseline's run
 .PHONY: cell-classes-figures
-cell-classes-figures: $(GRT_DIR)/$(DESIGN).def
+cell-classes-figures: $(CLASSES_BUILT)
+	@$(classes_stage_defs)
 	@mkdir -p $(CLASSES_DIR)
 	@$(PYTHON) scripts/views/signed_layout.py $(CLASSES_SIGNOFF)/report.json $(CLASSES_DEF) \
 	  > $(CLASSES_DIR)/layout.log 2>&1 || { cat $(CLASSES_DIR)/layout.log; exit 1; }
@@ -43,7 +52,8 @@ cell-classes-figures: $(GRT_DIR)/$(DESIGN).def
 # Cells and area of the layout without its power, as for an ECO layout
 # ahead of its own sign-off. Every cell must still have its class.
 .PHONY: cell-classes-cells
-cell-classes-cells: $(GRT_DIR)/$(DESIGN).def
+cell-classes-cells: $(CLASSES_BUILT)
+	@$(classes_stage_defs)
 	@mkdir -p $(CLASSES_DIR)
 	@$(call classes_cells,$(CLASSES_DEF),$(CLASSES_DIR)/cells,$(foreach stage,$(CLASSES_STAGES),--stage $(stage)) \
 	  $(if $(CLASSES_TAKEN),--taken $(CLASSES_TAKEN))); status=$$?; cat $(CLASSES_DIR)/cells.txt; exit $$status

@@ -11,7 +11,9 @@ instance serves one 8 MP sensor at 60 fps, and four abut in a row. The block
 has one clock, eight SRAM macros, a 128-bit AXI4-Stream input and a 64-bit
 AXI4-Stream output. It comes in two speed grades from one RTL, in one
 outline and with one pin order: `dowagiac_hdr` at 1.0 GHz and
-`dowagiac_hdr_1100` at 909 ps (1.1 GHz).
+`dowagiac_hdr_1100` at 909 ps (1.1 GHz). Release 2.2 adds their ECO 2
+levels, `dowagiac_hdr_eco2` and `dowagiac_hdr_1100_eco2`, made metal only
+on the routed databases of release 2.1.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -26,6 +28,88 @@ draw them, and runs/045-congestion.png is the 1.0 GHz level's global-route
 usage.
 
 ## Status
+
+Release 2.2 is ECO 2 on release 2.1: header bit 49, `blend_occluded`,
+reserved until now, makes the merge blend the occluded blocks of that frame
+like any other block (doc/integration.rst, section 14.1). It is made on
+release 2.1's routed databases of both grades as a metal-only change, the
+levels `dowagiac_hdr_eco2` and `dowagiac_hdr_1100_eco2`. Every cell of
+release 2.1 keeps its place and size, fill and taps included, 22 cells of
+the spare clusters are taken into use at each grade, and only metal and via
+shapes change. The change is written once as spare-type gates between
+registers (eco/eco2/blend_occluded.eco), a generator maps it onto each
+grade by structure (eco/eco2/spare_map.py) and the metal-only stage routes
+it (eco/README.rst, section 4). Release 2.1's two levels stay as they were
+signed off.
+
+Both ECO levels passed 30 checks of their full sign-off with --record
+(`dowagiac_hdr_eco2`, run 054, and `dowagiac_hdr_1100_eco2`, run 055, on
+the layouts of commit a01032f, DEF digests DIGEST10 and DIGEST11) and
+failed only their cell-count goals: the frozen check counts each of the 22
+renamed spares as a cell removed and one added, while its `base_layers`
+item holds that no cell moved, changed, came or went. The goals were bound
+to exactly the 22 renames in 6de0536 and pass (`--only frozen,goals`).
+RELEASELINE The port-chain target of release 2.1 stays missed at all four
+levels with release 2.1's figures, and it is listed in signoff/pending,
+so the release is signed off except that listed item.
+
+![ECO 2 at 1.0 GHz, spares taken](doc/images/placed_eco2.png)
+
+The picture shows the 1.0 GHz ECO layout (run 054) with the cells by unit
+and the 22 spares that the ECO takes ringed in magenta with their
+clusters. doc/images/placed_1100_eco2.png shows the grade's (run 055).
+`make eco2-pictures` draws both.
+
+### Release 2.2 targets
+
+Each ECO level is judged beside release 2.1's figure of its grade (runs
+045 and 046). The ECO figures come from the full sign-off with --record
+(runs 054 and 055, commit a01032f) and the own checks run on the same
+layouts; the clean-clone release run is run 056.
+
+| Target | Bound | 1.0 GHz, 2.1 (045) | 1.0 GHz, ECO 2 (054) | 1100, 2.1 (046) | 1100, ECO 2 (055) | State |
+|---|---|---|---|---|---|---|
+| Function | patched bench on the patched RTL and both routed netlists, long run | release 2.1's bench | bench 15 of 15, gate simulation 24 of 24, long run on the patched RTL 16,328,607 cycles | release 2.1's bench | bench 15 of 15, gate simulation 24 of 24 | met |
+| Release 2.1's cases | unchanged but `malformed` | — | 12 byte-identical, `malformed` written again and byte-identical | — | the same | met |
+| Flag cases | occluded blocks blended with the flag at 1 | — | `blend_frames` 17, `blend_queue` 10, `blend_reset` 6 | — | the same | met |
+| Bench faults | flag ignored, next frame's flag, flag inverted each fail | — | 3 of 3 fail (`make eco2-bench-faults`) | — | the same RTL | met |
+| Metal only: frozen ports, pins, pin order, outline, base layers, clock tree | unchanged, renamed spare flops listed | — | 7 of 7, 8 clock sinks excepted | — | 7 of 7, 8 clock sinks excepted | met |
+| Cells moved and resized | 0 | — | 0 and 0 | — | 0 and 0 | met |
+| Cells added and removed | the renamed spares alone | — | 22 and 22, all renames (base layers equal) | — | 22 and 22, all renames | met |
+| Mask list | no base layer | — | M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 | — | the same 12 layers | met |
+| Equivalence, routed netlist against the patched RTL | proved, no point undecided | — | equiv 6 of 6, rtl 7 of 7 (350 of 38,300 points on random cycles) | — | equiv 6 of 6, rtl 7 of 7 | met |
+| Bad netlist, gate taken out | equiv fails | — | fault caught (faults 1 of 1) | — | fault caught | met |
+| Setup at SS, TT, FF, func | at least 0 | +40.5, +231.3, +291.2 ps | +40.4, +231.2, +291.2 ps | +38.5, +165.9, +224.5 ps | +38.6, +165.6, +224.5 ps | met |
+| Hold at SS, TT, FF | at least 0, at FF at least 6 ps (specification 7.1) | +25.5, +16.5, +8.6 ps | +25.7, +16.5, +8.6 ps | +28.4, +16.1, +9.3 ps | +28.5, +16.1, +9.3 ps | met |
+| Setup at SS, shift | at least 0 | +6,539 ps | +6,540 ps | +6,597 ps | +6,597 ps | met |
+| Scan | every used spare flop on a chain, shift through every chain, lengths within one flop | 12,484 flops | 12,488 flops on 16 chains of 780 and 781, shift, scan enable window and reset check pass | 12,484 flops | SCAN11 | met |
+| Router and antenna | no violation, no fault | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| DRC and LVS | no judged marker, clean | 0, clean | 0 (92,170 stock markers, not judged), clean | 0, clean | 0 (90,214 stock markers, not judged), clean | met |
+| Static drop, VDD and VSS | at most 8.20 and 9.38 mV | 7.11, 8.02 mV | 7.11, 8.02 mV | 7.82, 8.81 mV | IR11 | met |
+| Spares | used by type and cluster; reach of those left as a figure | 44 clusters, 704 spares | 22 taken in c05, c24, c25, c29, c35; 682 left, worst reach 46.12 um (OA332) | 44 clusters, 704 spares | 22 taken in c05, c11, c25, c29, c35; 682 left, worst reach 49.79 um (OA332) | recorded |
+| LEF and pin order | byte-identical, equal | — | byte-identical, 317 pins equal | — | byte-identical, 317 pins equal | met |
+| Liberty against flat timing, no driver, SS, TT, FF | within 10 ps | 1.14, 0.53, 0.49 ps | 1.14, 0.53, 0.49 ps | 0.78, 0.48, 0.50 ps | LIB11 | met |
+| Liberty against flat timing, BUFx4 driver | within 3.0 ps | 2.57, 1.66, 1.72 ps | 2.57, 1.66, 1.72 ps | 1.64, 1.22, 1.20 ps | DRV11 | met |
+| Hand-off SDC against its source, func and shift | within 2 ps | 0.10, 0.22, 0.17 ps | 0.24, 0.34, 0.36 ps | 0.30, 0.06, 0.06 ps | SDC11 | met |
+| Two abutted instances, setup at SS and hold at FF | at least 0 | +374.8, +119.5 ps | +374.8, +119.5 ps | +321.5, +126.8 ps | ABUT11 | met |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 285.4, 76.7 ps | 285.2, 76.2 ps | 269.4, 69.7 ps | CLK11 | met |
+| Mutants, default draw | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 27, 19 | 27, 19 | met |
+| Coverage, lines and branches | 90% | 98.8%, 97.5% | 98.8%, 97.5% | the same | 98.8%, 97.5% | met |
+| Power at TT, total | recorded | 70.979 mW | 70.980 mW | 77.733 mW | 77.734 mW | recorded |
+| Port chains | release 2.1's figures | 10 ports over, worst 66.7 um | 10 ports over, the same ports | 5 ports over, worst 48.7 um | PORT11 | **missed**, listed |
+
+The spares taken at each grade are given in the following table (eco/eco2/spares_1000.txt and spares_1100.txt).
+
+| Cell | 1.0 GHz: cluster (count) | 1100: cluster (count) |
+|---|---|---|
+| INVx2 | c05 (2), c25 (2), c29 (2) | c05 (2), c11 (2), c35 (2) |
+| BUFx2, scan hold | c05 | c05 |
+| NOR2x1 | c05, c25, c29, c35 | c05, c11, c29, c35 |
+| XOR2x1, AO32x1 | c05 | c05 |
+| OA332x1 | c05, c24, c25, c29, c35 | c05, c11, c25, c29, c35 |
+| SDFHx1 | c29 (`header_blend`, `queue_blend[0]`), c05 (`queue_blend[1]`, `queue_blend[2]`) | c11 (`header_blend`, `queue_blend[0]`), c05 (`queue_blend[1]`, `queue_blend[2]`) |
+
+### Release 2.1
 
 Release 2.1 takes area and power back in both speed grades, with release
 2.0's RTL, function, outline, pins, pin order, supply share and spare
@@ -141,7 +225,11 @@ with no newer lock folder beside it, where the sign-off command reports its
 lock check as not applicable (Dowagiac-HDR Design Review, finding B4).
 Release 2.0's bench is the one that release 2.1 locks, and a clone of
 ddd2da0 beside release 2.1's lock passed the sign-off command's lock check
-(3 of 3 items). Rerunning earlier releases is not part of release 2.1.
+(3 of 3 items). Release 2.2 locks the two limits files alone, and its
+frozen design keeps release 2.1's sources, so its `make signoff` rebuilds
+release 2.1's two layouts with their DEF digests (377a8800 and 801b8aec)
+before the ECO levels. Rerunning earlier releases is not part of release
+2.2.
 
 | Release | Commit | Levels | What it is | Rebuild |
 |---|---|---|---|---|
@@ -149,32 +237,31 @@ ddd2da0 beside release 2.1's lock passed the sign-off command's lock check
 | 1.1 | 8c09d45 | `dowagiac_hdr`, `dowagiac_hdr_eco1` | ECO 1, the black level, on release 1.0's routed database | the same with 8c09d45 |
 | 1.2 | 9ed2abc | the two above and `dowagiac_hdr_1100` | speed grade 1100 of release 1.1 at 909 ps | the same with 9ed2abc |
 | 2.0 | ddd2da0, documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | black level in the RTL, demux fix, hardened bench, spare cells, both grades from one RTL | the same with ddd2da0 |
-| 2.1 | 9a051a5 (layouts of 81fc384), documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | area and power recovery: clock gates, chain order, early SRAM clock, 10 ps hold margin, sized tree, port chains at their pins | `make signoff SIGNOFF_ARGS=--release` |
+| 2.1 | 9a051a5 (layouts of 81fc384), documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | area and power recovery: clock gates, chain order, early SRAM clock, 10 ps hold margin, sized tree, port chains at their pins | the same with 9a051a5 |
+| 2.2 | 6de0536 (ECO layouts of a01032f), documents in the commits after it | the two above, `dowagiac_hdr_eco2`, `dowagiac_hdr_1100_eco2` | ECO 2: header bit 49 `blend_occluded`, metal only with spares on release 2.1's databases of both grades | `make signoff SIGNOFF_ARGS=--release` |
 
 Cloned beside a newer lock, releases 1.0 and 1.1 fail their lock check,
 because they lack the limits file of speed grade 1100. The release runs of
 the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
-(2.0).
+(2.0), and of 2.1 run 047.
 
 ## Open items
 
-- The port-chain target is missed: 10 ports at 1.0 GHz and 5 in the grade
-  run more than 20 um over Manhattan from pin to register (runs 045 and
-  046). Most are `sync_out` nets that the router takes around the raw SRAMs
-  between the west edge's sync registers and the east edge's pins; the rest
-  pass through gates that other logic shares (the demultiplexer's input
-  selects, and a clock gate's enable cone behind `m_axis_tready`). Three
-  attempts were made (run 044): every cell of a port's own chain placed at
-  its pin (kept: 19 to 10 and 18 to 5 ports over, and the two `sync_in`
-  detours of release 2.0 gone), a length bound on the chain nets at global
-  routing (dropped: 9 and 3 ports over with one router violation left), and
-  the chain nets held to M5 to M7 over the SRAMs (dropped: 16 ports over at
-  1.0 GHz, since the dense M5 and M6 straps over the SRAMs make the same
-  detours). The best figure is the released one, and what limits it is the
-  SRAM rows between the west sync registers and the east pins, and the
-  shared gates, which the port hook does not move. `make signoff` ends with
-  this failure; the BUFx4-driven model difference that the target serves
-  is within its 3.0 ps at both levels.
+- The port-chain target is missed at all four levels: 10 ports at 1.0 GHz
+  and 5 in the grade run more than 20 um over Manhattan from pin to
+  register (runs 045 and 046; the ECO levels move no cell and read the
+  same, runs 054 and 055). Most are `sync_out` nets that the router takes
+  around the raw SRAMs between the west edge's sync registers and the east
+  edge's pins; the rest pass through gates that other logic shares (the
+  demultiplexer's input selects, and a clock gate's enable cone behind
+  `m_axis_tready`). Three attempts were made (run 044): every cell of a
+  port's own chain placed at its pin (kept: 19 to 10 and 18 to 5 ports
+  over), a length bound on the chain nets at global routing (dropped: 9 and
+  3 ports over with one router violation left), and the chain nets held to
+  M5 to M7 over the SRAMs (dropped: 16 ports over at 1.0 GHz). The miss is
+  listed in signoff/pending under `port-chains`, so `make signoff` reports
+  it as open; the BUFx4-driven model difference that the target serves is
+  within its 3.0 ps at every level.
 - The SRAM clock level uses most of the skew limit: the own clock check
   reads 76.7 ps at 1.0 GHz and 69.7 ps in the grade at SS against 80 ps,
   with the SRAMs clocked 44.1 and 39.4 ps before the earliest flop. Release
@@ -195,6 +282,31 @@ the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
   in the cells of the data paths, at about equal depth (one cell more at
   the median) and equal wire delay, and not in the clock. No single change
   between the releases was isolated.
+- ECO 2 took seven spare types out of the clusters around the merge, so
+  the spares left are up to 46.1 um (1.0 GHz) and 49.8 um (1100) from a
+  standard cell there, against 30 um for the clusters as built. A later
+  metal-only change near the merge must reach farther or use other types.
+- ECO 2's edit-list generator resolves a load enable only at a clock gate.
+  Synthesis merges hold multiplexers into and-or cells, so a register
+  without a clock gate stops the generator (`make eco2-map-bad`) instead
+  of giving a select.
+- The Makefile's equivalence recipe, which proves every placed
+  netlist, paired none of 7,876 registers of ECO 2's routed netlist and
+  gave no answer (run 051). The ECO levels rest on sign-off's equiv and rtl
+  checks; rtl leaves 350 of 38,300 points to 20,000 random cycles at each
+  ECO level, as at the base levels.
+- The flags' reset is always followed by a header that writes them before
+  they are read, so a mutant that drops the reset of `header_blend` or
+  `queue_blend` would survive the patched bench. The default draw did not
+  pick one.
+- The long run and its bad input run on the patched RTL; the routed ECO
+  netlists run the patched bench's twelve runs in sign-off's gate
+  simulation.
+- The first ECO 2 layouts took the reset with the wrong polarity, and
+  sign-off's equivalence found it (run 053, runs/054-eco2-signoff.rst).
+  No own check of the layout looks at the flags' function, and that run
+  was stopped before its gate simulation, so whether the flag cases catch
+  such a netlist was not seen.
 - Both level-queue faults are caught by one run, `levels` at seed 2; the
   other eleven runs pass with either fault.
 - No source order of the interface reaches a header that waits with three
