@@ -268,10 +268,11 @@ $(FINAL_DIR)/timing.txt: $(FINAL_DIR)/$(DESIGN).gds flow/timing_summary.tcl $(FU
 .PHONY: timing
 timing: $(FINAL_DIR)/timing.txt
 
-# Only one whole sign-off runs at a time on this machine. SIGNOFF_ARGS takes
+# At most two whole sign-offs run at a time on this machine. SIGNOFF_ARGS takes
 # further options, such as --record after a change that moves the figures.
-# The 1.0 GHz level is signed off first, then its ECO 2 level, then speed
-# grade 1100 and its ECO 2 level.
+# The 1.0 GHz level and then its ECO 2 level are signed off beside speed
+# grade 1100 and then its ECO 2 level, two whole sign-offs at a time. The
+# patched sources, which both ECO levels read, are made once before.
 SIGNOFF_ARGS ?=
 
 # $(call own_open,MAKE,TARGET) runs an own check. A failure whose target
@@ -285,7 +286,22 @@ own_open = if $(1) $(2); then \
   else status=1; fi;
 
 .PHONY: signoff
-signoff: final
+signoff:
+	@$(MAKE) --no-print-directory eco2-src grade-1100-src
+	@mkdir -p build/signoff
+	@( $(MAKE) --no-print-directory signoff-1000 > build/signoff/signoff-1000.log 2>&1; \
+	   echo $$? > build/signoff/signoff-1000.status ) & \
+	( $(MAKE) --no-print-directory grade-1100-signoff > build/signoff/signoff-1100.log 2>&1; \
+	   echo $$? > build/signoff/signoff-1100.status ) & \
+	wait; status=0; \
+	for grade in 1000 1100; do \
+	  echo "=== make signoff, grade $$grade (build/signoff/signoff-$$grade.log)"; \
+	  cat build/signoff/signoff-$$grade.log; \
+	  [ "$$(cat build/signoff/signoff-$$grade.status 2>/dev/null)" = 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: signoff-1000
+signoff-1000: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only parasitics --out $(VIEWS_EXTRACT) || status=1; \
 	$(MAKE) --no-print-directory views GRADE_VIEWS=no VIEWS_SIGNOFF=$(VIEWS_EXTRACT) VIEWS_SIGNED=$(FINAL_DIR)/$(DESIGN).def || status=1; \
@@ -299,7 +315,6 @@ signoff: final
 	$(call own_open,$(MAKE) --no-print-directory,port-chains) \
 	$(MAKE) --no-print-directory port-chains-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-1100-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
