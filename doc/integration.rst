@@ -1198,3 +1198,112 @@ following table beside those of release 2.0 (runs 033 and 032).
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
 | standard cells, with spares            | 62,291                       | 45,884                       | 61,378                       | 47,037                       |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+
+14 Release 2.2 (ECO 2)
+======================
+
+Release 2.2 adds one control per frame to release 2.1 as a metal-only
+change of both grades, the levels ``dowagiac_hdr_eco2`` and
+``dowagiac_hdr_1100_eco2``. Every cell of release 2.1 keeps its place and
+size, fill and taps included, and 22 cells of the spare clusters are taken
+into use. The outline, the pins, the pin order, the LEF (byte-identical to
+release 2.1's of the grade), the clock tree and the supply share stay as
+they are, so a chip that carries release 2.1 reorders metal masks only.
+Release 2.1's two levels stay as they were signed off.
+
+14.1 The new field
+------------------
+
+Beat 0 of the frame header gains the field of the following table, in a bit
+that release 2.1 reserves (Dowagiac-HDR Interface of the patched copy,
+section 4.1).
+
+=====  ==================  =====================================================================
+Bit    Field               Meaning
+=====  ==================  =====================================================================
+49     ``blend_occluded``  1: the merge blends the occluded blocks of this frame by the weight
+                           table like any other block. 0: the occluded blocks keep the current
+                           exposure, as in release 2.1.
+=====  ==================  =====================================================================
+
+The flag belongs to its header's frame and follows it through the merge's
+frame queue with up to three frames in flight, and a reset clears it. A
+source that keeps bit 49 at zero sees release 2.1's output beat for beat.
+Earlier releases ignore the bit, so a source that sets it also works with
+them, with the occlusion fallback on. The control is meant for scenes with
+noise or flicker that the consistency check reads as occlusion.
+
+14.2 Mask list
+--------------
+
+The ECO changes only the metal and via layers of the following list, the
+same at both grades (``make eco2-mask-list``, runs 051, 054 and 056). Every base
+layer, M1 and the layers above M7 are unchanged.
+
+::
+
+    Mask list: PASS, 12 layers differ: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+14.3 What the chip takes anew
+-----------------------------
+
+What the chip takes anew from release 2.2 is given in the following table.
+
++------------------------+--------------------------------------+--------------------------------------+
+| Item                   | Release 2.2                          | Change at the chip                   |
++========================+======================================+======================================+
+| GDS, routed netlist,   | build/flow/eco2/views/ and           | replace those of release 2.1         |
+| SPEF                   | build/1100/eco2/views/               |                                      |
++------------------------+--------------------------------------+--------------------------------------+
+| Liberty models, hand-  | views/eco2/ and views/1100_eco2/     | replace those of release 2.1         |
+| off SDC of both modes  |                                      |                                      |
++------------------------+--------------------------------------+--------------------------------------+
+| LEF, pin order         | byte-identical and equal to 2.1's    | none                                 |
++------------------------+--------------------------------------+--------------------------------------+
+| scan chains            | four more flops, on four chains of   | scan patterns built from the ECO's   |
+|                        | 780, which now hold 781              | chain record                         |
++------------------------+--------------------------------------+--------------------------------------+
+| header                 | bit 49 is ``blend_occluded``         | firmware sets it per frame           |
++------------------------+--------------------------------------+--------------------------------------+
+
+14.4 Figures
+------------
+
+The figures of both ECO levels are given in the following table beside
+release 2.1's of the same grade (runs 045 and 046).
+
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Figure                                 | 2.1, 1.0 GHz (run 045)       | ECO 2, 1.0 GHz (run 054)     | 2.1, 909 ps (run 046)        | ECO 2, 909 ps (run 055)      |
++========================================+==============================+==============================+==============================+==============================+
+| setup slack at SS, TT and FF, func     | +40.5, +231.3, +291.2 ps     | +40.4, +231.2, +291.2 ps     | +38.5, +165.9, +224.5 ps     | +38.6, +165.6, +224.5 ps     |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| hold slack at SS, TT and FF            | +25.5, +16.5, +8.6 ps        | +25.7, +16.5, +8.6 ps        | +28.4, +16.1, +9.3 ps        | +28.5, +16.1, +9.3 ps        |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| setup slack at SS, shift               | +6,539 ps                    | +6,540 ps                    | +6,597 ps                    | +6,597 ps                    |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| clock insertion delay and skew at SS   | 285.4 ps, 76.7 ps            | 285.2 ps, 76.2 ps            | 269.4 ps, 69.7 ps            | own check, run 056           |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| static IR drop, VDD and VSS            | 7.11, 8.02 mV                | 7.11, 8.02 mV                | 7.82, 8.81 mV                | own check, run 056           |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| models against flat timing, no driver, | 1.14, 0.53, 0.49 ps          | 1.14, 0.53, 0.49 ps          | 0.78, 0.48, 0.50 ps          | own check, run 056           |
+| SS, TT, FF                             |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| models against flat timing, BUFx4      | 2.57, 1.66, 1.72 ps          | 2.57, 1.66, 1.72 ps          | 1.64, 1.22, 1.20 ps          | own check, run 056           |
+| driver, SS, TT, FF                     |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| hand-off SDC of func and shift against | 0.10, 0.22, 0.17 ps          | 0.24, 0.34, 0.36 ps          | 0.30, 0.06, 0.06 ps          | own check, run 056           |
+| its source, SS, TT, FF                 |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| two abutted instances, setup at SS and | +374.8 ps, +119.5 ps         | +374.8 ps, +119.5 ps         | +321.5 ps, +126.8 ps         | own check, run 056           |
+| hold at FF                             |                              |                              |                              |                              |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| power at TT, total                     | 70.979 mW                    | 70.980 mW                    | 77.733 mW                    | 77.734 mW                    |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| standard cells, with spares            | 45,884                       | 45,884 (22 spares in use)    | 47,037                       | 47,037 (22 spares in use)    |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+| scan flops on the chains               | 12,484                       | 12,488                       | 12,484                       | 12,488                       |
++----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
+
+The ECO levels' own-check figures of the grade come from the release run
+(run 056). The hold at FF stays above the 6 ps that a top must leave for
+its own parasitics on the block's ports and clock pin.

@@ -43,7 +43,7 @@ main build of the 1.0 GHz level.
 ====================  =========================================  ==========================================
 Variable              Default                                    Meaning
 ====================  =========================================  ==========================================
-``ECO_NAME``          ``eco3``         ECO name and prefix of new names
+``ECO_NAME``          ``eco3``                                   ECO name and prefix of new names
 ``ECO_RTL``           the files of design.json                   changed RTL
 ``ECO_BASE_RESULTS``  results of the main build                  folder of the start database
 ``ECO_START_DB``      ``6_final.odb`` of that folder             routed start database

@@ -52,3 +52,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 051,2026-12-25,a2d74cc,eco,40.3,0,8.6,,0,,,ECO 2 mapped onto release 2.1 of both grades (22 spares each) and routed metal only: 0 router violations and 0 antenna faults; first scan link gave hold +5.9 ps at 1.0 GHz and was mended; final 1.0 GHz +40.3/+8.6 ps and 1100 +38.5/+9.3 ps; mask list M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7; own eqcheck recipe no answer; runs/051-eco2-layout.rst
 052,2026-12-25,49e51ab,ci,,,,,,,,.ci/run from a clean clone with an empty HOME with ECO 2's patched bench and generator stop added: pass in 19 min 50 s (1190 s) beside two ECO sign-offs; runs/054-eco2-signoff.rst
 053,2026-12-25,1c3eb3b,signoff,,,,,,,,first full sign-off of dowagiac_hdr_eco2: equiv FAIL (4 registers' next states differ: header_blend and queue_blend[0..2]) because the description took rst_n_q for the reset; the grade's run was stopped; runs/054-eco2-signoff.rst
+054,2026-12-25,a01032f,signoff,40.4,0,8.6,,0,8229.6,45884,dowagiac_hdr_eco2 full sign-off with --record: 30 passed and goals failed on cells_added and cells_removed 22 (the renamed spares; base_layers equal); goals bound to 22 in 6de0536; DEF a313e047; runs/054-eco2-signoff.rst
+055,2026-12-25,a01032f,signoff,38.6,0,9.3,,0,8263.9,47037,dowagiac_hdr_1100_eco2 full sign-off with --record: 30 passed and goals failed on cells_added and cells_removed 22 (the renamed spares); goals bound to 22 in 6de0536; DEF f791fc21; runs/054-eco2-signoff.rst

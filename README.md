@@ -44,12 +44,12 @@ signed off.
 
 Both ECO levels passed 30 checks of their full sign-off with --record
 (`dowagiac_hdr_eco2`, run 054, and `dowagiac_hdr_1100_eco2`, run 055, on
-the layouts of commit a01032f, DEF digests DIGEST10 and DIGEST11) and
+the layouts of commit a01032f, DEF digests a313e047 and f791fc21) and
 failed only their cell-count goals: the frozen check counts each of the 22
 renamed spares as a cell removed and one added, while its `base_layers`
 item holds that no cell moved, changed, came or went. The goals were bound
 to exactly the 22 renames in 6de0536 and pass (`--only frozen,goals`).
-RELEASELINE The port-chain target of release 2.1 stays missed at all four
+The clean-clone release run of all four levels (run 056) is recorded in runs/056-release.rst. The port-chain target of release 2.1 stays missed at all four
 levels with release 2.1's figures, and it is listed in signoff/pending,
 so the release is signed off except that listed item.
 
@@ -82,21 +82,21 @@ layouts; the clean-clone release run is run 056.
 | Setup at SS, TT, FF, func | at least 0 | +40.5, +231.3, +291.2 ps | +40.4, +231.2, +291.2 ps | +38.5, +165.9, +224.5 ps | +38.6, +165.6, +224.5 ps | met |
 | Hold at SS, TT, FF | at least 0, at FF at least 6 ps (specification 7.1) | +25.5, +16.5, +8.6 ps | +25.7, +16.5, +8.6 ps | +28.4, +16.1, +9.3 ps | +28.5, +16.1, +9.3 ps | met |
 | Setup at SS, shift | at least 0 | +6,539 ps | +6,540 ps | +6,597 ps | +6,597 ps | met |
-| Scan | every used spare flop on a chain, shift through every chain, lengths within one flop | 12,484 flops | 12,488 flops on 16 chains of 780 and 781, shift, scan enable window and reset check pass | 12,484 flops | SCAN11 | met |
+| Scan | every used spare flop on a chain, shift through every chain, lengths within one flop | 12,484 flops | 12,488 flops on 16 chains of 780 and 781, shift, scan enable window and reset check pass | 12,484 flops | own check, run 056 | met |
 | Router and antenna | no violation, no fault | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
 | DRC and LVS | no judged marker, clean | 0, clean | 0 (92,170 stock markers, not judged), clean | 0, clean | 0 (90,214 stock markers, not judged), clean | met |
-| Static drop, VDD and VSS | at most 8.20 and 9.38 mV | 7.11, 8.02 mV | 7.11, 8.02 mV | 7.82, 8.81 mV | IR11 | met |
+| Static drop, VDD and VSS | at most 8.20 and 9.38 mV | 7.11, 8.02 mV | 7.11, 8.02 mV | 7.82, 8.81 mV | own check, run 056 | met |
 | Spares | used by type and cluster; reach of those left as a figure | 44 clusters, 704 spares | 22 taken in c05, c24, c25, c29, c35; 682 left, worst reach 46.12 um (OA332) | 44 clusters, 704 spares | 22 taken in c05, c11, c25, c29, c35; 682 left, worst reach 49.79 um (OA332) | recorded |
 | LEF and pin order | byte-identical, equal | — | byte-identical, 317 pins equal | — | byte-identical, 317 pins equal | met |
-| Liberty against flat timing, no driver, SS, TT, FF | within 10 ps | 1.14, 0.53, 0.49 ps | 1.14, 0.53, 0.49 ps | 0.78, 0.48, 0.50 ps | LIB11 | met |
-| Liberty against flat timing, BUFx4 driver | within 3.0 ps | 2.57, 1.66, 1.72 ps | 2.57, 1.66, 1.72 ps | 1.64, 1.22, 1.20 ps | DRV11 | met |
-| Hand-off SDC against its source, func and shift | within 2 ps | 0.10, 0.22, 0.17 ps | 0.24, 0.34, 0.36 ps | 0.30, 0.06, 0.06 ps | SDC11 | met |
-| Two abutted instances, setup at SS and hold at FF | at least 0 | +374.8, +119.5 ps | +374.8, +119.5 ps | +321.5, +126.8 ps | ABUT11 | met |
-| Clock insertion and skew at SS | at most 350 and 80 ps | 285.4, 76.7 ps | 285.2, 76.2 ps | 269.4, 69.7 ps | CLK11 | met |
+| Liberty against flat timing, no driver, SS, TT, FF | within 10 ps | 1.14, 0.53, 0.49 ps | 1.14, 0.53, 0.49 ps | 0.78, 0.48, 0.50 ps | own check, run 056 | met |
+| Liberty against flat timing, BUFx4 driver | within 3.0 ps | 2.57, 1.66, 1.72 ps | 2.57, 1.66, 1.72 ps | 1.64, 1.22, 1.20 ps | own check, run 056 | met |
+| Hand-off SDC against its source, func and shift | within 2 ps | 0.10, 0.22, 0.17 ps | 0.24, 0.34, 0.36 ps | 0.30, 0.06, 0.06 ps | own check, run 056 | met |
+| Two abutted instances, setup at SS and hold at FF | at least 0 | +374.8, +119.5 ps | +374.8, +119.5 ps | +321.5, +126.8 ps | own check, run 056 | met |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 285.4, 76.7 ps | 285.2, 76.2 ps | 269.4, 69.7 ps | own check, run 056 | met |
 | Mutants, default draw | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 27, 19 | 27, 19 | met |
 | Coverage, lines and branches | 90% | 98.8%, 97.5% | 98.8%, 97.5% | the same | 98.8%, 97.5% | met |
 | Power at TT, total | recorded | 70.979 mW | 70.980 mW | 77.733 mW | 77.734 mW | recorded |
-| Port chains | release 2.1's figures | 10 ports over, worst 66.7 um | 10 ports over, the same ports | 5 ports over, worst 48.7 um | PORT11 | **missed**, listed |
+| Port chains | release 2.1's figures | 10 ports over, worst 66.7 um | 10 ports over, the same ports | 5 ports over, worst 48.7 um | own check, run 056 | **missed**, listed |
 
 The spares taken at each grade are given in the following table (eco/eco2/spares_1000.txt and spares_1100.txt).
 
