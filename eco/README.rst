@@ -398,6 +398,12 @@ leaf of the ungated clock and stands behind it in the new record. A
 database without spares gets one spare flop, ``spare_c99_sdfh_0``, on a
 clock leaf with QN open, so that the neighbour choice is tested either way.
 
+``make eco-dry-run-grades`` runs the dry run and every bad input on the
+routed databases of both grades, into build/eco/dry_run and
+build/eco/dry_run_1100 (``ECO_DRY_DIR``), with ``ECO_DRY_THREADS``
+threads. On release 2.1's databases both grades passed, and every bad input
+stopped with its message (run 051).
+
 The bad inputs of the following table must each stop the hook-up with
 their message. ``make eco-dry-run-bad`` runs the first and
 ``make eco-dry-run-bad-chains`` the others, and each passes only when
