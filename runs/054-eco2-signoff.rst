@@ -70,8 +70,10 @@ frozen,goals`` then passed the four cell-count goals (the other three goals
 need figures that the partial run does not measure). The record check
 wrote 13 figures a level into runs/signoff.csv. The fault
 ``no_occlusion_gate`` (the netlist without the gate) failed the
-equivalence at both levels (faults 1 of 1), and the equivalence of the ECO
-netlists passed 6 of 6 items.
+equivalence at both levels (faults 1 of 1) by a difference, not an
+undecided point; the points file of each faulted copy holds one line,
+``differs registers u_merge.occluded_1``, and that of the clean copy none.
+The equivalence of the ECO netlists passed 6 of 6 items.
 
 The main figures are given in the following table beside release 2.1's
 (runs 045 and 046).
