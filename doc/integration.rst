@@ -1281,20 +1281,20 @@ release 2.1's of the same grade (runs 045 and 046).
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
 | setup slack at SS, shift               | +6,539 ps                    | +6,540 ps                    | +6,597 ps                    | +6,597 ps                    |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
-| clock insertion delay and skew at SS   | 285.4 ps, 76.7 ps            | 285.2 ps, 76.2 ps            | 269.4 ps, 69.7 ps            | own check, run 056           |
+| clock insertion delay and skew at SS   | 285.4 ps, 76.7 ps            | 285.2 ps, 76.2 ps            | 269.4 ps, 69.7 ps            | 269.5 ps, 69.7 ps            |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
-| static IR drop, VDD and VSS            | 7.11, 8.02 mV                | 7.11, 8.02 mV                | 7.82, 8.81 mV                | own check, run 056           |
+| static IR drop, VDD and VSS            | 7.11, 8.02 mV                | 7.11, 8.02 mV                | 7.82, 8.81 mV                | 7.82, 8.81 mV                |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
-| models against flat timing, no driver, | 1.14, 0.53, 0.49 ps          | 1.14, 0.53, 0.49 ps          | 0.78, 0.48, 0.50 ps          | own check, run 056           |
+| models against flat timing, no driver, | 1.14, 0.53, 0.49 ps          | 1.14, 0.53, 0.49 ps          | 0.78, 0.48, 0.50 ps          | 0.78, 0.48, 0.50 ps          |
 | SS, TT, FF                             |                              |                              |                              |                              |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
-| models against flat timing, BUFx4      | 2.57, 1.66, 1.72 ps          | 2.57, 1.66, 1.72 ps          | 1.64, 1.22, 1.20 ps          | own check, run 056           |
+| models against flat timing, BUFx4      | 2.57, 1.66, 1.72 ps          | 2.57, 1.66, 1.72 ps          | 1.64, 1.22, 1.20 ps          | 1.65, 1.22, 1.20 ps          |
 | driver, SS, TT, FF                     |                              |                              |                              |                              |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
-| hand-off SDC of func and shift against | 0.10, 0.22, 0.17 ps          | 0.24, 0.34, 0.36 ps          | 0.30, 0.06, 0.06 ps          | own check, run 056           |
+| hand-off SDC of func and shift against | 0.10, 0.22, 0.17 ps          | 0.24, 0.34, 0.36 ps          | 0.30, 0.06, 0.06 ps          | 0.13, 0.28, 0.05 ps          |
 | its source, SS, TT, FF                 |                              |                              |                              |                              |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
-| two abutted instances, setup at SS and | +374.8 ps, +119.5 ps         | +374.8 ps, +119.5 ps         | +321.5 ps, +126.8 ps         | own check, run 056           |
+| two abutted instances, setup at SS and | +374.8 ps, +119.5 ps         | +374.8 ps, +119.5 ps         | +321.5 ps, +126.8 ps         | +321.5 ps, +126.8 ps         |
 | hold at FF                             |                              |                              |                              |                              |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
 | power at TT, total                     | 70.979 mW                    | 70.980 mW                    | 77.733 mW                    | 77.734 mW                    |
@@ -1304,6 +1304,6 @@ release 2.1's of the same grade (runs 045 and 046).
 | scan flops on the chains               | 12,484                       | 12,488                       | 12,484                       | 12,488                       |
 +----------------------------------------+------------------------------+------------------------------+------------------------------+------------------------------+
 
-The ECO levels' own-check figures of the grade come from the release run
-(run 056). The hold at FF stays above the 6 ps that a top must leave for
+The own-check figures of the ECO levels come from the own checks run on
+the layouts of runs 054 and 055. The hold at FF stays above the 6 ps that a top must leave for
 its own parasitics on the block's ports and clock pin.

@@ -133,3 +133,27 @@ stopped at placement, no file of either layout was overwritten but the
 base build's early stages, and commit bae3189 keeps the ECO's class report
 to reading the DEFs. The class report and the grade's own checks come from
 the release run (run 056).
+
+5 Own checks of the grade's ECO level
+=====================================
+
+With that fix, ``make grade-1100-eco2-own-checks grade-1100-eco2-views-checks
+grade-1100-eco2-rest`` ran on the grade's ECO layout and its sign-off
+report, and every own check passed or failed on its bad input as expected:
+
+::
+
+    Scan shift: PASS, 16 chains, 12488 stages, 12520 bits shifted through
+    Clock tree slow: PASS, insertion 269.5 ps, skew 69.7 ps, 13209 sinks (limits 350 and 80 ps)
+    Model SS: PASS, worst difference 0.78 ps within 10 ps      (BUFx4: 1.65, 1.22, 1.20 ps)
+    Hand-off SDC func TT: PASS, worst difference 0.275 ps within 2 ps   (worst of six)
+    Abutment FF: PASS, setup +596.0 ps, hold +126.8 ps       (SS: setup +321.5 ps)
+    IR drop VDD: PASS, 7.82 mV within the budget of 8.20 mV
+    Spare clusters: PASS, 44 clusters of 16 cells (range 35 to 60), 682 spares left and 22 taken
+    Cell classes: PASS, 47037 cells in 27 classes
+    Port chains: 5 ports over the rule, 0 chains not followed
+    Own check port-chains: OPEN, listed in signoff/pending
+    ECO 2 LEF: PASS, build/1100/eco2/views/dowagiac_hdr.lef is byte-identical to build/1100/views/dowagiac_hdr.lef
+    Mask list: PASS, 12 layers differ: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+The class report read the base's DEFs and built nothing.

@@ -82,17 +82,17 @@ layouts; the clean-clone release run is run 056.
 | Setup at SS, TT, FF, func | at least 0 | +40.5, +231.3, +291.2 ps | +40.4, +231.2, +291.2 ps | +38.5, +165.9, +224.5 ps | +38.6, +165.6, +224.5 ps | met |
 | Hold at SS, TT, FF | at least 0, at FF at least 6 ps (specification 7.1) | +25.5, +16.5, +8.6 ps | +25.7, +16.5, +8.6 ps | +28.4, +16.1, +9.3 ps | +28.5, +16.1, +9.3 ps | met |
 | Setup at SS, shift | at least 0 | +6,539 ps | +6,540 ps | +6,597 ps | +6,597 ps | met |
-| Scan | every used spare flop on a chain, shift through every chain, lengths within one flop | 12,484 flops | 12,488 flops on 16 chains of 780 and 781, shift, scan enable window and reset check pass | 12,484 flops | own check, run 056 | met |
+| Scan | every used spare flop on a chain, shift through every chain, lengths within one flop | 12,484 flops | 12,488 flops on 16 chains of 780 and 781, shift, scan enable window and reset check pass | 12,484 flops | 12,488 flops on 16 chains of 780 and 781, shift, scan enable window and reset check pass | met |
 | Router and antenna | no violation, no fault | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
 | DRC and LVS | no judged marker, clean | 0, clean | 0 (92,170 stock markers, not judged), clean | 0, clean | 0 (90,214 stock markers, not judged), clean | met |
-| Static drop, VDD and VSS | at most 8.20 and 9.38 mV | 7.11, 8.02 mV | 7.11, 8.02 mV | 7.82, 8.81 mV | own check, run 056 | met |
+| Static drop, VDD and VSS | at most 8.20 and 9.38 mV | 7.11, 8.02 mV | 7.11, 8.02 mV | 7.82, 8.81 mV | 7.82, 8.81 mV | met |
 | Spares | used by type and cluster; reach of those left as a figure | 44 clusters, 704 spares | 22 taken in c05, c24, c25, c29, c35; 682 left, worst reach 46.12 um (OA332) | 44 clusters, 704 spares | 22 taken in c05, c11, c25, c29, c35; 682 left, worst reach 49.79 um (OA332) | recorded |
 | LEF and pin order | byte-identical, equal | — | byte-identical, 317 pins equal | — | byte-identical, 317 pins equal | met |
-| Liberty against flat timing, no driver, SS, TT, FF | within 10 ps | 1.14, 0.53, 0.49 ps | 1.14, 0.53, 0.49 ps | 0.78, 0.48, 0.50 ps | own check, run 056 | met |
-| Liberty against flat timing, BUFx4 driver | within 3.0 ps | 2.57, 1.66, 1.72 ps | 2.57, 1.66, 1.72 ps | 1.64, 1.22, 1.20 ps | own check, run 056 | met |
-| Hand-off SDC against its source, func and shift | within 2 ps | 0.10, 0.22, 0.17 ps | 0.24, 0.34, 0.36 ps | 0.30, 0.06, 0.06 ps | own check, run 056 | met |
-| Two abutted instances, setup at SS and hold at FF | at least 0 | +374.8, +119.5 ps | +374.8, +119.5 ps | +321.5, +126.8 ps | own check, run 056 | met |
-| Clock insertion and skew at SS | at most 350 and 80 ps | 285.4, 76.7 ps | 285.2, 76.2 ps | 269.4, 69.7 ps | own check, run 056 | met |
+| Liberty against flat timing, no driver, SS, TT, FF | within 10 ps | 1.14, 0.53, 0.49 ps | 1.14, 0.53, 0.49 ps | 0.78, 0.48, 0.50 ps | 0.78, 0.48, 0.50 ps | met |
+| Liberty against flat timing, BUFx4 driver | within 3.0 ps | 2.57, 1.66, 1.72 ps | 2.57, 1.66, 1.72 ps | 1.64, 1.22, 1.20 ps | 1.65, 1.22, 1.20 ps | met |
+| Hand-off SDC against its source, func and shift | within 2 ps | 0.10, 0.22, 0.17 ps | 0.24, 0.34, 0.36 ps | 0.30, 0.06, 0.06 ps | 0.13, 0.28, 0.05 ps | met |
+| Two abutted instances, setup at SS and hold at FF | at least 0 | +374.8, +119.5 ps | +374.8, +119.5 ps | +321.5, +126.8 ps | +321.5, +126.8 ps | met |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 285.4, 76.7 ps | 285.2, 76.2 ps | 269.4, 69.7 ps | 269.5, 69.7 ps | met |
 | Mutants, default draw | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 27, 19 | 27, 19 | met |
 | Coverage, lines and branches | 90% | 98.8%, 97.5% | 98.8%, 97.5% | the same | 98.8%, 97.5% | met |
 | Power at TT, total | recorded | 70.979 mW | 70.980 mW | 77.733 mW | 77.734 mW | recorded |
