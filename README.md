@@ -96,7 +96,7 @@ layouts; the clean-clone release run is run 056.
 | Mutants, default draw | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 27, 19 | 27, 19 | met |
 | Coverage, lines and branches | 90% | 98.8%, 97.5% | 98.8%, 97.5% | the same | 98.8%, 97.5% | met |
 | Power at TT, total | recorded | 70.979 mW | 70.980 mW | 77.733 mW | 77.734 mW | recorded |
-| Port chains | release 2.1's figures | 10 ports over, worst 66.7 um | 10 ports over, the same ports | 5 ports over, worst 48.7 um | own check, run 056 | **missed**, listed |
+| Port chains | release 2.1's figures | 10 ports over, worst 66.7 um | 10 ports over, the same ports | 5 ports over, worst 48.7 um | 5 ports over, the same ports | **missed**, listed |
 
 The spares taken at each grade are given in the following table (eco/eco2/spares_1000.txt and spares_1100.txt).
 
