@@ -80,7 +80,7 @@ eco2-edits-update: $(ECO2_MAPPED)
 # Stage
 # ----------------------------------------------------------------------------
 
-$(ECO2_LAYOUT)/inputs.stamp: $(ECO2_START_FILES) FORCE
+$(ECO2_LAYOUT)/inputs.stamp: $(ECO2_START_FILES) $(ECO2_MAPPED) FORCE
 	@mkdir -p $(ECO2_LAYOUT)
 	@$(STAMP) $@ $(ECO2_EDITS) $(ECO2_DIR)/map/scan_chains.txt eco/metal.tcl $(ECO2_START)/6_final.odb \
 	  $(FLOW_CONFIG) tools/tools.mk
