@@ -49,9 +49,21 @@ failed only their cell-count goals: the frozen check counts each of the 22
 renamed spares as a cell removed and one added, while its `base_layers`
 item holds that no cell moved, changed, came or went. The goals were bound
 to exactly the 22 renames in 6de0536 and pass (`--only frozen,goals`).
-The clean-clone release run of all four levels (run 056) is recorded in runs/056-release.rst. The port-chain target of release 2.1 stays missed at all four
-levels with release 2.1's figures, and it is listed in signoff/pending,
-so the release is signed off except that listed item.
+From a clean clone of 1761f96, `make signoff SIGNOFF_ARGS=--release`
+(run 056) rebuilt release 2.1's layouts with their digests (377a8800 and
+801b8aec) and gave `SIGNOFF PASS dowagiac_hdr: 30 passed`, with every own
+check passed and the port-chain rule reported as open. The grade's
+sign-off was killed for want of memory, and both ECO chains stopped at a
+stamp that a clean build exposed (mended in 35a1a2c). In the same clone,
+after 35a1a2c, both ECO levels were signed off at the release bars (run
+057): `SIGNOFF PASS dowagiac_hdr_eco2: 32 passed` and `SIGNOFF PASS
+dowagiac_hdr_1100_eco2: 32 passed`, each with record 15 of 15, the goals
+and the fault caught, and every own check of both ECO levels passed. The clean clone rebuilt the ECO layouts with the digests
+above. The port-chain target of release 2.1 stays missed at all four
+levels with release 2.1's figures and is listed in signoff/pending, so the
+release is signed off except that listed item. No single `make signoff`
+has yet passed all four levels from one clone: the grade's base level has
+its release run in run 047 on the same layout.
 
 ![ECO 2 at 1.0 GHz, spares taken](doc/images/placed_eco2.png)
 
@@ -65,10 +77,11 @@ clusters. doc/images/placed_1100_eco2.png shows the grade's (run 055).
 Each ECO level is judged beside release 2.1's figure of its grade (runs
 045 and 046). The ECO figures come from the full sign-off with --record
 (runs 054 and 055, commit a01032f) and the own checks run on the same
-layouts; the clean-clone release run is run 056.
+layouts; the clean-clone release runs are runs 056 and 057.
 
 | Target | Bound | 1.0 GHz, 2.1 (045) | 1.0 GHz, ECO 2 (054) | 1100, 2.1 (046) | 1100, ECO 2 (055) | State |
 |---|---|---|---|---|---|---|
+| Sign-off at the release bars, clean clone | SIGNOFF PASS | 30 passed (runs 047 and 056) | 32 passed, record 15 of 15 (run 057) | 30 passed (run 047) | 32 passed, record 15 of 15 (run 057) | met |
 | Function | patched bench on the patched RTL and both routed netlists, long run | release 2.1's bench | bench 15 of 15, gate simulation 24 of 24, long run on the patched RTL 16,328,607 cycles | release 2.1's bench | bench 15 of 15, gate simulation 24 of 24 | met |
 | Release 2.1's cases | unchanged but `malformed` | — | 12 byte-identical, `malformed` written again and byte-identical | — | the same | met |
 | Flag cases | occluded blocks blended with the flag at 1 | — | `blend_frames` 17, `blend_queue` 10, `blend_reset` 6 | — | the same | met |
@@ -238,7 +251,7 @@ before the ECO levels. Rerunning earlier releases is not part of release
 | 1.2 | 9ed2abc | the two above and `dowagiac_hdr_1100` | speed grade 1100 of release 1.1 at 909 ps | the same with 9ed2abc |
 | 2.0 | ddd2da0, documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | black level in the RTL, demux fix, hardened bench, spare cells, both grades from one RTL | the same with ddd2da0 |
 | 2.1 | 9a051a5 (layouts of 81fc384), documents in the commits after it | `dowagiac_hdr`, `dowagiac_hdr_1100` | area and power recovery: clock gates, chain order, early SRAM clock, 10 ps hold margin, sized tree, port chains at their pins | the same with 9a051a5 |
-| 2.2 | 6de0536 (ECO layouts of a01032f), documents in the commits after it | the two above, `dowagiac_hdr_eco2`, `dowagiac_hdr_1100_eco2` | ECO 2: header bit 49 `blend_occluded`, metal only with spares on release 2.1's databases of both grades | `make signoff SIGNOFF_ARGS=--release` |
+| 2.2 | 35a1a2c (ECO layouts of a01032f), documents in the commits after it | the two above, `dowagiac_hdr_eco2`, `dowagiac_hdr_1100_eco2` | ECO 2: header bit 49 `blend_occluded`, metal only with spares on release 2.1's databases of both grades | `make signoff SIGNOFF_ARGS=--release` |
 
 Cloned beside a newer lock, releases 1.0 and 1.1 fail their lock check,
 because they lack the limits file of speed grade 1100. The release runs of
