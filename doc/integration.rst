@@ -1237,7 +1237,7 @@ noise or flicker that the consistency check reads as occlusion.
 --------------
 
 The ECO changes only the metal and via layers of the following list, the
-same at both grades (``make eco2-mask-list``, runs 051, 054 and 056). Every base
+same at both grades (``make eco2-mask-list``, runs 051, 054, 055 and 057). Every base
 layer, M1 and the layers above M7 are unchanged.
 
 ::

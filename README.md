@@ -275,6 +275,13 @@ the earlier releases are runs 015 (1.0), 020 (1.1), 027 (1.2) and 036
   listed in signoff/pending under `port-chains`, so `make signoff` reports
   it as open; the BUFx4-driven model difference that the target serves is
   within its 3.0 ps at every level.
+- No single `make signoff SIGNOFF_ARGS=--release` has passed all four
+  levels from one clean clone. Run 056 passed the 1.0 GHz level, lost the
+  grade's sign-off to the memory limit beside another job, and stopped both
+  ECO chains at a stamp mended in 35a1a2c; run 057 then signed off both ECO
+  levels in that clone. The grade's base level rests on run 047, on the same
+  layout (801b8aec). A whole run of commit 35a1a2c or later is still to
+  be made, with nothing else on the machine.
 - The SRAM clock level uses most of the skew limit: the own clock check
   reads 76.7 ps at 1.0 GHz and 69.7 ps in the grade at SS against 80 ps,
   with the SRAMs clocked 44.1 and 39.4 ps before the earliest flop. Release
