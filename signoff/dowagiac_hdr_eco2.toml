@@ -129,8 +129,8 @@ except = [
 ]
 
 # The frozen check counts cells by instance name, so each of the 22 spares
-# that the ECO takes, renamed at its place (eco/eco2/spares_1000.txt), is one cell
-# removed and one added. base_layers holds that no cell moved, changed or
+# that the ECO takes, renamed at its place (eco/eco2/spares_1000.txt), is
+# one cell removed and one added. base_layers holds that no cell moved, changed or
 # came or went, so both counts are bound to exactly the renames.
 [[goal]]
 figure = "cells_added"

@@ -393,9 +393,11 @@ report against release 2.0's figures (`make cell-classes`, which fails if a
 target is missed or a cell has no class) and the port-chain rule (`make
 port-chains`). Each own check also runs on a bad input that must fail. A
 failed own check whose target is listed in signoff/pending is reported as
-open, and a listed one that passes fails. The 1.0 GHz level comes first,
-then its ECO 2 level (`make eco2-signoff`), speed grade 1100 and its ECO 2
-level (`make grade-1100-signoff`). Each ECO level builds the patched
+open, and a listed one that passes fails. The 1.0 GHz level and then its
+ECO 2 level (`make eco2-signoff`) run beside speed grade 1100 and then its
+ECO 2 level (`make grade-1100-signoff`), two whole sign-offs at a time, so
+nothing else should run beside them (run 056 lost a sign-off to the memory
+limit with a third job). Each ECO level builds the patched
 sources (`make eco2-src`), maps the change onto its base's routed database
 and routes it metal only (`make eco2-final`), and runs release 2.1's own
 checks on its files, views included, then the LEF, pin-order and
