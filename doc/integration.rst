@@ -423,7 +423,7 @@ while the logic is in reset (Dowagiac-HDR Interface, section 7).
 | Port              | Behaviour                                                    |
 +===================+==============================================================+
 | ``s_axis_tready`` | low from the first rising edge at which ``rst_n`` is low,    |
-|                   | high again two cycles after ``rst_n`` rises                  |
+|                   | high from the second rising edge at which ``rst_n`` is high  |
 +-------------------+--------------------------------------------------------------+
 | ``m_axis_tvalid`` | low from the second rising edge at which ``rst_n`` is low    |
 +-------------------+--------------------------------------------------------------+

@@ -73,11 +73,13 @@ in this order:
 
 1. the luma strips that the search of block k needs, if k < N:
    for c = 0 the strips -2 to 2 of block row r, otherwise strip c + 2, each
-   first for P (TDEST 1) and then for N (TDEST 2);
+   strip for P (TDEST 1) and at once for N (TDEST 2), as P(-2), N(-2),
+   P(-1), N(-1) up to P(2), N(2);
 2. for pixel block j = k - W - 2, if j >= 0: the raw strips that block j
    needs, for c_j = 0 the strips -1 to 1 of its block row, otherwise strip
-   c_j + 1, each first for P (TDEST 3) and then for N (TDEST 4), followed by
-   the current block j (TDEST 5).
+   c_j + 1, each strip for P (TDEST 3) and at once for N (TDEST 4), as
+   P(-1), N(-1), P(0), N(0), P(1), N(1), followed by the current block j
+   (TDEST 5).
 
 The source sends the frame parameters tile (section 4.5) directly after
 each header, ahead of step 0.
@@ -87,8 +89,9 @@ header and its step 0 follow the whole of step N - 1, and its step i
 carries the pixel tiles of the earlier frame's step N + i for i < W + 2. A
 frame whose W or H differ from those of the frame before it is sent only after
 every raw strip and current block of the earlier frames: the source first sends
-the pending pixel tiles in block order, then the new header. After the last
-frame the source sends its remaining pixel tiles in block order.
+the pending pixel tiles in block order, then the new header. A frame of the
+same W and H may also follow in this way. After the last frame the source
+sends its remaining pixel tiles in block order.
 
 The source may insert gaps between beats anywhere.
 
@@ -213,14 +216,18 @@ Requests that meet on one resource are resolved as follows.
   free. The bank serves the search first, and a write waits.
 * Raw strip or current block writes and interpolator reads of one raw SRAM:
   likewise, reads are served first and the order is free.
-* A tile whose slot is not free: its first beat waits with TREADY low, and all
-  beats behind it wait too. The luma ring holds 21 strips for each neighbour,
-  the raw ring 4 and the current block buffer 2 blocks.
+* A tile whose slot is not free: its first beat waits, and all beats behind
+  it wait too. The luma ring holds 21 strips for each neighbour, the raw ring
+  4 and the current block buffer 2 blocks.
 * A header while three frames are in flight (accepted and not yet sent in
-  full on the output): the header waits with TREADY low.
+  full on the output): the header waits.
 * Output backpressure: the pixel path stops when the output queue is full,
   then the raw ring fills, then the input waits. The search continues while
   its luma strips are in.
+
+A beat that waits stays in the input buffer, which takes up to two more beats
+behind it before ``s_axis_tready`` goes low. Apart from reset (section 7),
+``s_axis_tready`` is low only for these waits.
 
 Given the source order of section 3, no wait lasts for ever.
 
@@ -239,7 +246,7 @@ The ports behave as follows in reset.
 Port                Behaviour
 ==================  ==============================================================
 ``s_axis_tready``   low from the first rising edge at which ``rst_n`` is low,
-                    high again two cycles after ``rst_n`` rises
+                    high from the second rising edge at which ``rst_n`` is high
 ``m_axis_tvalid``   low from the second rising edge at which ``rst_n`` is low
 ``sync_out``        keeps forwarding ``sync_in``
 ``scan_out``        low
@@ -248,10 +255,12 @@ Port                Behaviour
 SRAM contents are not cleared. A beat is never accepted while the logic is in
 reset. After reset the block drops every beat until it finds the first beat
 of a header: TDEST 0, TLAST low and the start code in bits 31:0. It accepts that
-header and then drops every TDEST 3, 4 and 5 tile until ``pending`` current
-blocks (TDEST 5 tiles) have passed, so that the tiles of frames cut by the
-reset are not taken for the new frame's. Luma strips are taken from that header
-on. Output resumes with block 0 of the frame of that header.
+header if W and H are in range, and otherwise drops it and goes on hunting.
+After the accepted header it drops every TDEST 3, 4 and 5 tile until
+``pending`` current blocks (TDEST 5 tiles) have passed, so that the tiles of
+frames cut by the reset are not taken for the new frame's. Luma strips are
+taken from that header on. Output resumes with block 0 of the frame of that
+header.
 
 8 Malformed input
 =================

@@ -196,18 +196,24 @@ The refill takes 12 words from each bank of a window (8 columns by 3 bands,
 even and odd columns in separate banks), plus one cycle to load the strip. With
 three engines, engines 0 and 1 share the N banks at the start of a block, which
 doubles it. The limit is 448 cycles per block (``bench_block_cycles``), the
-throughput of 571 Mpix/s at 1.0 GHz against 497.7 Mpix/s for one sensor.
+throughput of 571 Mpix/s at 1.0 GHz against 497.7 Mpix/s for one sensor. The
+limit holds for every frame size.
 
 The pixel path needs 256 cycles per block and 16 more for its reads and
 pipeline. At the start of a pixel block row it waits for three new raw strips
 of each neighbour, about 300 cycles, and it catches up over the following
-blocks.
+blocks. In narrow frames this wait at the row start, not the search step, can
+set the rate.
 
 The black level adds no cycle to either path. The frame parameters tile is
 one input beat per frame, and the subtraction shares the first merge stage
-with the weight lookup (section 2.4). The bench measured 439 cycles per
-block on release 1.0's RTL (run 015) and on the RTL with the black level
-(run 019).
+with the weight lookup (section 2.4).
+
+With two engines the block sustains 442 cycles per block, the search step,
+on frames of equal size in a row: 579.2 Mpix/s at 1.0 GHz and 637.2 Mpix/s
+at 909 ps (run 059). The bench's ``bench_block_cycles`` is 439 on release
+1.0's RTL (run 015) and on the RTL with the black level (run 019); it is the
+span of the workload's last frame, drain included.
 
 3.3 Frames
 ----------
@@ -904,14 +910,14 @@ so the signed-off hold slack at FF must again be at least 6 ps.
 ---------------
 
 The cycles per block are set by the RTL and do not change with the period.
-The throughput of one instance is given in the following table for the
-cycles measured on the bench with the black levels (run 019) and for the
+The throughput of one instance is given in the following table for the rate
+that the block sustains with two engines (section 3.2, run 059) and for the
 limit of section 3.2. One sensor needs 497.7 Mpix/s.
 
 ===============================  ==============  ==============
 Cycles per 16 x 16 block         1.0 GHz         909 ps
 ===============================  ==============  ==============
-439, measured (run 019)          583.1 Mpix/s    641.5 Mpix/s
+442, sustained (run 059)         579.2 Mpix/s    637.2 Mpix/s
 448, the limit                   571.4 Mpix/s    628.6 Mpix/s
 ===============================  ==============  ==============
 

@@ -83,6 +83,8 @@ layouts; the clean-clone release runs are runs 056 and 057.
 |---|---|---|---|---|---|---|
 | Sign-off at the release bars, clean clone | SIGNOFF PASS | 30 passed (runs 047 and 056) | 32 passed, record 15 of 15 (run 057) | 30 passed (run 047) | 32 passed, record 15 of 15 (run 057) | met |
 | Function | patched bench on the patched RTL and both routed netlists, long run | release 2.1's bench | bench 15 of 15, gate simulation 24 of 24, long run on the patched RTL 16,328,607 cycles | release 2.1's bench | bench 15 of 15, gate simulation 24 of 24 | met |
+| Throughput, `bench_block_cycles`: the workload's last frame, drain included | at most 448 cycles per block | 439 | 439 | 439 | 439 | met |
+| Sustained rate, two engines, frames of equal size in a row | at most 448 cycles per block | 442, 579.2 Mpix/s (run 059) | 442, 579.2 Mpix/s, patched RTL (run 059) | 442, 637.2 Mpix/s (run 059) | 442, 637.2 Mpix/s, patched RTL (run 059) | met |
 | Release 2.1's cases | unchanged but `malformed` | — | 12 byte-identical, `malformed` written again and byte-identical | — | the same | met |
 | Flag cases | occluded blocks blended with the flag at 1 | — | `blend_frames` 17, `blend_queue` 10, `blend_reset` 6 | — | the same | met |
 | Bench faults | flag ignored, next frame's flag, flag inverted each fail | — | 3 of 3 fail (`make eco2-bench-faults`) | — | the same RTL | met |
