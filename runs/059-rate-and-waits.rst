@@ -22,19 +22,33 @@ threads for the sign-off cases and two for the others, with tb/bench.f and
 one more file, the probe below, which is bound into ``hdr_tb`` and only
 reads its port signals. Three engines were set with a second top module
 that holds ``defparam hdr_tb.dut.SAD_ENGINES = 3``. The probe and the case
-script lay in a folder outside the repository and are given here in full.
+script lay in a folder outside the repository and are given here as they
+ran (the script reads the model of the checkout by its path).
 Every run printed ``BENCH PASS``.
 
 ::
 
+    // Measurement probe for run 059 (documents of issue 32); not part of the bench.
     module hdr_probe (
-      input logic clk, rst_n, s_axis_tvalid, s_axis_tready,
-      input logic [2:0] s_axis_tdest,
-      input logic s_axis_tlast, m_axis_tvalid, m_axis_tready,
-      input logic m_axis_tlast, m_axis_tuser);
-      longint cyc = 0, stall_start = -1, e1 = -1;
-      int beat = 0, stall_beat, stall_dest, blocks = 0;
+      input logic         clk,
+      input logic         rst_n,
+      input logic         s_axis_tvalid,
+      input logic         s_axis_tready,
+      input logic [2:0]   s_axis_tdest,
+      input logic         s_axis_tlast,
+      input logic         m_axis_tvalid,
+      input logic         m_axis_tready,
+      input logic         m_axis_tlast,
+      input logic         m_axis_tuser
+    );
+      longint cyc = 0;
+      int beat = 0;          // beat index within the current input tile
+      longint stall_start = -1;
+      int stall_beat, stall_dest;
+      longint e1 = -1;
       bit first_in_done = 0;
+      int blocks = 0;
+      bit rst_q = 0;
       always @(posedge clk) begin
         cyc++;
         if (!rst_n) begin e1 = -1; first_in_done = 0; beat = 0; stall_start = -1; end
@@ -46,13 +60,11 @@ Every run printed ``BENCH PASS``.
           end
           if (stall_start >= 0) begin
             if (cyc - stall_start > 3)
-              $display("PROBE STALL dest %0d beat %0d cycles %0d at %0d",
-                       stall_dest, stall_beat, cyc - stall_start, stall_start);
+              $display("PROBE STALL dest %0d beat %0d cycles %0d at %0d", stall_dest, stall_beat, cyc - stall_start, stall_start);
             stall_start = -1;
           end
           beat = s_axis_tlast ? 0 : beat + 1;
-        end else if (rst_n && e1 >= 0 && cyc > e1 + 1 && s_axis_tvalid
-                     && !s_axis_tready && stall_start < 0) begin
+        end else if (rst_n && e1 >= 0 && cyc > e1 + 1 && s_axis_tvalid && !s_axis_tready && stall_start < 0) begin
           stall_start = cyc; stall_beat = beat; stall_dest = s_axis_tdest;
         end
         if (m_axis_tvalid && m_axis_tready) begin
@@ -75,15 +87,16 @@ case generator with the workload's scene:
 
 ::
 
+    # Measurement cases for run 059 (documents of issue 32): four frames of equal size in a row.
     import sys
-    sys.path.insert(0, 'model')
+    sys.path.insert(0, '/work/main/model')
     import make_cases as mc
     def frames(w, h, n):
         scene = mc.Scene(11, pan=[(3, 1), (4, 1), (2, 0), (5, -1), (3, 1)],
                          objects=[mc.MovingObject(500, 40, 12, 28, 20, (-6, 2))])
-        return {'frames': mc.sequence(scene, [(w, h)] * n)}
+        return lambda: {'frames': mc.sequence(scene, [(w, h)] * n)}
     for name, w, h, n in [('w2', 2, 2, 4), ('w3', 3, 2, 4), ('w24', 24, 2, 4), ('w240', 240, 2, 3)]:
-        mc.write_case(name, frames(w, h, n), sys.argv[1])
+        mc.write_case(name, frames(w, h, n)(), sys.argv[1])
 
 The bench took them with ``+cases=DIR +test=NAME``.
 
@@ -111,8 +124,9 @@ w240 (240 x 2, 3)     442.00, 442.00          318.00, 318.00
 On the patched RTL with two engines, w2, w24, w240 and the workload gave
 442.00 for every span as well. 442 cycles per block are 579.2 Mpix/s at
 1.0 GHz and 637.2 Mpix/s at 909 ps. Every span is within the limit of 448.
-With three engines the narrow frames run slower than wide ones, where the
-pixel path's wait at the start of each block row sets the rate.
+With three engines the narrow frames run slower than wide ones; the
+specification (section 3.2) gives the pixel path's wait at the start of
+each block row as the cause, which the probe cannot see.
 
 The workload's figure stays as before:
 
@@ -139,15 +153,16 @@ TDEST, beat      w24                         w240
 3, beat 3        121, 4,678 cycles           958, 4,678 cycles
 2, beat 5        85, 19 cycles               713, 19 cycles
 2, beat 8        15, 19 cycles               651, 19 cycles
-others           11 at beats 1, 3, 4, 6;     6 at beats 1, 3, 4, 6;
+others           8 at beats 1, 3, 4, 6;      6 at beats 1, 3, 4, 6;
                  at most 23 cycles           at most 23 cycles
 ===============  ==========================  ==========================
 
 A luma strip that finds its ring full and a raw strip that finds the raw
 ring full wait with beat 3 on offer: beats 0 to 2 are taken first. The
-short waits inside luma strips are writes that wait for the search at a
-window bank. The workload showed the same: 73 raw strip waits at beat 3
-(longest 3,667 cycles) and only short waits elsewhere.
+short waits inside luma strips fit the wait of a write for the search at a
+window bank (Dowagiac-HDR Interface, section 6); the probe cannot tell.
+The workload showed the same: 73 raw strip waits at beat 3 (longest 3,667
+cycles) and only short waits elsewhere.
 
 4 Reset edge
 ============

@@ -57,5 +57,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 056,2026-12-25,1761f96,release,40.5,0,8.6,,0,8229.6,45884,make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS dowagiac_hdr 30 passed with every own check and port-chains open; DEF 377a8800 and 801b8aec; the grade's sign-off killed for want of memory; both ECO chains stopped at the stage stamp (mended in 35a1a2c); 3409 s; runs/056-release.rst
 057,2026-12-25,35a1a2c,release,40.4,0,8.6,,0,8229.6,45884,in the same clone after 35a1a2c: make eco2-signoff and grade-1100-eco2-signoff with --release side by side: SIGNOFF PASS dowagiac_hdr_eco2 32 and dowagiac_hdr_1100_eco2 32 passed; record 15 of 15 each; DEF a313e047 and f791fc21; every own check passed; port-chains open; 4651 and 4399 s; runs/056-release.rst
 058,2026-12-25,25db09a,ci,,,,,,,,.ci/run from a clean clone with an empty HOME on the release 2.2 documents: pass in 20 min 4 s (1204 s); runs/056-release.rst
-059,2026-12-26,eccd08c,bench,,,,,,,,probe bound into the bench in 18 runs: 442 cycles per block sustained with two engines at five widths from W = 2 to 240 (also on the patched RTL) and 390.5 to 318 with three; full rings wait with beat 3 on offer (luma up to 399 cycles and raw up to 4678); first beat at E1 + 2; runs/059-rate-and-waits.rst
+059,2026-12-26,eccd08c,bench,,,,,,,,probe bound into the bench in 18 runs: 442 cycles per block sustained with two engines at five widths from W = 2 to 240 (also on the patched RTL) and 318 to 402.5 with three; full rings wait with beat 3 on offer (luma up to 399 cycles and raw up to 4678); first beat at E1 + 2; runs/059-rate-and-waits.rst
 060,2026-12-26,dbc82ab,ci,,,,,,,,.ci/run from a clean clone with an empty HOME on the documents of issue 32: pass in 21 min 6 s (1266 s); the ECO 2 patch applied with --fuzz=0 and its bench passed
