@@ -59,3 +59,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 058,2026-12-25,25db09a,ci,,,,,,,,.ci/run from a clean clone with an empty HOME on the release 2.2 documents: pass in 20 min 4 s (1204 s); runs/056-release.rst
 059,2026-12-26,eccd08c,bench,,,,,,,,probe bound into the bench in 18 runs: 442 cycles per block sustained with two engines at five widths from W = 2 to 240 (also on the patched RTL) and 318 to 402.5 with three; full rings wait with beat 3 on offer (luma up to 399 cycles and raw up to 4678); first beat at E1 + 2; runs/059-rate-and-waits.rst
 060,2026-12-26,dbc82ab,ci,,,,,,,,.ci/run from a clean clone with an empty HOME on the documents of issue 32: pass in 21 min 6 s (1266 s); the ECO 2 patch applied with --fuzz=0 and its bench passed
+061,2026-12-26,d61e90f,ci,,,,,,,,.ci/run from a clean clone with an empty HOME after the mended record of run 059: pass in 18 min 29 s (1109 s)
